@@ -107,6 +107,13 @@ eligible. A queue is eligible when both its committed and its peak credit are
 above zero, so the peak bucket limits the short-term rate and the committed
 bucket the long-term rate.
 
+The block is built with four queue banks. A build with fewer banks
+(``NUM_BANKS`` of 2 or 3) keeps the 10-bit queue number. A charge to a queue
+whose bank field is ``NUM_BANKS`` or more then charges its EVC and port as
+usual and reports the queue ineligible, the sweep word reports the missing
+banks ineligible, and a table access to such a queue reads zero and ignores
+its write data.
+
 2.2 Refill sweep
 ----------------
 
