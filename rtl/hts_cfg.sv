@@ -1,0 +1,89 @@
+// ============================================================================
+// hts_cfg.sv  Core-side configuration access
+// ============================================================================
+
+module hts_cfg (
+  input  logic        clk,
+  input  logic        rst_n_sync,
+
+  // Crossing
+  input  logic        xfer_req,
+  input  logic        xfer_write,
+  input  logic [2:0]  xfer_table,
+  input  logic [9:0]  xfer_row,
+  input  logic [63:0] xfer_wdata,
+  output logic        xfer_ack,
+  output logic [63:0] xfer_rdata,
+
+  // Core
+  output logic        cfg_req,
+  output logic        cfg_write,
+  output logic [2:0]  cfg_table,
+  output logic [9:0]  cfg_row,
+  output logic [63:0] cfg_wdata,
+  input  logic        cfg_take,
+  input  logic        cfg_done,
+  input  logic [63:0] cfg_rdata,
+  input  logic        core_ready
+);
+
+  // ==========================================================================
+  // Access control
+  // ==========================================================================
+
+  logic idle;
+  logic start;
+  logic transfer;
+  logic waiting;
+  logic cancelled;
+  logic finish;
+
+  assign idle = ~cfg_req & ~waiting & ~xfer_ack;
+  assign start = idle & xfer_req & core_ready;
+  assign transfer = cfg_req & cfg_take;
+  assign finish = waiting & cfg_done;
+
+  // A request that falls before the transfer is dropped. One that falls after
+  // it is finished in the pipeline but never acknowledged, so that no stale
+  // acknowledge can complete the next request.
+  always_ff @(posedge clk or negedge rst_n_sync) begin
+    if (!rst_n_sync) begin
+      cfg_req <= 1'b0;
+      waiting <= 1'b0;
+      cancelled <= 1'b0;
+      xfer_ack <= 1'b0;
+    end else begin
+      cfg_req <= start | (cfg_req & ~cfg_take & xfer_req);
+      waiting <= transfer | (waiting & ~cfg_done);
+      cancelled <= (transfer | (waiting & ~cfg_done)) & (cancelled | ~xfer_req);
+      xfer_ack <= (finish & ~cancelled & xfer_req) | (xfer_ack & xfer_req);
+    end
+  end
+
+  // ==========================================================================
+  // Access fields
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n_sync) begin
+    if (!rst_n_sync) begin
+      cfg_write <= 1'b0;
+      cfg_table <= 3'd0;
+      cfg_row <= 10'd0;
+      cfg_wdata <= 64'd0;
+    end else if (start) begin
+      cfg_write <= xfer_write;
+      cfg_table <= xfer_table;
+      cfg_row <= xfer_row;
+      cfg_wdata <= xfer_wdata;
+    end
+  end
+
+  // Read data is held through a core reset, because the fabric may be
+  // capturing it when the reset arrives.
+  always_ff @(posedge clk) begin
+    if (finish & ~cfg_write) begin
+      xfer_rdata <= cfg_rdata;
+    end
+  end
+
+endmodule
