@@ -293,7 +293,8 @@ slot edge, in the order of section 2.4. A read returns the row after all
 operations with an earlier slot edge. A write to table 7 takes a charge slot
 too, and the new overhead applies from the next accepted charge. The
 handshake between the clocks spaces accesses so that at most one charge slot
-in four is taken.
+in eight is taken, which leaves at least 68 M charges per second for the
+link.
 
 5 Resets
 ========

@@ -1,0 +1,936 @@
+.. ============================================================================
+.. spec.rst  HTS shaper design specification
+.. ============================================================================
+
+=========================================
+HTS Shaper Design Specification
+=========================================
+
+The ``hts`` block is the hierarchical token-bucket shaper of the traffic
+manager, built in IHP SG13G2 as one flat level whose top module is also
+``hts``. It runs at 156.25 MHz, holds its credits and parameters in 14 kit
+SRAMs, and takes one charge from the scheduler every two cycles. Each charge
+is subtracted from a queue's committed and peak buckets, an EVC's bucket and
+an egress port's bucket, and the eligibility of all three returns to the
+scheduler seven cycles later. A refill sweep adds rate to the buckets in the
+other cycles. Configuration reaches all tables through an AHB-Lite slave on
+its own clock.
+
+What is seen at the ports and registers is specified in the HTS Shaper
+Interface Specification. This document describes how the block meets it, and
+derives the sizes, budgets and margins of the implementation. Figures marked
+as estimates come from datasheets, Liberty tables or arithmetic. Measured
+figures are kept in the run records and summarized in the README.
+
+1 Design
+========
+
+1.1 Names
+---------
+
+The names below are fixed, because the constraints and the sign-off limits
+refer to them.
+
+=========================  =================================================
+Item                       Name
+=========================  =================================================
+level and top module       ``hts``
+core clock, 6.4 ns         ``clk``
+fabric clock, 10 ns        ``hclk``
+modes                      ``func``, ``shift``
+core reset, active low     ``rst_n``
+fabric reset, active low   ``hresetn``
+charge link                ``chg_*``
+status output              ``sts_*``
+AHB-Lite slave             ``h*``
+test                       ``test_mode``, ``scan_en``, ``scan_in``,
+                           ``scan_out``
+=========================  =================================================
+
+1.2 Size
+--------
+
+The size is set by the parameter ``NUM_BANKS``, the number of queue banks of
+256 queues each. Its range is 2 to 4 and the planned value is 4 (1,024
+queues), which is what the interface specification describes. The
+requirements estimate the block at about 100,000 placed instances plus the
+SRAMs. That figure is an estimate, and the value of ``NUM_BANKS`` is fixed
+after the first synthesis by the outline rule of section 9.1. No logic is
+added to reach a size. If four banks fall short of the estimate, the planned
+size is corrected instead, and the outline follows the SRAM column.
+
+2 Units
+=======
+
+Each unit below is one module in its own file. SRAMs, clock gates and
+synchronizers are instantiated only through the wrappers in the last row.
+
+====================  ======================================================
+Module                Function
+====================  ======================================================
+``hts``               top level and unit instances
+``hts_front``         link register, ``chg_ready``, port overheads, cost
+                      add and broadcast of each operation to the banks
+``hts_qbank``         one queue bank (``NUM_BANKS`` instances) with its slot
+                      mux, committed and peak pipelines, forwarding and
+                      queue eligibility
+``hts_evcbank``       the EVC bank, one bucket per EVC
+``hts_bucket``        bucket datapath shared by both bank types (forward,
+                      add or subtract, saturate, compare)
+``hts_ports``         16 port buckets in flops and their datapath
+``hts_sweep``         slot phase and sweep row for all banks
+``hts_status``        charge and sweep words, status register
+``hts_ahb``           AHB-Lite slave and register file on ``hclk``
+``hts_cfg_cdc``       request and acknowledge handshake between the clocks
+``hts_cfg``           core side of an indirect access, issued into a charge
+                      slot
+``hts_init``          initialization pass after a core reset
+wrappers              ``hts_sram_2p_256x32``, ``hts_sram_1p_256x64``,
+                      ``hts_sram_1p_256x48``, ``hts_clock_gate``,
+                      ``hts_sync``, ``hts_reset_sync``
+====================  ======================================================
+
+3 Memories
+==========
+
+3.1 Tables
+----------
+
+The block holds 14 kit SRAMs with four banks. Credit tables take the read of
+a read-modify-write on port A and the write on port B. Parameter tables are
+read by the sweep and written by configuration and by the initialization
+pass.
+
+==========================  ================================  =====  ===========
+Table                       Macro                             Count  Rows x bits
+==========================  ================================  =====  ===========
+queue committed credit      RM_IHPSG13_2P_256x32_c2_bm_bist   4      256 x 32
+queue peak credit           RM_IHPSG13_2P_256x32_c2_bm_bist   4      256 x 32
+queue rates and bursts      RM_IHPSG13_1P_256x64_c2_bm_bist   4      256 x 64
+EVC credit                  RM_IHPSG13_2P_256x32_c2_bm_bist   1      256 x 32
+EVC rate and burst          RM_IHPSG13_1P_256x48_c2_bm_bist   1      256 x 48
+==========================  ================================  =====  ===========
+
+Each queue bank owns one macro of each of the first three rows. The 64-bit
+queue parameter row holds the committed rate and burst in bits 31:0 and the
+peak rate and burst in bits 63:32, as table 2 in section 4.3 of the interface
+specification. The port buckets and overheads are flops (section 4.4).
+
+3.2 Macro figures
+-----------------
+
+The outlines below are read from the kit's LEF views and the timing from its
+Liberty files at the slow (1.08 V, 125 C) and fast (1.32 V, -55 C) corners.
+Timing depends on the slews and loads, and the values given hold for clock
+and data slews up to 0.2 ns at the slow corner and 0.12 ns at the fast
+corner, and loads up to 34 fF.
+
+=============================  ===============  ===============  ===============
+Figure                         2P 256x32        1P 256x64        1P 256x48
+=============================  ===============  ===============  ===============
+width x height (um)            702.83 x 136.97  784.48 x 118.78  596.48 x 118.78
+area (um2)                     96,267           93,181           70,850
+clock to output, slow (ns)     5.15 to 5.40     5.04 to 5.29     5.15 to 5.40
+clock to output, fast (ns)     1.87 to 1.97     1.85 to 1.94     1.89 to 1.98
+data hold, slow (ns)           1.07             1.09             1.11
+data hold, fast (ns)           0.41             0.42             0.43
+address hold, slow / fast      1.00 / 0.42      1.00 / 0.42      1.00 / 0.42
+enable setup, slow (ns)        0.74             0.74             0.74
+=============================  ===============  ===============  ===============
+
+The 14 macros cover 1.310 mm2 (9 x 96,267 + 4 x 93,181 + 70,850 um2). Every
+signal pin is on Metal2 at the bottom edge of its macro, with the data bits
+spread over the whole width, and the supply pins (``VDD!``, ``VDDARRAY!``,
+``VSS!``) run upright on Metal4 over the full height. The macros block Metal1
+to Metal4.
+
+A read has a clock-to-output of up to 5.40 ns in a 6.4 ns period. Each
+read data pin is captured by a flop placed at the pin with no logic between
+them. The clock tap of section 8.3 gives that capture the rest of its margin.
+
+3.3 Tie-offs
+------------
+
+The unused macro inputs are tied in the wrappers as listed below.
+
+=====================  ====================================================
+Pins                   Tie
+=====================  ====================================================
+``*_BIST_EN``          low, with the other ``*_BIST_*`` inputs and clocks
+``A_DLY``, ``B_DLY``   high, as the kit datasheet requires
+``A_BM``, ``B_BM``     all ones, for full-word writes
+``B_REN``              low on the credit macros, whose port B only writes
+``A_WEN``              low on the credit macros, whose port A only reads
+=====================  ====================================================
+
+4 Pipeline
+==========
+
+4.1 Stages
+----------
+
+Each bank alternates two kinds of slot. A charge slot carries a charge or a
+configuration access, and a sweep slot carries a refill. A bank can
+therefore issue one credit read-modify-write in every cycle. Each
+operation enters at its slot edge (the acceptance edge of a charge, the sweep
+edge of a refill, the charge edge taken by a configuration access) and moves
+through the stages below, which count rising edges of ``clk`` from that edge
+(E0).
+
+=====  ======================================================================
+Edge   Stage
+=====  ======================================================================
+E0     link register at the west edge captures the charge or the
+       configuration access, or the refill takes the sweep row
+E1     bank operation register, after the overhead select, the cost add and
+       the broadcast to the banks
+E2     credit SRAM clocked for the read on port A
+E3     read data captured at the SRAM pins, row match against the three
+       operations ahead registered
+E4     bucket result and eligibility registered, result driven onto port B
+E5     result written through port B, eligibility registered in the status
+       merge near the west edge
+E6     ``sts_valid`` and ``sts_word`` registered at the west edge
+=====  ======================================================================
+
+The scheduler first samples the word at E7, which makes the status latency 7 cycles
+against its window of 8. The E0 to E1 stage holds a 16-way overhead select, a
+15-bit add and up to 2.5 mm of buffered wire to the farthest bank. That is
+about 3 ns at the slow corner (estimate). If it does not close, the add moves
+into a stage of its own, status is registered at E7, and the spare cycle is
+spent.
+
+4.2 Same-row loop and forwarding
+--------------------------------
+
+A charge and a refill may update one row on consecutive edges, and each bank
+must apply operation N to the result of operation N-1 of the cycle before.
+The read clocked at E2 cannot see the results of the three operations ahead
+of it. Those operations register their results at the E1, E2 and E3 edges of
+the reading operation and write them at its E2, E3 and E4 edges. The write at
+E2 falls on the same edge as the read, and the kit macro does not resolve a
+read and a write of one row on one edge. All three results are therefore
+forwarded.
+
+Each bank keeps the row and result of the last three operations in a short
+delay line beside its result register. The row of the entering operation is
+compared with the three rows during E2 to E3, and the comparison is
+registered at E3. The one-cycle loop from E3 to E4 then holds only the
+following:
+
+- the forward mux, which takes the newest matching result and otherwise the
+  SRAM read data,
+- the add or subtract,
+- the saturation,
+- the eligibility compare,
+
+ending in the result register. The committed and peak pipelines of a queue
+bank run side by side, and the queue eligibility is the AND of their two
+compares. A bucket is eligible only when its credit is above zero, as the
+interface specification gives in section 2.1. The same rule applies to
+EVCs and ports.
+
+4.3 Parameters
+--------------
+
+Parameters are read only by refills. A refill clocks its parameter macro at
+E1, with the row taken straight from the broadcast, and the rate and burst
+are captured at the macro pins in the parameter channel at E2. They travel
+to the bank pipeline during E2 to E3 and meet the credit in the loop during
+E3 to E4. The parameters are outside the one-cycle loop.
+
+The parameter macros have one port. A configuration access clocks them at E1
+of its charge slot. Slot edges alternate, so refills use one edge parity and
+configuration the other, and the macro never receives two accesses on one
+edge. The initialization pass clocks them at each edge while the sweep is
+held off.
+
+4.4 Port buckets
+----------------
+
+The 16 port credits, rates and bursts are flops in ``hts_ports``, and the 16
+overheads are flops in ``hts_front``. A charge updates its port during E1 to
+E2 from the flops themselves, and a refill updates port ``r mod 16`` in its
+sweep slot in the same way. A port update is complete within its cycle, and
+the port buckets need no forwarding. The port eligibility is delayed to
+reach the status merge at E5 with the bank bits.
+
+A write to an overhead takes effect in the slot of the access, and the next
+accepted charge already uses the new value. This is the order of section 2.4
+of the interface specification.
+
+4.5 Status
+----------
+
+The status merge selects the eligibility of the charged queue's bank, adds
+the EVC and port bits and the queue and EVC numbers, and forms the charge
+word. For a refill it gathers the row, the four queue bits, the EVC bit and
+the refilled port. The words are laid out as in section 3 of the interface
+specification. Charge words and sweep words leave the status register on
+opposite edge parities, so they never compete. Reserved bits are driven low,
+and the status register holds zero in a cycle without a word.
+
+4.6 Configuration accesses
+--------------------------
+
+``hts_cfg`` offers a waiting access to ``hts_front``, which gives it the next
+charge slot, holds ``chg_ready`` low in that slot and broadcasts the access
+into the owning pipeline. A waiting access therefore takes precedence over
+the link for one slot. A credit read passes through the forward mux unchanged
+and returns the newest value of the row. A credit write replaces the result
+of the loop. Parameter and port table accesses follow their own datapaths in
+the same slot. Parameter and port read data are ready at E3 and credit read
+data at E4. The access is complete at E5, and the acknowledge returns to the
+fabric side at E6 with the read data. Because every access passes through the
+pipeline that traffic uses, forwarding keeps it in the order of section 2.4
+of the interface specification.
+
+4.7 Fewer queue banks
+---------------------
+
+With ``NUM_BANKS`` below 4 the queue field keeps its 10 bits. A charge to a
+queue whose bank bits name a missing bank is accepted, charges its EVC and
+port as usual, changes no queue bucket and reports ``QELIG`` low. A table
+access to such a queue row writes nothing and reads zero, and the sweep word
+reports ``QELIG`` low for each missing bank. ``ID`` reports the number of
+banks built.
+
+5 Slots and throughput
+======================
+
+5.1 Slot structure
+------------------
+
+``hts_sweep`` holds the slot phase, which toggles on each ``clk`` edge from
+the release of the core reset, and the sweep row ``r``. The row steps once
+per refill and, during the initialization pass, once per cycle. The queue
+banks, the EVC bank and the port group see the same phase. A charge occupies
+the charge slot in its queue bank, in the EVC bank and in its port at once.
+The sweep occupies the sweep slot in all banks at once.
+
+5.2 Throughput
+--------------
+
+The figures below derive the charge rate and the refill intervals.
+
+=======================================  ================================
+Figure                                   Value
+=======================================  ================================
+charge slots per second                  156.25 MHz / 2 = 78.125 M/s
+minimum-size frames on 40 Gb/s           40 Gb/s / (84 bytes x 8) = 59.52 M/s
+margin without configuration traffic     78.125 / 59.52 = 1.31
+queue and EVC refill interval            256 x 2 cycles = 512 cycles (3.2768 us)
+port refill interval                     16 x 2 cycles = 32 cycles (204.8 ns)
+=======================================  ================================
+
+The 84 bytes are a 64-byte frame with its preamble and minimum gap.
+
+5.3 Configuration load
+----------------------
+
+Each configuration access takes one charge slot. The handshake of
+``hts_cfg_cdc`` allows only one access at a time, and a new request can rise
+only after the core has dropped the previous acknowledge. The shortest
+interval between two requests is the sum below, taken with each
+synchronizer at its shortest (one period of its destination clock) and the
+access issued in the first charge slot.
+
+====================================================  ==========  =========
+Step                                                  Cycles      ns
+====================================================  ==========  =========
+request through the clk synchronizer                  1 clk       6.4
+access offered, slot given, slot edge reached         3 clk       19.2
+pipeline from the slot edge to the acknowledge        6 clk       38.4
+acknowledge through the hclk synchronizer             1 hclk      10.0
+request falls                                         1 hclk      10.0
+request low through the clk synchronizer              1 clk       6.4
+acknowledge falls                                     1 clk       6.4
+acknowledge low through the hclk synchronizer         1 hclk      10.0
+next request rises                                    1 hclk      10.0
+total                                                             116.8
+====================================================  ==========  =========
+
+Accesses are therefore at least 116 ns (18 cycles) apart, and at most one
+charge slot in nine is taken. The link then still accepts at least
+78.125 x 8 / 9 = 69.4 M charges/s, above the 59.52 M/s needed. The
+interface specification promises one slot in eight, which leaves margin for a
+synchronizer that resolves a cycle late.
+
+6 Initialization
+================
+
+After a core reset the initialization pass clears every credit and
+parameter row, the port buckets and the overheads. It holds the sweep off and
+issues one row in each cycle, in both slots, to all tables at once, using
+the sweep row as its row. Rows 0 to 255 are issued in 256 cycles, and port
+``r mod 16`` and overhead ``r mod 16`` are cleared with row ``r``.
+
+The count below gives the edge at which ``chg_ready`` is first registered
+high, counting the first ``clk`` edge at which ``rst_n`` is high as edge 1.
+
+===========================================  ==========  ==========
+Step                                         Cycles      Edges
+===========================================  ==========  ==========
+reset synchronizer release                   2           1 to 2
+rows 0 to 255 issued, pass ends              256         3 to 258
+``chg_ready`` register                       1           259
+slot phase aligned to a charge edge          up to 1     260
+===========================================  ==========  ==========
+
+``chg_ready`` therefore rises at most 259 cycles after edge 1, against the
+bound of 280 cycles in the interface specification, a margin of 21 cycles.
+It rises while the last clears are still in the pipeline. Forwarding orders
+them ahead of later operations on their rows, and no wait is needed. The
+sweep then starts at row 0, which the first sweep word reports. A
+configuration access that arrives during the pass is held by ``hts_cfg``
+until the pass ends.
+
+Rows that were being written when the reset asserted may hold any value,
+because the assertion can fall inside a macro's hold window. The pass
+overwrites them, and each bucket reads zero and is ineligible after it.
+
+7 Resets
+========
+
+7.1 Core reset
+--------------
+
+``rst_n`` asserts asynchronously and is released through the two-stage
+synchronizer ``hts_reset_sync`` on ``clk``. Its output clears every control
+register of the core asynchronously. ``test_mode`` bypasses the synchronizer
+so that the tester controls the reset directly. A core reset alone clears the
+pipelines, the slot phase, the sweep row and the core side of the
+configuration handshake, and starts the initialization pass, which clears the
+tables, the port buckets and the overheads. The AHB-Lite slave keeps working,
+and the outcome of an access that meets the reset is given in section 5.1 of
+the interface specification.
+
+The minimum length of ``rst_n`` is 4 ``clk`` cycles with ``clk`` running. It
+follows from what the reset must clear, as listed below.
+
+=========================================  ================================
+Item                                       Time needed
+=========================================  ================================
+synchronizer stages, reset pulse width     about 0.2 ns (Liberty, slow)
+reset tree to all registers, test mode     under 2 ns (estimate)
+access in flight in an SRAM                1 cycle, access time under 5.40 ns
+clock gates                                1 cycle, the latch passes the
+                                           cleared enable at the next low
+                                           phase of ``clk``
+pipeline, status and handshake registers   none, cleared asynchronously
+=========================================  ================================
+
+In functional mode the synchronizer output stays low from the assertion until
+the second ``clk`` edge after the release, and each register sees at least
+one full cycle of reset whatever the pin's pulse. The longest item above is
+one cycle. The minimum of 4 cycles (25.6 ns) covers it with three cycles of
+margin, and is the length that the testbench applies.
+
+A core reset needs no length for the handshake. It drops the acknowledge at
+once, and the acknowledge stays low until an access completes after the
+pass. The fabric side either saw the acknowledge before the reset, in which
+case the access was complete (a write is then cleared by the pass, and read
+data is held through the reset), or it keeps its request, in which case the
+access is repeated after the pass.
+
+7.2 Fabric reset
+----------------
+
+``hresetn`` asserts asynchronously and is deasserted synchronously to
+``hclk`` by the fabric, as AHB-Lite requires. It therefore resets the fabric
+registers directly, without a synchronizer, and its release is timed for
+recovery and removal against ``hclk``. A synchronizer would hold the slave in
+reset for two cycles in which the master may already start a transfer.
+
+A fabric reset alone clears the register file and the fabric side of the
+handshake, and the core keeps running. The handshake keeps three rules so
+that no access is lost or mixed across the reset:
+
+- The access fields are copied into ``hts_cfg_cdc`` when the request rises,
+  and the copy has no reset. The core copies them again when it starts the
+  access, so it never sees a mix of old and cleared fields.
+- The core drops an access that it has not yet issued when its synchronized
+  request falls. An access that it has issued is finished whole but never
+  acknowledged, because the core saw its request fall.
+- The fabric raises a new request only while its synchronized acknowledge is
+  low, so an acknowledge left over from before the reset cannot complete a
+  new access.
+
+The last rule sets the minimum length of ``hresetn``. The fabric
+synchronizer is cleared by the reset, and it must see the true acknowledge at
+its first edge after the release. The acknowledge must therefore have fallen
+before then, which takes the time below after the request falls.
+
+==============================================  ===========
+Step                                            ns
+==============================================  ===========
+request crossing into the core, bound           6.4
+clk synchronizer, two edges at most             12.8
+acknowledge register, next edge                 6.4
+acknowledge crossing into the fabric, bound     6.4
+total                                           32.0
+less the first ``hclk`` edge after release      10.0
+length needed                                   22.0
+==============================================  ===========
+
+The synchronizer takes two edges at most from the arrival of the request,
+because an edge that meets it half-way may resolve either way and the next
+edge then captures it. The minimum length of ``hresetn`` is 4 ``hclk``
+cycles (40 ns) with ``clk`` running, which leaves 18 ns of margin. A shorter
+reset lets the fabric's synchronizer read its cleared zero while the old
+acknowledge is still high, so a new request could rise against it and be
+completed by it.
+
+7.3 Both resets
+---------------
+
+With both resets asserted together at their minimum lengths or longer, each
+register of both domains is cleared, the SRAMs are cleared by the pass, and
+the block starts as from power-up. A random start state of the registers
+and SRAM row is therefore allowed before a reset.
+
+8 Clocks and test
+=================
+
+8.1 Clocks
+----------
+
+``clk`` enters at the middle of the west edge beside the link, and ``hclk``
+on the north edge beside the AHB-Lite pins. The two are asynchronous, and
+only ``hts_cfg_cdc`` and the ``STATUS.READY`` synchronizer cross between
+them. The scheduler's clock is taken to arrive with ``clk``, so the link
+budgets count from the mean clock arrival at the link registers. The clock
+tree is built to the ECO's transition limit of 1.0 ns from the start,
+because it is frozen in the ECO.
+
+8.2 Clock gates
+---------------
+
+Each queue bank, the EVC bank and the port group has one clock gate
+(``sg13g2_slgcp_1`` behind ``hts_clock_gate``), so there are ``NUM_BANKS``
+plus 2 gates. A gate is enabled in the cycles in which its registers load,
+and its test enable (``SCE``) is driven by ``scan_en``, which opens each gate
+during shift. The front end, the sweep, the status merge and the
+configuration logic are not gated.
+
+8.3 SRAM clock tap
+------------------
+
+The SRAM clock pins are driven from ``clk`` ahead of the bank clock gates,
+and the clock tree places them so that the macros are clocked earlier than
+the gated bank registers that drive them and capture their data.
+The tap is sized for the hold of the data and address pins at the ECO's
+uncertainty, as derived below. The derate term covers the 5% early and late
+derate on the clock branches below the tap point, where the common path
+ends (estimate for branches of about 0.5 ns).
+
+=======================================  ===========  ===========
+Figure                                   Slow (ns)    Fast (ns)
+=======================================  ===========  ===========
+macro data hold (section 3.2)            1.11         0.43
+hold uncertainty after the ECO           0.06         0.06
+flop clock to output, early derate       -0.43        -0.17
+derate on the divergent clock branches   0.05         0.03
+tap needed                               0.79         0.35
+tap built                                about 0.8    at least 0.35
+=======================================  ===========  ===========
+
+The tap shrinks at the fast corner with the buffers that form it. Where it
+falls short on a pin, delay cells stand on that pin in the base revision and
+count against the budget of 2% of cell area for hold cells.
+
+The tap also helps the read. Read data launched 0.8 ns early leaves
+6.4 + 0.8 - 5.40 x 1.05 - 0.32 - 0.19 - 0.05 = 0.97 ns at the slow corner
+for the short wire from the pin to its capture flop, against 0.22 ns without
+the tap. Paths into the macros lose the tap from their cycle. The enable
+setup of up to 0.74 ns and the uncertainty then leave
+(6.4 - 0.8 - 0.74 - 0.19) / 1.05 = 4.4 ns for the logic and wire from the
+bank registers. The parameter macros take their row from the broadcast, so
+the E0 to E1 stage ends at their pins with the same 4.4 ns, which still
+covers the estimate of about 3 ns in section 4.1.
+
+8.4 Scan
+--------
+
+Every flop is a scan flop. The design has eight chains. Chains 0 to 6 hold
+the ``clk`` flops and are balanced in length, and chain 7 holds the ``hclk``
+flops. No chain crosses between the clocks, and no chain ends on the first
+stage of a synchronizer. The scan ports stand in the RTL, and the chains are
+stitched by location after a first global placement.
+
+The conditions of the ``shift`` mode are listed below.
+
+==================  ======================================================
+Item                In shift
+==================  ======================================================
+``test_mode``       high, the core reset bypasses its synchronizer
+``scan_en``         high, each flop takes its scan input
+clocks              ``clk`` and ``hclk`` at 40 ns (25 MHz)
+clock gates         open, through ``SCE``
+SRAMs               disabled, with ``*_MEN`` held low
+==================  ======================================================
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is a rectangle with an aspect ratio of 1.4:1, its long edges west
+and east. The core is inset from the die by 7.68 um on the west and east and
+7.56 um on the north and south, so its edges lie on the site and row grid.
+Utilization is counted at the floorplan as standard-cell and macro area over
+the core area, with each flop counted as its scan twin, and starts at 62%.
+The die may never exceed 7 mm2.
+
+The SRAM estimate of the requirements was 1.05 mm2, and the kit macros
+occupy 1.310 mm2 (section 3.2). The figures below show what that does to the
+requirements' own estimate of about 4.2 mm2 placed.
+
+============================================  ======================  =======
+Figure                                        Derivation              mm2
+============================================  ======================  =======
+standard cells in the estimate                4.2 - 1.05              3.15
+placed area with the real SRAMs               3.15 + 1.31             4.46
+core at 62%                                   4.46 / 0.62             7.19
+largest core in a 7 mm2 die, less margins     2.22 x 3.11 mm          6.92
+largest placed area at 62%                    6.92 x 0.62             4.29
+largest standard-cell area with four banks    4.29 - 1.31             2.98
+============================================  ======================  =======
+
+The estimate therefore does not fit at four banks, and the 7 mm2 ceiling
+governs over the 62% target. The outline is set after the first synthesis by
+the rule below.
+
+- ``NUM_BANKS`` is the largest value from 2 to 4 whose standard-cell area,
+  with scan flops, plus its macro area fits 62% of the largest core
+  (4.29 mm2). The macro areas are 1.310 mm2 with four banks (14 SRAMs),
+  1.024 mm2 with three (11) and 0.739 mm2 with two (8).
+- The core is then sized to 62%, with a height of ``sqrt(1.4 x A)`` for a
+  core area ``A`` and a width of the height over 1.4.
+- If the SRAM column of sections 9.2 and 9.3 needs a taller core, the column
+  sets the height, and the lower utilization is reported with that cause.
+
+With four banks the standard cells may therefore take about 3.0 mm2 at the
+floorplan. The clock tree and timing repair add to that area after the
+floorplan (about 15 to 20%, an estimate), which raises the final utilization
+above 62%. The floorplan stops with an error if the die would exceed 7 mm2.
+The measured areas, the value of ``NUM_BANKS`` and the outline computed from
+them are in the run record of the first synthesis.
+
+9.2 SRAM column
+---------------
+
+The SRAMs form one column against the east edge, so that no macro lies
+between the west pins and the bank pipelines. Each macro is placed in R0
+(pins down) or MX (pins up), and its pin edge faces a logic channel that
+opens westward into the logic band. From north to south the column is
+arranged as below.
+
+=====  ===========================================  ========================
+Order  Macros facing the channel (above, below)     Channel
+=====  ===========================================  ========================
+1      queue 0 committed, queue 0 peak              bank 0 pipeline
+2      queue 0 parameters, queue 1 parameters       parameter read, banks 0
+                                                    and 1
+3      queue 1 committed, queue 1 peak              bank 1 pipeline
+4      EVC credit, EVC parameters                   EVC pipeline
+5      queue 2 peak, queue 2 committed              bank 2 pipeline
+6      queue 2 parameters, queue 3 parameters       parameter read, banks 2
+                                                    and 3
+7      queue 3 peak, queue 3 committed              bank 3 pipeline
+=====  ===========================================  ========================
+
+The macro above a channel is in R0 and the one below it in MX. Macros of
+neighbouring channels stand back to back. The EVC channel is in the middle of
+the column, nearest the front end, because the EVC bank takes part in every
+charge. With three banks the column keeps the same pattern, ends with the
+queue 2 parameters alone above the last channel, and has six channels. With
+two banks it ends after the EVC pair and the bank 2 pair is dropped.
+
+9.3 Channels and logic band
+---------------------------
+
+The macros alone are 1,826.6 um tall with four banks (9 x 136.97 + 5 x
+118.78 um). A channel holds the flops at the pins of the two macros that face
+it, the bank pipeline or the parameter registers, and the wires of all
+untied macro pin, all running west to the channel's mouth. Its height in
+rows of 3.78 um is the largest of the three figures below.
+
+- Wires. Metal3 and Metal5 give 18 horizontal tracks in a row, and half of
+  them are counted, so one row carries 9 wires.
+- Flops. The flops at the pins are counted at half the row density, so the
+  bank logic fits beside them.
+- A floor of 8 rows.
+
+The channel estimates from the wrappers' untied pins are listed below.
+
+=========  ================================  =====  ==========  =========
+Channel    Macros                            Wires  Rows        Height
+=========  ================================  =====  ==========  =========
+bank       two 2P 256x32 (84 pins each)      168    19          72 um
+parameter  two 1P 256x64 (140 pins each)     280    32          121 um
+EVC        2P 256x32 and 1P 256x48 (108)     192    22          83 um
+=========  ================================  =====  ==========  =========
+
+Four bank channels, two parameter channels and the EVC channel take 162 rows
+(612 um). With the pin halo of 2 um on each side and the rounding to rows the
+column is about 2.48 mm high (estimate). A core that the utilization alone
+would make shorter than that, below about 4.4 mm2, is set by the column. The
+rows left over in a taller core go to the channels, bank channels first.
+
+Gaps between macros that are too low for a channel of 8 rows are blocked. The
+first 40 um of each channel mouth is held to 40% cell density, because every
+wire of the channel passes through it.
+
+The logic band west of the column holds the units listed below.
+
+===============================  ==========================================
+Region                           Contents
+===============================  ==========================================
+west edge, middle third          link register, ``hts_front``, status merge
+                                 and status register
+beside the front end             ``hts_ports``, ``hts_sweep``, ``hts_cfg``,
+                                 ``hts_init``
+north-west corner                ``hts_ahb``, ``hts_cfg_cdc``
+channels                         ``hts_qbank`` and ``hts_evcbank`` pipelines,
+                                 parameter capture registers
+===============================  ==========================================
+
+The front end reaches each bank in the E0 to E1 stage, and each bank
+returns to the status merge in the E4 to E5 stage.
+
+9.4 Pins
+--------
+
+The pins are placed by side as below. The integration notes give the same
+list for the chip team.
+
+=====  ========  =======  ====================================================
+Side   Layer     Step     Pins
+=====  ========  =======  ====================================================
+west   Metal3    6.3 um   ``clk`` at the middle, ``chg_*`` and ``rst_n``
+                          above it, ``chg_ready`` and ``sts_*`` below it
+north  Metal4    4.8 um   ``hresetn``, AHB-Lite inputs, ``hclk``, ``hwdata``,
+                          AHB-Lite outputs, then ``scan_in[7]`` and
+                          ``scan_out[7]``, from 40 um east of the core's west
+                          edge
+south  Metal4    9.6 um   ``test_mode``, ``scan_en``, then ``scan_in`` and
+                          ``scan_out`` of chains 0 to 6 in pairs
+=====  ========  =======  ====================================================
+
+The link pins span about 0.42 mm around the middle of the west edge and must
+lie within its middle third. The north and south groups must lie within the
+west half of their edges. The floorplan stops with an error where a group
+does not fit. Signals stay on Metal1 to Metal5, and the router uses Metal2 to
+Metal5 above the cells.
+
+10 Timing budgets
+=================
+
+10.1 Clock constraints
+----------------------
+
+The constraints used for the budgets are listed below. Setup is checked at
+the slow corner, hold at the slow and fast corners, with extracted
+parasitics and a 5% derate, early and late.
+
+=========================  =========================  ====================
+Item                       Base                       ECO
+=========================  =========================  ====================
+``clk`` period             6.4 ns                     6.4 ns
+``hclk`` period            10.0 ns                    10.0 ns
+setup uncertainty          0.19 ns                    0.19 ns
+hold uncertainty           0.04 ns                    0.06 ns
+core-net transition        1.5 ns                     1.0 ns
+clock-net transition       1.0 ns (built)             1.0 ns (frozen)
+derate                     5%, early and late         5%, early and late
+shift mode clocks          40 ns                      40 ns
+=========================  =========================  ====================
+
+10.2 Scheduler link
+-------------------
+
+The scheduler takes 65% of the period at each end (4.16 ns), because its
+arbitration fills its cycle. That leaves 2.24 ns inside the block at each
+end, counted from the mean clock arrival at the link registers. The budget
+for the logic and wire inside is derived below. The port-register skew is the
+2% of the period within which the link registers must lie around that mean.
+
+===========================================  ============  ============
+Item                                         Input (ns)    Output (ns)
+===========================================  ============  ============
+period                                       6.40          6.40
+outside delay                                -4.16         -4.16
+setup uncertainty                            -0.19         -0.19
+scan-flop setup (``sg13g2_sdfrbpq_1``)       -0.32
+port-register skew, 2% of the period         -0.13         -0.13
+remaining                                    1.60          1.92
+divided by the 1.05 late derate              1.52          1.83
+flop clock to output                                       -0.45
+left for wire and buffers                    1.52          1.38
+===========================================  ============  ============
+
+That leaves room for one port buffer and the wire to a flop at the pin, not
+for logic. Each link input therefore goes straight to a flop in the west
+band, and each link output comes straight from one. The SRAM strips block
+Metal1 to Metal4, and none lies between these pins and the front end.
+
+10.3 Minimum delay on the inputs
+--------------------------------
+
+The link inputs have a minimum input delay of 0.15 ns, and the AHB-Lite
+inputs 0 ns. A capture register may lie 2% of its period after the mean
+arrival. The minimum delay needed inside is then as below.
+
+=============================  ================  ================
+Figure                         Link, base / ECO  AHB, base / ECO
+=============================  ================  ================
+hold uncertainty               0.04 / 0.06       0.04 / 0.06
+late capture register          0.13              0.20
+flop hold (Liberty, fast)      0.00              0.00
+minimum outside delay          -0.15             0.00
+needed, over the 0.95 derate   0.02 / 0.04       0.25 / 0.27
+=============================  ================  ================
+
+The input buffer of each link pin covers the link. The AHB-Lite inputs need
+a real delay of about 0.27 ns, from the decode logic or from delay cells. The
+ECO's hold fixes land on these same paths, so the placement keeps room for
+them. A strip 60 um deep beside the link registers on the west edge and under
+the AHB-Lite pins on the north edge is held to 50% cell density.
+
+10.4 AHB-Lite
+-------------
+
+The AHB-Lite inputs and outputs have 4.5 ns outside, which leaves 5.5 ns
+inside at 10 ns. After the uncertainty, the scan-flop setup and 2% skew,
+4.79 ns remain, or 4.56 ns after the derate. The address decode, the read mux
+and the write-data bypass into ``hrdata`` fit in that, and the slave can
+register its outputs and answer with zero wait states.
+
+10.5 SRAM paths
+---------------
+
+The read path from a macro to its capture flop and the paths from the bank
+registers into the macros are given with the clock tap in section 8.3.
+Address and data hold into the macros is met by the tap and, at the fast
+corner, by delay cells where the tap falls short.
+
+10.6 Crossings
+--------------
+
+Each path between ``clk`` and ``hclk`` and the path from ``rst_n`` to its
+synchronizer is bounded to one ``clk`` period (6.4 ns) without clock latency,
+and has no hold check. A synchronized bit needs only the bound. A held field
+(the access fields into ``clk``, the read data into ``hclk``) is launched no
+later than its control bit and read at least two edges of the destination
+clock after that bit's first synchronizer stage has captured it. The fields
+therefore have at least 12.8 ns into ``clk`` and 20 ns into ``hclk``. The
+bound of 6.4 ns leaves the difference as margin for the insertion delays that
+it leaves out.
+
+11 Power grid and IR drop
+=========================
+
+11.1 Grid
+---------
+
+The block has one supply, ``VDD`` and ``VSS``, which also feeds the macros'
+``VDD!`` and ``VDDARRAY!``. The grid uses the layers below, and keeps
+TopMetal2 free for the chip.
+
+===========  ==========  ===========================================  ==========
+Layer        Direction   Use                                          Stripes
+===========  ==========  ===========================================  ==========
+Metal1       horizontal  standard-cell rails                          0.44 um
+Metal5       horizontal  over each SRAM, crossing the macros' Metal4  2.0 um,
+                         supply pins                                  11.34 um
+TopMetal1    vertical    full height of the core, joined to the       3.2 um,
+                         rails by via stacks and to the Metal5        60.48 um
+                         stripes
+===========  ==========  ===========================================  ==========
+
+The stripe figures are the width and the pitch of one ``VDD`` and ``VSS``
+pair. The block's supply pins are its TopMetal1 stripes, each a pin over its
+full length, so that the chip's TopMetal2 straps can drop onto them anywhere.
+
+11.2 IR budget
+--------------
+
+The static drop is limited to 2.5% of the supply on each rail, 30 mV at the
+typical 1.2 V. In the chip the drop of its own grid down to these pins adds
+to the block's, so the 2.5% is the block's share from its TopMetal1 pins to
+the cell rails and the macro pins. The estimate below shows where the share
+goes.
+
+=============================================  ================  ==========
+Item                                           Basis             Estimate
+=============================================  ================  ==========
+SRAM power, typical                            datasheet power   0.10 W
+                                               per access
+logic power, typical, at most                  100,000           0.10 W
+                                               instances
+supply current                                 0.2 W / 1.2 V     0.17 A
+via stack and rail drop in the logic band      LEF resistances   under 1 mV
+Metal5 and via drop at the macros              LEF resistances   about 1 mV
+=============================================  ================  ==========
+
+The SRAM figure counts a read and a write of each credit macro in every
+refill, a quarter of the charges in each queue bank, all charges in the EVC
+bank, and one parameter read per refill. The block's own drop is therefore a
+small part of its share. Fed only at the ends of the stripes, the TopMetal1
+stripes of a 3.1 mm core would add about 12 mV, which is why the pins run
+along the full stripes. The measured drop comes from the sign-off record,
+with the workload's activity.
+
+12 ECO revision
+===============
+
+12.1 Changes and freeze
+-----------------------
+
+The production stepping raises the hold uncertainty to 60 ps and lowers the
+core-net transition limit to 1.0 ns. The RTL does not change. The ECO is a
+script on the routed base database, which ``make`` rebuilds from the frozen
+base RTL and scripts. The rules of the ECO are listed below.
+
+===================================  =====================================
+Rule                                 Value
+===================================  =====================================
+hold uncertainty                     0.06 ns
+core-net transition                  1.0 ns
+changes allowed                      added buffers, resized and moved cells
+instances touched                    at most 3% of the base instances
+frozen                               clock tree, SRAM placement, pins, grid
+setup                                no negative slack at 156.25 MHz
+equivalence                          proven against the base netlist
+sign-off                             own configuration, same limits, a
+                                     frozen table and its own targets
+===================================  =====================================
+
+The budget of 3% is counted from the instances of the routed base database.
+At the estimate of 100,000 instances it would be 3,000. Samples ship on the
+base revision, and both revisions are handed off.
+
+12.2 ECO forecast
+-----------------
+
+The base revision is closed to its own limits, but its sign-off record must
+also give the ECO forecast below, taken at the slow and the fast corner.
+
+============================================  ============================
+Count                                         Meaning
+============================================  ============================
+nets above 1.0 ns transition                  each needs a buffer or a
+                                              resize in the ECO
+hold endpoints with less than 20 ps of slack  each fails at 60 ps and
+                                              needs a delay cell
+forecast                                      sum of the two, as a share
+                                              of the base instances
+============================================  ============================
+
+The base flow chooses its slew and hold margins so that the forecast stays
+under 1.5% of instances, half of the ECO's budget. The clock tree is already
+built to 1.0 ns, and no clock net can appear in the first count. The
+forecast and the counts that the ECO then needed stand in the run records of
+both revisions.
