@@ -1,0 +1,170 @@
+// ============================================================================
+// hts_front.sv  Charge link, slot control and operation broadcast
+// ============================================================================
+
+module hts_front
+  import hts_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n_sync,
+
+  // Scheduler link
+  input  logic        chg_valid,
+  input  logic [9:0]  chg_queue,
+  input  logic [7:0]  chg_evc,
+  input  logic [3:0]  chg_port,
+  input  logic [13:0] chg_len,
+  output logic        chg_ready,
+
+  // Configuration access
+  input  logic        cfg_req,
+  input  logic        cfg_write,
+  input  logic [2:0]  cfg_table,
+  input  logic [9:0]  cfg_row,
+  input  logic [63:0] cfg_wdata,
+  output logic        cfg_take,
+
+  // Slot phase, sweep row and initialization
+  input  logic        charge_cycle,
+  input  logic [7:0]  sweep_row,
+  input  logic        init_done,
+
+  // Operation broadcast in E0
+  output logic        op_charge,
+  output logic        op_refill,
+  output logic        op_init,
+  output logic        op_cfg,
+  output logic        op_write,
+  output logic [2:0]  op_table,
+  output logic [9:0]  op_queue,
+  output logic [7:0]  op_evc,
+  output logic [3:0]  op_port,
+  output logic [31:0] op_operand,
+  output logic [63:0] op_wdata,
+  output logic [7:0]  op_overhead
+);
+
+  // ==========================================================================
+  // Slot control
+  // ==========================================================================
+
+  // The next cycle ends in a charge edge when this one does not. That slot
+  // goes to configuration if a request was waiting, else to the link.
+  logic charge_next;
+
+  assign charge_next = ~charge_cycle;
+
+  always_ff @(posedge clk or negedge rst_n_sync) begin
+    if (!rst_n_sync) begin
+      chg_ready <= 1'b0;
+      cfg_take <= 1'b0;
+    end else begin
+      chg_ready <= charge_next & init_done & ~cfg_req;
+      cfg_take <= charge_next & init_done & cfg_req;
+    end
+  end
+
+  // ==========================================================================
+  // Link and configuration registers E0
+  // ==========================================================================
+
+  logic        link_valid;
+  logic [9:0]  link_queue;
+  logic [7:0]  link_evc;
+  logic [3:0]  link_port;
+  logic [13:0] link_len;
+  logic        config_valid;
+  logic        config_write;
+  logic [2:0]  config_table;
+  logic [9:0]  config_row;
+  logic [63:0] config_wdata;
+
+  always_ff @(posedge clk or negedge rst_n_sync) begin
+    if (!rst_n_sync) begin
+      link_valid <= 1'b0;
+      config_valid <= 1'b0;
+    end else begin
+      link_valid <= chg_valid & chg_ready;
+      config_valid <= cfg_req & cfg_take;
+    end
+  end
+
+  // Loaded on every edge, so the link inputs reach their flops without a
+  // mux. The valid bits above qualify them.
+  always_ff @(posedge clk) begin
+    link_queue <= chg_queue;
+    link_evc <= chg_evc;
+    link_port <= chg_port;
+    link_len <= chg_len;
+    config_write <= cfg_write;
+    config_table <= cfg_table;
+    config_row <= cfg_row;
+    config_wdata <= cfg_wdata;
+  end
+
+  // ==========================================================================
+  // Port overheads
+  // ==========================================================================
+
+  // Written at E1 of the access, so the next accepted charge already adds
+  // the new value. The initialization pass clears them with the tables.
+  logic [7:0] overheads [16];
+
+  always_ff @(posedge clk) begin
+    if (config_valid && config_write && config_table == TABLE_PORT_OVERHEAD) begin
+      overheads[config_row[3:0]] <= config_wdata[7:0];
+    end else if (!init_done) begin
+      overheads[sweep_row[3:0]] <= 8'd0;
+    end
+  end
+
+  // ==========================================================================
+  // Charge amount
+  // ==========================================================================
+
+  logic [14:0] cost;
+  logic [AMOUNT_WIDTH-1:0] amount;
+
+  assign cost = {1'b0, link_len} + {7'd0, overheads[link_port]};
+  assign amount = {cost, 4'd0};
+
+  // ==========================================================================
+  // Broadcast
+  // ==========================================================================
+
+  assign op_charge = link_valid;
+  assign op_cfg = config_valid;
+  assign op_refill = charge_cycle & init_done;
+  assign op_init = ~init_done;
+  assign op_write = config_write;
+  assign op_table = config_table;
+  assign op_wdata = config_wdata;
+  assign op_overhead = overheads[config_row[3:0]];
+
+  always_comb begin
+    if (link_valid) begin
+      op_queue = link_queue;
+      op_evc = link_evc;
+      op_port = link_port;
+      op_operand = {13'd0, amount};
+    end else if (config_valid) begin
+      op_queue = config_row;
+      op_evc = config_row[7:0];
+      op_port = config_row[3:0];
+      op_operand = config_wdata[31:0];
+    end else begin
+      op_queue = {2'd0, sweep_row};
+      op_evc = sweep_row;
+      op_port = sweep_row[3:0];
+      op_operand = config_wdata[31:0];
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  one_operation: assert property (@(posedge clk) disable iff (!rst_n_sync) (3'(op_charge) + 3'(op_refill) + 3'(op_init) + 3'(op_cfg) <= 3'd1));
+  ready_or_take: assert property (@(posedge clk) disable iff (!rst_n_sync) !(chg_ready && cfg_take));
+
+endmodule

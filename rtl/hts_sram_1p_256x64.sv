@@ -1,0 +1,42 @@
+// ============================================================================
+// hts_sram_1p_256x64.sv  Single-port parameter SRAM
+// ============================================================================
+
+module hts_sram_1p_256x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  logic memory_enable;
+  logic read_enable;
+
+  // Disabled during scan shift
+  assign memory_enable = enable & ~scan_en;
+  assign read_enable = ~write;
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (memory_enable),
+    .A_WEN       (write),
+    .A_REN       (read_enable),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+endmodule
