@@ -1,0 +1,62 @@
+# ============================================================================
+# synth.tcl  Synthesis of hts with gatesyn
+# ============================================================================
+
+set netlist  [lindex $argv 0]
+set reports  [lindex $argv 1]
+set sources  [lrange $argv 2 end]
+
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# The standard cells come first, because the first library sets the units.
+read_liberty $::env(LIB_SLOW)
+foreach lib $::env(MACRO_LIBS_SLOW) {
+    read_liberty $lib
+}
+
+# Without the technology LEF the wires come from the library's wire load
+# model, which more than doubles the netlist.
+read_lef -tech $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
+
+# ----------------------------------------------------------------------------
+# Register policy
+# ----------------------------------------------------------------------------
+
+# Registers keep the RTL's names and polarity, and constant or equal ones
+# are not merged, so that the netlist pairs with the RTL register by register.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+read_rtl -top hts {*}$sources
+read_sdc -read_dir $::env(SIGNOFF_DIR) $::env(SDC_FUNC)
+
+# The clock gates are instantiated cells, and an idle one must stay.
+set_dont_touch [get_cells -hierarchical *u_clock_gate.u_cell]
+
+synthesize -effort $::env(SYNTH_EFFORT)
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+file mkdir $reports
+report_results                         > $reports/synth_results.rpt
+report_cell_usage                      > $reports/synth_cells.rpt
+report_design_area                     > $reports/synth_area.rpt
+report_checks -path_count 20 -group_path_count 5 > $reports/synth_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/synth_drv.rpt
+
+write_netlist $netlist
