@@ -23,20 +23,43 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 6.4, "target_ns": 6.4},
-    {"port": "hclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 6.4,
+      "target_ns": 6.4
+    },
+    {
+      "port": "hclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "hts_tb",
-    "files": ["tb/hts_tb_pkg.sv", "tb/hts_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/hts_tb_pkg.sv",
+      "tb/hts_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/hts_model.py",
@@ -46,7 +69,18 @@
     "RM_IHPSG13_1P_256x48_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/hts_func.sdc", "constraints/hts_shift.sdc"]},
-  "goal": {"figure": "die_area_um2", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/hts_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "die_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

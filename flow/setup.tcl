@@ -1,0 +1,52 @@
+# ============================================================================
+# setup.tcl  Libraries, design and timing setup for every stage
+# ============================================================================
+
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+
+read_liberty $::env(LIB_SLOW)
+foreach lib $::env(MACRO_LIBS_SLOW) {
+    read_liberty $lib
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+if {[info exists ::env(FLOW_NETLIST)]} {
+    read_verilog $::env(FLOW_NETLIST)
+    link_design hts
+} else {
+    read_db $::env(FLOW_DB)
+}
+
+read_sdc $::env(SDC_FUNC)
+
+# ----------------------------------------------------------------------------
+# Parasitics and cells
+# ----------------------------------------------------------------------------
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+set scan_twin {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}

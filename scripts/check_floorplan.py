@@ -1,0 +1,355 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py  Placed design against the floorplan and scan targets
+# ============================================================================
+
+import argparse
+import re
+import sys
+import tomllib
+from collections import defaultdict
+
+ASPECT = 1.4
+UTILIZATION = 0.62
+DIE_LIMIT_UM2 = 7.0e6
+SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
+CHAINS = {"clk": range(0, 7), "hclk": range(7, 8)}
+ORIENTATION = {"R0": "N", "MX": "FS"}
+LINK_DEPTH = 120.0
+
+
+def fail(problems, text):
+    problems.append(text)
+
+
+# ----------------------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------------------
+
+def read_lef_sizes(paths):
+    sizes, block = {}, set()
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif macro and words[:1] == ["SIZE"]:
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and words[:2] == ["CLASS", "BLOCK"]:
+                block.add(macro)
+    return sizes, block
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    rows = [(float(x) / units, float(y) / units, int(n), float(step) / units)
+            for x, y, n, step in re.findall(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\S+) 0", text, re.M)]
+    section = lambda name: re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.M | re.S).group(1)
+    components = {}
+    for name, master, x, y, orient in re.findall(r"^\s+- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \) (\S+)",
+                                                section("COMPONENTS"), re.M):
+        components[name] = (master, float(x) / units, float(y) / units, orient)
+    pins = {}
+    for block in section("PINS").split(";\n"):
+        match = re.search(r"- (\S+) \+ NET", block)
+        if not match:
+            continue
+        layers = re.findall(r"\+ LAYER (\S+)", block)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", block)
+        use = re.search(r"\+ USE (\S+)", block)
+        pins[match.group(1)] = (layers, place and (float(place.group(1)) / units, float(place.group(2)) / units),
+                                use.group(1) if use else "SIGNAL")
+    blockages = [(kind.strip(), [float(v) / units for v in box])
+                 for kind, *box in re.findall(r"- PLACEMENT ((?:\+ \S+ (?:\S+ )?)*)RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)",
+                                              section("BLOCKAGES") if "BLOCKAGES" in text else "")]
+    nets = {}
+    for block in section("NETS").split(";\n"):
+        match = re.match(r"\s*- (\S+)", block)
+        if match:
+            nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", block.split("\n  +")[0].split(" + ")[0])
+    special_layers = {layer for layer, width in re.findall(r"(?:NEW|ROUTED) (\S+) (\d+)", section("SPECIALNETS"))
+                      if int(width) > 0}
+    return die, rows, components, pins, blockages, nets, special_layers
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+def check_outline(problems, die, rows, components, sizes, blocks):
+    width, height = die[2] - die[0], die[3] - die[1]
+    if width * height > DIE_LIMIT_UM2:
+        fail(problems, f"die of {width * height:.0f} um2 is over 7 mm2")
+    if abs(height / width - ASPECT) > 0.01 * ASPECT:
+        fail(problems, f"die is {height / width:.3f}:1, not {ASPECT}:1")
+    core = [min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[0] + r[2] * r[3] for r in rows), max(r[1] for r in rows) + 3.78]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    unknown = sorted({m for m, *_ in components.values() if m not in sizes})
+    if unknown:
+        fail(problems, f"masters without a LEF view: {unknown[:3]}")
+    cells = sum(sizes[m][0] * sizes[m][1] for m, *_ in components.values() if m in sizes)
+    macros = [(y, y + sizes[m][1]) for m, x, y, _ in components.values() if m in blocks]
+    span = max(top for _, top in macros) - min(bottom for bottom, _ in macros) if macros else 0.0
+    utilization = cells / core_area
+    print(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, utilization {100 * utilization:.1f}%")
+    if utilization > UTILIZATION + 0.08:
+        fail(problems, f"utilization {100 * utilization:.1f}% is far over the {100 * UTILIZATION:.0f}% start")
+    if utilization < UTILIZATION - 0.02 and core[3] - core[1] - span > 2 * 3.78:
+        fail(problems, f"utilization {100 * utilization:.1f}% is under target and the SRAM column does not set the height")
+    return core
+
+
+def check_column(problems, core, components, sizes, blocks, plan):
+    macros = sorted(((name, *value) for name, value in components.items() if value[0] in blocks),
+                    key=lambda item: -item[3])
+    if len(macros) != len(plan):
+        fail(problems, f"{len(macros)} macros placed, the column plan has {len(plan)}")
+        return
+    for (name, master, x, y, orient), (want_master, pattern, want_orient) in zip(macros, plan):
+        label = name.replace("\\", "")
+        if master != want_master or not re.fullmatch(pattern, label):
+            fail(problems, f"column out of order: {label} ({master}) stands where {pattern} belongs")
+        if orient != ORIENTATION[want_orient]:
+            fail(problems, f"{label} is {orient}, the plan has {want_orient}")
+        if abs(x + sizes[master][0] - core[2]) > 0.01:
+            fail(problems, f"{label} is not against the east edge of the core")
+    for (upper, *u), (lower, *l) in zip(macros, macros[1:]):
+        gap = u[2] - (l[2] + sizes[l[0]][1])
+        if gap < -0.001:
+            fail(problems, f"{upper} overlaps {lower}")
+    if macros[0][3] + sizes[macros[0][1]][1] > core[3] + 0.01 or macros[-1][3] < core[1] - 0.01:
+        fail(problems, "the column leaves the core")
+
+
+def check_keepouts(problems, rows, components, sizes, blocks, blockages, channels):
+    macros = [(x, y, x + sizes[m][0], y + sizes[m][1]) for m, x, y, _ in components.values() if m in blocks]
+    for name, (master, x, y, _) in components.items():
+        if master in blocks or master not in sizes:
+            continue
+        w, h = sizes[master]
+        for box in macros:
+            if x < box[2] and x + w > box[0] and y < box[3] + 1.0 and y + h > box[1] - 1.0:
+                fail(problems, f"cell {name} stands within 1 um of a macro")
+                break
+    mouths = [box for kind, box in blockages if "SOFT" in kind]
+    if len(mouths) < channels:
+        fail(problems, f"{len(mouths)} soft blockages, want one at each of the {channels} channel mouths")
+
+
+def check_hold_room(problems, components, sizes, nets, room):
+    drivers, loads, port_nets = {}, defaultdict(list), {}
+    for net, terms in nets.items():
+        for inst, pin in terms:
+            if inst == "PIN":
+                port_nets[pin] = net
+            else:
+                loads[net].append((inst, pin))
+    rows = defaultdict(list)
+    for name, (master, x, y, _) in components.items():
+        if master in sizes:
+            rows[round(y, 3)].append((x, x + sizes[master][0], name))
+    for row in rows.values():
+        row.sort()
+    registers = set()
+    for port, net in port_nets.items():
+        todo = [net] if port.startswith("chg_") else []
+        while todo:
+            for inst, pin in loads[todo.pop()]:
+                master = components.get(inst, ("",))[0]
+                if master.startswith("sg13g2_buf") and pin == "A":
+                    todo.extend(n for n, terms in nets.items() if (inst, "X") in terms)
+                elif master.startswith("sg13g2_sdf") and pin == "D":
+                    registers.add(inst)
+    tight = 0
+    for name in registers:
+        master, x, y, _ = components[name]
+        row = rows[round(y, 3)]
+        index = next(i for i, item in enumerate(row) if item[2] == name)
+        left = row[index][0] - row[index - 1][1] if index > 0 else room
+        right = row[index + 1][0] - row[index][1] if index + 1 < len(row) else room
+        if min(left, right) < room - 0.01:
+            tight += 1
+    far = [name for name in registers if components[name][1] > LINK_DEPTH]
+    print(f"link registers: {len(registers)}, {tight} without room for a hold buffer on both sides, "
+          f"{len(far)} over {LINK_DEPTH:.0f} um from the west edge")
+    if not registers or tight:
+        fail(problems, f"{tight} of {len(registers)} link registers lack {room} um free on each side")
+    if far:
+        fail(problems, f"{len(far)} link registers stand over {LINK_DEPTH:.0f} um from the west edge, such as {far[0]}")
+
+
+def check_pins(problems, die, pins):
+    width, height = die[2], die[3]
+    sides = {}
+    for name, (layers, place, use) in pins.items():
+        if use in ("POWER", "GROUND"):
+            if set(layers) != {"TopMetal1"}:
+                fail(problems, f"supply pin {name} is on {sorted(set(layers))}, not TopMetal1")
+            continue
+        if not place:
+            fail(problems, f"pin {name} is not placed")
+            continue
+        if not set(layers) <= SIGNAL_LAYERS:
+            fail(problems, f"pin {name} is on {layers}")
+        x, y = place
+        side = "west" if x < 1 else "east" if x > width - 1 else "south" if y < 1 else "north"
+        sides[name] = (side, x, y)
+    for name, (side, x, y) in sides.items():
+        base = re.sub(r"\[\d+\]$", "", name)
+        if re.match(r"(chg_|sts_)|clk$|rst_n$", name):
+            if side != "west" or not height / 3 <= y <= 2 * height / 3:
+                fail(problems, f"pin {name} is not in the middle third of the west edge")
+        elif name.startswith("h") or name in ("scan_in[7]", "scan_out[7]"):
+            if side != "north" or x > width / 2:
+                fail(problems, f"pin {name} is not in the west half of the north edge")
+        elif base in ("scan_in", "scan_out", "scan_en", "test_mode"):
+            if side != "south" or x > width / 2:
+                fail(problems, f"pin {name} is not in the west half of the south edge")
+        else:
+            fail(problems, f"pin {name} has no side in the plan")
+
+
+def clock_domain(net, drivers, inst_pins, port_nets):
+    for _ in range(20):
+        for clock in ("clk", "hclk"):
+            if port_nets.get(clock) == net:
+                return clock
+        if net not in drivers:
+            return None
+        inst, master = drivers[net]
+        net = inst_pins[inst].get("CLK" if "gcp" in master else "A")
+    return None
+
+
+def check_scan(problems, components, nets):
+    inst_pins = defaultdict(dict)
+    drivers, loads, port_nets = {}, defaultdict(list), {}
+    for net, terms in nets.items():
+        for inst, pin in terms:
+            if inst == "PIN":
+                port_nets[pin] = net
+                continue
+            inst_pins[inst][pin] = net
+            master = components.get(inst, ("",))[0]
+            if pin in ("X", "Y", "Q", "GCLK", "L_LO", "L_HI"):
+                drivers[net] = (inst, master)
+            else:
+                loads[net].append((inst, master, pin))
+    flops = {name for name, value in components.items() if value[0].startswith("sg13g2_sdf")}
+    plain = [name for name, value in components.items() if re.match(r"sg13g2_df", value[0])]
+    if plain:
+        fail(problems, f"{len(plain)} flops are not scan flops, such as {plain[0]}")
+
+    # Scan data reached from a net through buffers, and the ports on the way.
+    def reach(net):
+        found, ports, todo, seen = [], set(), [net], set()
+        while todo:
+            net = todo.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            ports |= {port for port, port_net in port_nets.items() if port_net == net}
+            for inst, master, pin in loads[net]:
+                if pin == "SCD" and inst in flops:
+                    found.append(inst)
+                elif pin == "A" and master.startswith("sg13g2_buf"):
+                    todo.append(inst_pins[inst].get("X"))
+                elif pin == "A" and master.startswith("sg13g2_inv"):
+                    todo.append(inst_pins[inst].get("Y"))
+        return found, ports
+
+    on_chain = set()
+    for domain, numbers in CHAINS.items():
+        for chain in numbers:
+            net = port_nets.get(f"scan_in[{chain}]")
+            length, last = 0, None
+            while length <= len(flops):
+                found, ports = reach(net)
+                if len(found) > 1:
+                    fail(problems, f"chain {chain} forks after {last}")
+                    break
+                if not found:
+                    if length and f"scan_out[{chain}]" not in ports:
+                        fail(problems, f"chain {chain} does not end at scan_out[{chain}]")
+                    break
+                last = found[0]
+                on_chain.add(last)
+                length += 1
+                clock = clock_domain(inst_pins[last].get("CLK"), drivers, inst_pins, port_nets)
+                if clock != domain:
+                    fail(problems, f"chain {chain} of {domain} holds {last}, clocked by {clock}")
+                    break
+                net = inst_pins[last].get("Q")
+            if length == 0:
+                fail(problems, f"chain {chain} of {domain} holds no flop")
+                continue
+            if "sync.first_stage" in last.replace("\\", ""):
+                fail(problems, f"chain {chain} ends on the synchronizer stage {last}")
+            print(f"chain {chain} ({domain}): {length} flops")
+    if flops - on_chain:
+        fail(problems, f"{len(flops - on_chain)} scan flops are on no chain")
+
+
+def check_settings(problems, settings, limits, special_layers):
+    floorplan = open(settings["floorplan"]).read()
+    for name, want in (("utilization", UTILIZATION), ("aspect", ASPECT)):
+        match = re.search(rf"^set {name}\s+(\S+)", floorplan, re.M)
+        if not match or abs(float(match.group(1)) - want) > 1e-9:
+            fail(problems, f"floorplan setting {name} is not {want}")
+    top = limits["routing"]["top_layer"]
+    for path in (settings["floorplan"], settings["place"]):
+        for low, high in re.findall(r"set_routing_layers -signal (\S+)-(\S+)", open(path).read()):
+            if high != top:
+                fail(problems, f"{path} routes signals up to {high}, the limit is {top}")
+    if not special_layers <= {"Metal1", "Metal5", limits["routing"]["top_supply_layer"]}:
+        fail(problems, f"the grid uses {sorted(special_layers)}")
+    commands = [line for line in open(settings["pdn"]) if not line.lstrip().startswith("#")]
+    if any("TopMetal2" in line for line in commands):
+        fail(problems, "the grid script puts a supply on TopMetal2")
+
+
+def read_plan(path):
+    text = open(path).read()
+    body = re.search(r"set column_plan \{(.*?)\n\}", text, re.S).group(1)
+    plan = []
+    for master, pattern in re.findall(r"\{(RM_\S+) (\S+)\}", body):
+        regex = re.escape(pattern).replace(r"\?", ".").replace(r"\*", ".*")
+        plan.append((master, regex, "R0" if len(plan) % 2 == 0 else "MX"))
+    return plan
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--flow", default="flow")
+    parser.add_argument("--limits", default="signoff/hts.limits.toml")
+    args = parser.parse_args()
+
+    sizes, blocks = read_lef_sizes(args.lef)
+    die, rows, components, pins, blockages, nets, special_layers = read_def(args.def_file)
+    limits = tomllib.load(open(args.limits, "rb"))
+    plan = read_plan(f"{args.flow}/macros.tcl")
+    settings = {stage: f"{args.flow}/{stage}.tcl" for stage in ("floorplan", "place", "pdn")}
+
+    problems = []
+    core = check_outline(problems, die, rows, components, sizes, blocks)
+    check_column(problems, core, components, sizes, blocks, plan)
+    check_keepouts(problems, rows, components, sizes, blocks, blockages, len(plan) // 2)
+    check_hold_room(problems, components, sizes, nets, 4.32)
+    check_pins(problems, die, pins)
+    check_scan(problems, components, nets)
+    check_settings(problems, settings, limits, special_layers)
+
+    for problem in problems:
+        print(f"FAIL {problem}")
+    print(f"check_floorplan: {len(problems)} problems")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
