@@ -56,9 +56,17 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=config +seed=2",
+      "+test=buckets +seed=3",
+      "+test=tables +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=fabric_reset +seed=6",
+      "+test=both_reset +seed=7",
+      "+test=random +seed=8",
+      "+test=random +seed=9 +test_mode"
     ]
   },
   "spec": "doc/spec.rst",
