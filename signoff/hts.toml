@@ -71,3 +71,29 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the core reset synchronizer, and rst_n is held static while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_cdc.request", "u_cfg.xfer_ack", "u_init.init_done"]
+reason = "request, acknowledge and core-ready levels of the configuration handshake, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_cdc.xfer_write", "u_cfg_cdc.xfer_table", "u_cfg_cdc.xfer_row", "u_cfg_cdc.xfer_wdata"]
+to     = ["u_cfg.cfg_write", "u_cfg.cfg_table", "u_cfg.cfg_row", "u_cfg.cfg_wdata"]
+reason = "access fields held in hclk while the request is high, taken in clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.xfer_rdata"]
+to     = ["u_ahb.rdata_lo", "u_ahb.rdata_hi"]
+reason = "read data held in clk while the acknowledge is high, taken in hclk on the synchronized acknowledge"
+
+# -----------------------------------------------------------------------------
+# Decks
+# -----------------------------------------------------------------------------
+
+# The kit's extra rules run on one core for over an hour at this die size;
+# a release of over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false
