@@ -84,13 +84,14 @@ R12    The plan does not say how the   moderate  A queue is eligible only when  
        whether zero is eligible, so              EVCs and ports too
        two readings give different               (Interface 2.1).
        status words.
-R13    A fabric reset during the       serious   The core drops an unissued      bench run test=both_reset
-       initialization pass leaves the            access when its synchronized
-       core holding a waiting access,            request falls, never
-       which a later table write can             acknowledges an access whose
-       corrupt or whose acknowledge              request it saw fall, and the
-       completes the later write.                fabric raises a request only
-                                                 while its synchronized
+R13    A fabric reset during the       serious   The core starts no access       bench runs test=both_reset
+       initialization pass leaves the            before it is initialized,       and test=fabric_reset
+       core holding a waiting access,            finishes every started access
+       which a later table write can             whole in its reserved slot,
+       corrupt or whose acknowledge              never acknowledges an access
+       completes the later write.                whose request it saw fall, and
+                                                 the fabric raises a request
+                                                 only while its synchronized
                                                  acknowledge is low
                                                  (Design 7.2).
 =====  ==============================  ========  ==============================  ==========================

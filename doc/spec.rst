@@ -449,9 +449,12 @@ that no access is lost or mixed across the reset:
 - The access fields are copied into ``hts_cfg_cdc`` when the request rises,
   and the copy has no reset. The core copies them again when it starts the
   access, so it never sees a mix of old and cleared fields.
-- The core drops an access that it has not yet issued when its synchronized
-  request falls. An access that it has issued is finished whole but never
-  acknowledged, because the core saw its request fall.
+- The core starts an access only once it is initialized, so a request
+  withdrawn during the initialization pass is never seen. An access that it
+  has started is always carried into the charge slot that the front end
+  reserves for it, and is finished whole, but it is never acknowledged if
+  the core saw its request fall. A slot with ``chg_ready`` low therefore
+  always carries an access.
 - The fabric raises a new request only while its synchronized acknowledge is
   low, so an acknowledge left over from before the reset cannot complete a
   new access.

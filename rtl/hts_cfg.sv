@@ -43,9 +43,10 @@ module hts_cfg (
   assign transfer = cfg_req & cfg_take;
   assign finish = waiting & cfg_done;
 
-  // A request that falls before the transfer is dropped. One that falls after
-  // it is finished in the pipeline but never acknowledged, so that no stale
-  // acknowledge can complete the next request.
+  // An access once started is always carried into the slot that the front
+  // end reserves for it, so a slot with chg_ready low never goes empty. If
+  // its request falls meanwhile, the access is finished but never
+  // acknowledged, so that no stale acknowledge can complete the next request.
   always_ff @(posedge clk or negedge rst_n_sync) begin
     if (!rst_n_sync) begin
       cfg_req <= 1'b0;
@@ -53,9 +54,9 @@ module hts_cfg (
       cancelled <= 1'b0;
       xfer_ack <= 1'b0;
     end else begin
-      cfg_req <= start | (cfg_req & ~cfg_take & xfer_req);
+      cfg_req <= start | (cfg_req & ~cfg_take);
       waiting <= transfer | (waiting & ~cfg_done);
-      cancelled <= (transfer | (waiting & ~cfg_done)) & (cancelled | ~xfer_req);
+      cancelled <= ~finish & (cfg_req | waiting) & (cancelled | ~xfer_req);
       xfer_ack <= (finish & ~cancelled & xfer_req) | (xfer_ack & xfer_req);
     end
   end
