@@ -81,7 +81,7 @@ Reset         Assertion               Deassertion                 Minimum
 ============  ======================  ==========================  ===========
 
 Both minimum lengths hold with ``clk`` running. After ``rst_n`` the block
-clears its tables and raises ``chg_ready`` within 280 ``clk`` cycles, and
+clears its tables and raises ``chg_ready`` 258 ``clk`` cycles later, and
 the scheduler must not depend on ``chg_ready`` before that.
 ``STATUS.READY`` tells software the same. After ``hresetn`` the slave answers
 a transfer in its first cycle. ``hresetn`` is timed as an AHB-Lite input, so

@@ -283,13 +283,15 @@ row with unused bits zero.
 -------------------
 
 Software writes ``WDATA_LO`` and ``WDATA_HI`` for a write, then ``CMD``, and
-polls ``STATUS.BUSY`` until it is low. ``RDATA_LO`` and ``RDATA_HI`` then
-hold the row for a read. The access fields are copied when the access
+polls ``STATUS.BUSY`` until it is low. BUSY then stays low until the next
+write to ``CMD``, and ``RDATA_LO`` and ``RDATA_HI`` hold the row for a read. The access fields are copied when the access
 starts, so the write data registers may be rewritten while BUSY is high
 without effect on the access in progress.
 
 An access to tables 0 to 6 takes one charge slot of the core and acts at that
-slot edge, in the order of section 2.4. A read returns the row after all
+slot edge, in the order of section 2.4. A charge slot with ``chg_ready`` low
+after the initialization pass always carries an access, also one whose
+fabric side a fabric reset has since cleared. A read returns the row after all
 operations with an earlier slot edge. A write to table 7 takes a charge slot
 too, and the new overhead applies from the next accepted charge. The
 handshake between the clocks spaces accesses so that at most one charge slot
@@ -308,9 +310,10 @@ low for at least 4 ``clk`` cycles, with ``clk`` running.
 
 While the core is in reset, ``chg_ready`` and ``sts_valid`` are low. After
 the release, the initialization pass writes zero to every credit and
-parameter row in 256 cycles plus the pipeline depth, and ``chg_ready`` first
-rises no later than 280 cycles after the first ``clk`` edge at which
-``rst_n`` is high. Port credits, port parameters and overheads are zero too.
+parameter row in 256 cycles, and ``chg_ready`` is first high exactly 258
+cycles after the first ``clk`` edge at which ``rst_n`` is high (256 with
+``test_mode`` high, which bypasses the synchronizer). The writes still in
+the pipeline are forwarded to every later operation. Port credits, port parameters and overheads are zero too.
 The first sweep word then reports row 0, and the sweep continues from there.
 Every bucket is ineligible until it is configured.
 

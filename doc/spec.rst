@@ -374,11 +374,12 @@ Step                                         Cycles      Edges
 reset synchronizer release                   2           1 to 2
 rows 0 to 255 issued, pass ends              256         3 to 258
 ``chg_ready`` register                       1           259
-slot phase aligned to a charge edge          up to 1     260
 ===========================================  ==========  ==========
 
-``chg_ready`` therefore rises at most 259 cycles after edge 1, against the
-bound of 280 cycles in the interface specification, a margin of 21 cycles.
+``chg_ready`` is therefore registered high at edge 259, exactly 258 cycles
+after edge 1, as the interface specification states. The slot phase is reset
+with the core, so the count never varies, and with ``test_mode`` high the
+synchronizer's two edges drop out.
 It rises while the last clears are still in the pipeline. Forwarding orders
 them ahead of later operations on their rows, and no wait is needed. The
 sweep then starts at row 0, which the first sweep word reports. A

@@ -639,6 +639,8 @@ module hts_tb;
       max_ready_low = int'(p - release_edge);
     if (p - release_edge > 280)
       fail($sformatf("chg_ready rose at edge %0d, %0d cycles after the release", p, p - release_edge));
+    if (p - release_edge != (test_mode ? 256 : 258))
+      fail($sformatf("chg_ready rose %0d cycles after the release, not exactly %0d", p - release_edge, test_mode ? 256 : 258));
     if (trace_on)
       $display("TRACE %0d INIT", p);
     set_expect(p, EXPECT_TENTATIVE, '0);
@@ -1236,6 +1238,13 @@ module hts_tb;
         finish_run();
       end
     end while (status[0] !== 1'b0 || fabric_access != null);
+
+    // BUSY stays low from the end of an access until the next CMD
+    repeat (3) begin
+      ahb_read(REG_STATUS, status);
+      if (status[0] !== 1'b0 && fabric_access == null)
+        fail("STATUS.BUSY rose again with no CMD written");
+    end
   endtask
 
   function automatic logic [31:0] command(bit write, int table_id, int row);
