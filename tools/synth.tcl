@@ -46,7 +46,8 @@ read_sdc -read_dir $::env(SIGNOFF_DIR) $::env(SDC_FUNC)
 # The clock gates are instantiated cells, and an idle one must stay.
 set_dont_touch [get_cells -hierarchical *u_clock_gate.u_cell]
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages beside the netlist guide the equivalence check.
+synthesize -effort $::env(SYNTH_EFFORT) -stages [file rootname $netlist]_stages
 
 # ----------------------------------------------------------------------------
 # Results
