@@ -23,6 +23,7 @@ SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 SC_LEF   := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 
@@ -31,6 +32,7 @@ MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHP
 # slip for the PDK's 0.064 pF, which no wire meets.
 MACRO_LEFS      := $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef)
 MACRO_LIBS_SLOW := $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+MACRO_LIBS_FAST := $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
 # ----------------------------------------------------------------------------
 # Cells kept out
@@ -50,14 +52,23 @@ SYNTH_DONT_USE  := $(LAYOUT_DONT_USE) sg13g2_sdf* sg13g2_dlygate*
 # ----------------------------------------------------------------------------
 
 RTL       := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds)
+# The SRAM layouts hold empty placeholder cells of their own.
+GDS_ALLOW_EMPTY := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
 SDC_FUNC  := constraints/hts_func.sdc
 SDC_SHIFT := constraints/hts_shift.sdc
 
 FLOW_COMMON    := flow/setup.tcl $(SDC_FUNC) tools/tools.mk
 FLOORPLAN_TCL  := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_TCL      := flow/place.tcl flow/scan_stitch.tcl
+CTS_TCL        := flow/cts.tcl flow/macros.tcl $(SDC_SHIFT)
 
 export THREADS PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW MACRO_LEFS MACRO_LIBS_SLOW SDC_FUNC SDC_SHIFT SYNTH_EFFORT
+export LIB_FAST MACRO_LIBS_FAST CTS_ARGS
+
+# Stages behind the clock tree time both corners, with the tree's latencies.
+TREE_ENV := FLOW_CORNERS="slow fast" FLOW_TREE_BUILT=1
 export SIGNOFF_DIR := /opt/signoff
 
 # ----------------------------------------------------------------------------
@@ -78,8 +89,12 @@ endef
 $(eval $(call stamp_rule,synth,$(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(LIB_SLOW) $(MACRO_LIBS_SLOW) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(THREADS)))
 $(eval $(call stamp_rule,floorplan,$(BUILD)/synth.v $(FLOW_COMMON) $(FLOORPLAN_TCL),$(MACRO_LEFS) $(LAYOUT_DONT_USE),$(BUILD)/synth.v))
 $(eval $(call stamp_rule,place,$(BUILD)/floorplan.odb $(FLOW_COMMON) $(PLACE_TCL),$(LAYOUT_DONT_USE),$(BUILD)/floorplan.odb))
+$(eval $(call stamp_rule,cts,$(BUILD)/place.odb $(FLOW_COMMON) $(CTS_TCL) $(LIB_FAST) $(MACRO_LIBS_FAST),$(LAYOUT_DONT_USE) $(CTS_ARGS),$(BUILD)/place.def))
+$(eval $(call stamp_rule,grt,$(BUILD)/cts.odb $(FLOW_COMMON) flow/global_route.tcl,$(LAYOUT_DONT_USE),$(BUILD)/cts.odb))
+$(eval $(call stamp_rule,route,$(BUILD)/grt.odb $(FLOW_COMMON) flow/detail_route.tcl,$(LAYOUT_DONT_USE),$(BUILD)/grt.odb))
+$(eval $(call stamp_rule,final,$(BUILD)/route.odb $(FLOW_COMMON) flow/final.tcl flow/stream_gds.py,$(GDS_FILES),$(BUILD)/route.def))
 
-.PHONY: FORCE all synth floorplan place early picture check-floorplan test-check-floorplan elab ci versions clean
+.PHONY: FORCE all synth floorplan place cts global-route route final views figures layout-checks test-layout-checks signoff early picture check-floorplan test-check-floorplan elab ci versions clean
 
 all: place
 
@@ -116,6 +131,47 @@ $(BUILD)/place.def: $(STAMP)/place.sha
 	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(BUILD)/floorplan.odb FLOW_OUT=$(BUILD)/place FLOW_REPORTS=$(REPORTS) \
 	    $(call LAYOUT_CMD,flow/place.tcl,$(LOGS)/place.log) > /dev/null || { tail -30 $(LOGS)/place.log; exit 1; }
 
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/cts.odb: $(STAMP)/cts.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(BUILD)/place.odb FLOW_OUT=$(BUILD)/cts FLOW_REPORTS=$(REPORTS) FLOW_CORNERS="slow fast" \
+	    $(call LAYOUT_CMD,flow/cts.tcl,$(LOGS)/cts.log) > /dev/null || { tail -30 $(LOGS)/cts.log; exit 1; }
+
+global-route: $(BUILD)/grt.odb
+
+$(BUILD)/grt.odb: $(STAMP)/grt.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(BUILD)/cts.odb FLOW_OUT=$(BUILD)/grt FLOW_REPORTS=$(REPORTS) $(TREE_ENV) \
+	    $(call LAYOUT_CMD,flow/global_route.tcl,$(LOGS)/grt.log) > /dev/null || { tail -30 $(LOGS)/grt.log; exit 1; }
+
+route: $(BUILD)/route.def
+
+$(BUILD)/route.def: $(STAMP)/route.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(BUILD)/grt.odb FLOW_OUT=$(BUILD)/route FLOW_REPORTS=$(REPORTS) $(TREE_ENV) \
+	    $(call LAYOUT_CMD,flow/detail_route.tcl,$(LOGS)/route.log) > /dev/null || { tail -30 $(LOGS)/route.log; exit 1; }
+
+final: $(BUILD)/final.gds
+
+$(BUILD)/final.def: $(STAMP)/final.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(BUILD)/route.odb FLOW_OUT=$(BUILD)/final FLOW_REPORTS=$(REPORTS) $(TREE_ENV) \
+	    $(call LAYOUT_CMD,flow/final.tcl,$(LOGS)/final.log) > /dev/null || { tail -30 $(LOGS)/final.log; exit 1; }
+
+$(BUILD)/final.gds: $(BUILD)/final.def
+	$(PYTHON_EXE) flow/stream_gds.py --def $< --lyt $(PLATFORM_DIR)/sg13g2.lyt --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+	    --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' -o $@ > $(LOGS)/gds.log 2>&1 || { tail -30 $(LOGS)/gds.log; exit 1; }
+
+# Hand-off views: the final stage writes the GDS, the abstract LEF, the
+# netlist and the SPEF, and each corner's Liberty is written here.
+views: $(BUILD)/hts_slow.lib $(BUILD)/hts_fast.lib
+
+$(BUILD)/hts_%.lib: $(BUILD)/final.def flow/views.tcl
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(BUILD)/final.odb FLOW_SPEF=$(BUILD)/final.spef FLOW_OUT=$(BUILD)/hts_$* \
+	    FLOW_SDC_OUT=$(BUILD)/hts.sdc FLOW_CORNERS=$* FLOW_TREE_BUILT=1 \
+	    $(call LAYOUT_CMD,flow/views.tcl,$(LOGS)/views_$*.log) > /dev/null || { tail -30 $(LOGS)/views_$*.log; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Checks and pictures
 # ----------------------------------------------------------------------------
@@ -131,27 +187,153 @@ test-check-floorplan:
 	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --lef $(SC_LEF) $(MACRO_LEFS); then \
 	    echo "check_floorplan passed a bad floorplan"; exit 1; else echo "check_floorplan refused the bad floorplan"; fi
 
-picture: doc/layout_placed.png
+picture: doc/layout_placed.png doc/layout.png
 
-# 560 pixels keep the picture under 300 kB.
+# 560 pixels keep the placed picture under 300 kB, and 480 the routed one.
 doc/layout_placed.png: $(BUILD)/place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$@ PICTURE_WIDTH=560 \
 	    openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+doc/layout.png: $(BUILD)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=480 PICTURE_ROUTED=1 \
+	    openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_OUT := $(BUILD)/signoff
+FIGURES     := $(BUILD)/figures
+CELL_LEFS   := $(SC_LEF) $(MACRO_LEFS)
+
+# Timing figures of the final layout on sign-off's own extraction, one
+# session for each corner and mode.
+figures:
+	python3 scripts/layout_figures.py --def $(BUILD)/final.def --out $(FIGURES) \
+	    --spef slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef --spef fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+
+layout-checks:
+	bash scripts/ci_steps.sh \
+	    "clock_tree=python3 scripts/clock_tree.py $(FIGURES)/*.txt" \
+	    "sram_hold=python3 scripts/sram_hold.py $(FIGURES)/*.txt" \
+	    "eco_forecast=python3 scripts/eco_forecast.py $(FIGURES)/*.txt" \
+	    "utilization=python3 scripts/utilization.py --def $(BUILD)/place.def --floorplan $(REPORTS)/floorplan.rpt --lef $(CELL_LEFS)" \
+	    "hold_cells=python3 scripts/hold_cells.py --def $(BUILD)/final.def --lef $(CELL_LEFS)"
+
+# Each check must refuse its bad case, for the reason that it names.
+define refuses
+	@if $(2) > $(BUILD)/refused.log 2>&1; then echo "$(1) passed its bad case"; exit 1; \
+	elif grep -q "$(3)" $(BUILD)/refused.log; then echo "$(1) refused its bad case"; \
+	else cat $(BUILD)/refused.log; echo "$(1) failed its bad case for another reason"; exit 1; fi
+endef
+
+test-layout-checks:
+	@mkdir -p $(BUILD)
+	$(call refuses,clock_tree,python3 scripts/clock_tree.py tests/cases/clock_tree_slew/*.txt,slew 1.203 ns over 1.0 ns)
+	$(call refuses,sram_hold,python3 scripts/sram_hold.py tests/cases/sram_hold_miss/*.txt,misses hold by 0.015 ns)
+	$(call refuses,eco_forecast,python3 scripts/eco_forecast.py tests/cases/eco_forecast_over/*.txt,over the 1.5% budget)
+	$(call refuses,utilization,python3 scripts/utilization.py --def tests/cases/utilization_full.def --floorplan tests/cases/utilization_full.rpt --lef $(CELL_LEFS),over the 62.0% target)
+	$(call refuses,hold_cells,python3 scripts/hold_cells.py --def tests/cases/hold_cells_over.def --lef $(CELL_LEFS),of the cell area)
+
+# From a clean build to GDS, then the sign-off command and the project's own
+# checks. Every step runs, and the target fails if any of them fails.
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) final views
+	bash scripts/ci_steps.sh \
+	    "signoff=signoff run signoff/hts.toml -j $(THREADS) --out $(SIGNOFF_OUT)" \
+	    "figures=$(MAKE) figures" \
+	    "layout_checks=$(MAKE) layout-checks" \
+	    "layout_checks_bad=$(MAKE) test-layout-checks"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
+# The bench binary that the sign-off bench check builds is replayed into the
+# reference model.
+CI_SIGNOFF := $(BUILD)/ci_signoff
+
 ci:
 	bash scripts/ci_steps.sh \
-	    "signoff=signoff run signoff/hts.toml --only lock,design,bench" \
-	    "place=$(MAKE) place" \
+	    "model=python3 -m pytest -q tests/test_model.py" \
+	    "signoff=signoff run signoff/hts.toml --only lock,design,bench,mutants -j 4 --out $(CI_SIGNOFF)" \
+	    "model_check=bash scripts/model_check.sh $(CI_SIGNOFF)/bench/obj/bench $(BUILD)/model_check" \
+	    "flow=$(MAKE) final" \
 	    "early=$(MAKE) early" \
 	    "floorplan=$(MAKE) check-floorplan" \
-	    "floorplan_bad=$(MAKE) test-check-floorplan"
+	    "floorplan_bad=$(MAKE) test-check-floorplan" \
+	    "layout=signoff run signoff/hts.toml --only placement,macros,grid,routing,antenna,slack,electrical -j 8 --out $(BUILD)/ci_layout" \
+	    "scan=$(MAKE) scan-sim SCAN_DEF=$(BUILD)/final.def" \
+	    "xcheck=$(MAKE) xcheck" \
+	    "equiv=$(MAKE) equiv" \
+	    "equiv_bad=$(MAKE) test-equiv"
 
 versions:
 	@$(TOOL_VERSIONS)
 
 clean:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Scan shift and reset simulations
+# ----------------------------------------------------------------------------
+
+DFT         := build/dft
+DFT_THREADS := 4
+
+SC_MODELS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+MACRO_MODELS := $(foreach m,$(MACROS),$(SRAM_DIR)/verilog/$(m).v) \
+                $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# The chains are simulated on the placed layout until a routed one is named,
+# and the reset on the synthesized netlist.
+SCAN_DEF       ?= $(BUILD)/place.def
+XCHECK_NETLIST ?= $(BUILD)/synth.v
+
+# A damage of tests/cases/scan_damage.py (cut, swap, enable or clock) or a
+# patch of the RTL among the test cases, with which the check must fail
+SCAN_CASE    ?=
+XCHECK_PATCH ?=
+
+SCAN_WORK   := $(DFT)/scan$(if $(SCAN_CASE),_$(SCAN_CASE))
+SCAN_EDIT   := $(if $(SCAN_CASE),--edit "python3 tests/cases/scan_damage.py $(SCAN_CASE)")
+XCHECK_WORK := $(DFT)/xcheck$(if $(XCHECK_PATCH),_patched)
+XCHECK_EDIT := $(if $(XCHECK_PATCH),--patch $(XCHECK_PATCH))
+
+.PHONY: scan-sim xcheck
+
+scan-sim: $(SCAN_DEF)
+	python3 scripts/scan_sim.py --def $(SCAN_DEF) --out $(SCAN_WORK) \
+	    --netlist-cmd "$(call NETLIST_CMD,scripts/layout_netlist.tcl)" \
+	    --sim-cmd "$(call SIM_CMD,scan_shift_tb,$(SCAN_WORK)/files.f) $(SIM_KIT_OPTS)" \
+	    --cells $(SC_MODELS) --macro-models $(MACRO_MODELS) $(SCAN_EDIT)
+
+xcheck: $(XCHECK_NETLIST)
+	python3 scripts/xcheck.py --out $(XCHECK_WORK) --rtl $(RTL) --netlist $(XCHECK_NETLIST) \
+	    --rtl-sim-cmd "$(call SIM_CMD,reset_x_tb,$(XCHECK_WORK)/rtl.f) $(SIM_KIT_OPTS)" \
+	    --netlist-sim-cmd "$(call SIM_CMD,reset_x_tb,$(XCHECK_WORK)/netlist.f) $(SIM_KIT_OPTS)" \
+	    --cells $(SC_MODELS) --macro-models $(MACRO_MODELS) $(XCHECK_EDIT)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the routed netlist
+# ----------------------------------------------------------------------------
+
+# The equivalence checker refuses a path through a symbolic link, and build
+# may be one.
+EQUIV_WORK := $(shell realpath -m build)/eq
+
+.PHONY: equiv test-equiv
+
+equiv: $(BUILD)/final.def
+	@mkdir -p $(EQUIV_WORK)/final
+	$(call EQUIV_PREPARE,$(EQUIV_WORK)/final,$(BUILD)/final.v)
+	$(call EQUIV_CMD,$(EQUIV_WORK)/final)
+
+# The check must refuse a copy of the netlist with one gate changed.
+test-equiv: $(BUILD)/final.def
+	@mkdir -p $(EQUIV_WORK)/damaged
+	python3 tests/cases/netlist_damage.py $(BUILD)/final.v $(EQUIV_WORK)/damaged/final_damaged.v
+	$(call EQUIV_PREPARE,$(EQUIV_WORK)/damaged,$(EQUIV_WORK)/damaged/final_damaged.v)
+	$(call refuses,equivalence,$(call EQUIV_CMD,$(EQUIV_WORK)/damaged),$(EQUIV_REFUSAL))

@@ -33,6 +33,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 set_max_transition 1.5 [current_design]
+# The clock tree is frozen in the production ECO, which tightens the
+# transition limit to 1.0 ns, so the clock paths are held to it already.
+set_max_transition 1.0 -clock_path [all_clocks]
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

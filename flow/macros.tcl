@@ -71,7 +71,11 @@ if {[llength $macro_insts] != 2 * [llength $channels]} {
 set tracks_per_row 9
 set flop_density   0.5
 set least_rows     8
-set pin_halo       2.0
+
+# The halo keeps 1.8 um of PWell between the cells' NWell and a macro's
+# (rule NW.b1). With 2 um the NWell of the cells beside a macro stood
+# 1.39 um from the macro's own.
+set pin_halo       3.0
 
 set scan_flop [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
 set scan_area [expr {[$scan_flop getWidth] * [$scan_flop getHeight] / 1e6}]
@@ -121,14 +125,19 @@ foreach channel $channels {
 }
 
 # Heights from the bottom of the core, for the given rows of each channel.
-# The lowest macro stands on the south edge, each channel starts on a row
-# boundary at least the pin halo above the macro below it, and the macros
-# of neighbouring channels abut.
+# The lowest macro stands on the south edge, and each channel starts on a
+# row boundary at least the pin halo above the macro below it. The macros of
+# neighbouring channels stand one pin halo apart, because their Metal4
+# supply pins reach the macro edge and would short VDD to VSS where they
+# abut.
 proc column_walk {channels channel_rows row_height pin_halo} {
     set places {}
     set y 0.0
     foreach channel [lreverse $channels] rows [lreverse $channel_rows] {
         lassign $channel kind upper lower
+        if {[llength $places]} {
+            set y [expr {$y + $pin_halo}]
+        }
         lappend places [list $lower MX $y]
         set y [expr {$y + [[$lower getMaster] getHeight] / 1e3}]
         set bottom [expr {ceil(($y + $pin_halo) / $row_height - 1e-6) * $row_height}]

@@ -14,9 +14,21 @@ foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
 
-read_liberty $::env(LIB_SLOW)
-foreach lib $::env(MACRO_LIBS_SLOW) {
-    read_liberty $lib
+# Stages behind the clock tree time the slow and the fast corner together.
+if {[info exists ::env(FLOW_CORNERS)]} {
+    define_corners {*}$::env(FLOW_CORNERS)
+    foreach corner $::env(FLOW_CORNERS) {
+        set corner_libs [string toupper $corner]
+        read_liberty -corner $corner $::env(LIB_$corner_libs)
+        foreach lib $::env(MACRO_LIBS_$corner_libs) {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    read_liberty $::env(LIB_SLOW)
+    foreach lib $::env(MACRO_LIBS_SLOW) {
+        read_liberty $lib
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -30,6 +42,10 @@ if {[info exists ::env(FLOW_NETLIST)]} {
     read_db $::env(FLOW_DB)
 }
 
+# Port budgets count from the tree's mean arrival once it stands.
+if {[info exists ::env(FLOW_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FUNC)
 
 # ----------------------------------------------------------------------------

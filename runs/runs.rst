@@ -12,8 +12,11 @@ clocks, placement parasitics and the 5% derates. Hold is the worst hold
 slack of the same timing, before any clock tree. Overflow counts tracks
 over the real routing capacity after global routing of the placed design,
 with the tracks over the adjusted capacity in parentheses. Area is the cell
-area with the macros. No run has reached detailed routing, so no DRC count
-exists yet.
+area with the macros. From c1 on, slacks are the worst of the slow and fast
+corners in the ``func`` mode with the clock tree propagated, from placement
+parasitics in c1 and from the router's own extraction in the routed runs,
+and hold is the worst hold slack after repair. DRC counts the router's
+violations.
 
 ===  =================  =========  ========  ========  ===============  =====  ===========  ===============================
 Run  Stage reached      WNS (ns)   TNS (ns)  Hold      Overflow         DRC    Area (um2)   Record
@@ -26,7 +29,19 @@ p1   placement          0.00       0.00      -0.49     0 (4,407)        --     1
 p2   placement          +0.10      0.00      -0.52     0 (3,769)        --     1,809,244    placement_keepouts.rst
 p3   placement          +0.23      0.00      -0.53     0 (3,235)        --     1,805,502    sram_liberty.rst
 p4   placement          +0.20      0.00      -0.45     0 (3,422)        --     1,805,822    link_region.rst
+c1   clock tree         +0.43      0.00      +0.10     --               --     1,818,220    clock_tree.rst
+r1   detailed routing   --         --        --        0 (3,029)        246    --           routing.rst
+r2   GDS, sign-off      +0.07      0.00      +0.08     0 (2,633)        0      1,834,444    routing.rst
+r3   GDS                -0.28      -0.28     +0.10     0 (2,753)        0      --           routing.rst
+r4   GDS                +0.55      0.00      +0.08     0 (2,590)        0      1,819,036    routing.rst
+r5   GDS, sign-off      +0.63      0.00      +0.12     0 (2,387)        0      1,821,999    routing.rst
+r7   GDS, sign-off      +0.27      0.00      +0.11     0 (2,861)        0      1,822,249    signoff_r7.rst
+r8   GDS, sign-off      +0.47      0.00      +0.11     0 (2,887)        0      1,821,821    signoff_r7.rst
+r9   GDS, sign-off      +0.68      0.00      +0.07     0                0      --           signoff_r7.rst
+r10  GDS, checks [2]    +0.55      0.00      +0.07     0 (3,161)        0      1,826,671    signoff_r7.rst
 ===  =================  =========  ========  ========  ===============  =====  ===========  ===============================
+
+[2] Judged only by sign-off's electrical, slack and clocks checks.
 
 [1] The synthesis estimate of the layout. Its own timing with ideal
 clocks and wires by fan-out, before repair, read -1.37 ns in s1 and -0.62 ns
@@ -37,3 +52,12 @@ The floorplans f1 and f2 and the placement p1 were made from s1, and p2 to
 p4 from s2, so the slacks of p1 and p2 do not compare exactly. In p4 the
 worst ``hclk`` path has +2.50 ns, and the hold misses are all at SRAM address
 and data pins, which the clock tap of the clock tree stage covers.
+
+Run c1 is the clock tree of the flow on the r5 floorplan. Runs r1 to r8
+each went from the clock tree to the routed layout, and r2, r5, r7 and r8
+also through the sign-off run. The change tried in r6, setup repair that
+keeps its buffers, is part of r7. The floorplan changed twice among them:
+the macros of neighbouring channels stand apart from r2 on, and the pin
+halo grew from 2 to 3 um in r5. Run r9 is ``make signoff`` from a clean
+build on the RTL with the corrected configuration accesses. From c1 on, the table's slacks come from
+the flow and not from sign-off, whose figures are in the sign-off record.

@@ -1,0 +1,91 @@
+# ============================================================================
+# global_route.tcl  Global routing, repair, antennas and fill
+# ============================================================================
+
+source flow/setup.tcl
+
+set out     $::env(FLOW_OUT)
+set reports $::env(FLOW_REPORTS)
+
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+
+# Metal2 carries the cells' pin access and the SRAM pin escapes, so it keeps
+# the most room, and the detailed router runs far faster for it.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max                                                      > $reports/grt_slack_before_repair.rpt
+report_worst_slack -min                                                      >> $reports/grt_slack_before_repair.rpt
+report_tns -max                                                              >> $reports/grt_slack_before_repair.rpt
+
+# ----------------------------------------------------------------------------
+# Timing repair on the routes
+# ----------------------------------------------------------------------------
+
+# Sign-off's slow corner read the long paths from the front end into the
+# parameter SRAMs 0.35 ns later than this stage's estimate, so setup repair
+# keeps 0.3 ns in hand.
+set setup_margin 0.30
+set hold_margin  0.10
+
+global_route -start_incremental
+# The test nets are freed for the slew repair, as in the clock tree stage.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The diode is barred from every other repair, so only this step places it.
+unset_dont_use sg13g2_antennanp
+repair_antennas sg13g2_antennanp -ratio_margin 30
+check_antennas -report_file $reports/grt_antennas.rpt
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Plain fill only, because the kit's decap cells break rule M1.b.
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+
+report_worst_slack -max                                                      > $reports/grt_slack.rpt
+report_worst_slack -min                                                      >> $reports/grt_slack.rpt
+report_tns -max                                                              >> $reports/grt_slack.rpt
+report_tns -min                                                              >> $reports/grt_slack.rpt
+foreach corner $::env(FLOW_CORNERS) {
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew fanout} > $reports/grt_setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -fields {slew fanout} > $reports/grt_hold_$corner.rpt
+}
+report_design_area                                                           > $reports/grt_area.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators         > $reports/grt_drv.rpt
+
+write_db $out.odb

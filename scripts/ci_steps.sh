@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# =============================================================================
+# ci_steps.sh  Runs the landing checks and counts them
+# =============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+run_step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    echo "=== $name: $*"
+    if "$@" >"$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- $name passed in $((SECONDS - started)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- $name FAILED in $((SECONDS - started)) s; last lines of $log_dir/$name.log:"
+        tail -n 40 "$log_dir/$name.log"
+    fi
+}
+
+for step in "$@"; do
+    run_step "${step%%=*}" bash -c "${step#*=}"
+done
+
+echo "failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
