@@ -257,7 +257,7 @@ CI_SIGNOFF := $(BUILD)/ci_signoff
 ci:
 	bash scripts/ci_steps.sh \
 	    "model=python3 -m pytest -q tests/test_model.py" \
-	    "signoff=signoff run signoff/hts.toml --only lock,design,bench,mutants -j 4 --out $(CI_SIGNOFF)" \
+	    "signoff=signoff run signoff/hts.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_SIGNOFF)" \
 	    "model_check=bash scripts/model_check.sh $(CI_SIGNOFF)/bench/obj/bench $(BUILD)/model_check" \
 	    "flow=$(MAKE) final" \
 	    "early=$(MAKE) early" \

@@ -39,6 +39,7 @@ r7   GDS, sign-off      +0.27      0.00      +0.11     0 (2,861)        0      1
 r8   GDS, sign-off      +0.47      0.00      +0.11     0 (2,887)        0      1,821,821    signoff_r7.rst
 r9   GDS, sign-off      +0.68      0.00      +0.07     0                0      --           signoff_r7.rst
 r10  GDS, checks [2]    +0.55      0.00      +0.07     0 (3,161)        0      1,826,671    signoff_r7.rst
+r11  sign-off PASS      +0.43 [3]  0.00      +0.07     0 (3,161)        0      1,826,671    signoff_r11.rst
 ===  =================  =========  ========  ========  ===============  =====  ===========  ===============================
 
 [2] Judged only by sign-off's electrical, slack and clocks checks.
@@ -61,3 +62,7 @@ the macros of neighbouring channels stand apart from r2 on, and the pin
 halo grew from 2 to 3 um in r5. Run r9 is ``make signoff`` from a clean
 build on the RTL with the corrected configuration accesses. From c1 on, the table's slacks come from
 the flow and not from sign-off, whose figures are in the sign-off record.
+
+[3] Sign-off's own figures: the worst setup slack of every mode and corner,
+and the worst hold slack. Run r11 is the whole sign-off run on the r10
+layout, with the bench, mutants and coverage of the final RTL.
