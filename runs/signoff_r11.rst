@@ -55,3 +55,11 @@ resets of ``valid_e4`` in bank 3, of the first stage of the ready
 synchronizer and of ``cfg_table`` in the core-side access copy, and an
 inverted term of the fabric's pending flag. Each changes nothing that the
 bench can see in its runs, and none has a test that kills it yet.
+
+4 RTL freeze
+============
+
+The RTL is frozen at commit 78dd3de, whose change to the configuration
+access was called for by the failing fabric-reset run. Coverage of the
+frozen RTL passed in r11 and is checked at every landing from now on. A
+later RTL change needs a reason from a report, a review or a failing test.
