@@ -87,6 +87,9 @@ min    = 78.0
 figure = "bench_status_latency_cycles"  # FIGURE status_latency_cycles, worst uncontended charge
 max    = 8
 
+# Outline at 62% starting utilization: 1.726 mm2 of cells (scan flops
+# counted) and macros at RTL freeze, over a 1,410 x 1,974 um core, with the
+# die's margins. The 7 mm2 ceiling lies above it.
 [[goal]]
 figure = "die_area_um2"
-max    = 7000000
+max    = 2850000
