@@ -182,10 +182,11 @@ early: $(BUILD)/place.def
 check-floorplan: $(BUILD)/place.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --lef $(SC_LEF) $(MACRO_LEFS)
 
-# The check must refuse the bad floorplan kept among the test cases.
-test-check-floorplan:
-	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --lef $(SC_LEF) $(MACRO_LEFS); then \
-	    echo "check_floorplan passed a bad floorplan"; exit 1; else echo "check_floorplan refused the bad floorplan"; fi
+# The check must refuse a copy of the placement with one SRAM turned away
+# from its channel.
+test-check-floorplan: $(BUILD)/place.def
+	python3 tests/cases/floorplan_damage.py $(BUILD)/place.def $(BUILD)/floorplan_damaged.def
+	$(call refuses,check_floorplan,python3 scripts/check_floorplan.py --def $(BUILD)/floorplan_damaged.def --lef $(SC_LEF) $(MACRO_LEFS),facing away from its channel)
 
 picture: doc/layout_placed.png doc/layout.png
 
@@ -232,7 +233,7 @@ test-layout-checks:
 	$(call refuses,clock_tree,python3 scripts/clock_tree.py tests/cases/clock_tree_slew/*.txt,slew 1.203 ns over 1.0 ns)
 	$(call refuses,sram_hold,python3 scripts/sram_hold.py tests/cases/sram_hold_miss/*.txt,misses hold by 0.015 ns)
 	$(call refuses,eco_forecast,python3 scripts/eco_forecast.py tests/cases/eco_forecast_over/*.txt,over the 1.5% budget)
-	$(call refuses,utilization,python3 scripts/utilization.py --def tests/cases/utilization_full.def --floorplan tests/cases/utilization_full.rpt --lef $(CELL_LEFS),over the 62.0% target)
+	$(call refuses,utilization,python3 scripts/utilization.py --def tests/cases/utilization_low.def --floorplan tests/cases/utilization_low.rpt --lef $(CELL_LEFS),under the 62.0% target)
 	$(call refuses,hold_cells,python3 scripts/hold_cells.py --def tests/cases/hold_cells_over.def --lef $(CELL_LEFS),of the cell area)
 
 # From a clean build to GDS, then the sign-off command and the project's own

@@ -57,7 +57,7 @@ requirements estimate the block at about 100,000 placed instances plus the
 SRAMs. That figure is an estimate, and the value of ``NUM_BANKS`` is fixed
 after the first synthesis by the outline rule of section 9.1. No logic is
 added to reach a size. If four banks fall short of the estimate, the planned
-size is corrected instead, and the outline follows the SRAM column.
+size is corrected instead, and the outline follows the 62% utilization.
 
 2 Units
 =======
@@ -522,7 +522,16 @@ configuration logic are not gated.
 
 The SRAM clock pins are driven from ``clk`` ahead of the bank clock gates,
 and the clock tree places them so that the macros are clocked earlier than
-the gated bank registers that drive them and capture their data.
+the gated bank registers that drive them and capture their data. The tap
+has its own short tree from the clock port: one root buffer beside the
+port, one spine buffer for the north half of the block and one for the
+south half, and one leaf buffer for each half of each channel and for each
+flat macro, eight leaves in all. A leaf stands midway between the clock pins
+of the two macros that face each other across its channel, so the wire from
+a leaf to a pin is at most half a channel wide. Two buffers behind the root
+of the register tree set the length of the tap. The SRAM address hold grows
+with the clock slew at the macro pin (1.02 ns at 0.19 ns of slew, 1.38 ns at
+0.6 ns), so the leaves keep that slew near 0.2 ns.
 The tap is sized for the hold of the data and address pins at the ECO's
 uncertainty, as derived below. The derate term covers the 5% early and late
 derate on the clock branches below the tap point, where the common path
@@ -585,124 +594,128 @@ and east. The core is inset from the die by 7.68 um on the west and east and
 7.56 um on the north and south, so its edges lie on the site and row grid.
 Utilization is counted at the floorplan as standard-cell and macro area over
 the core area, with each flop counted as its scan twin, and starts at 62%.
-The die may never exceed 7 mm2.
+The core is sized to that figure from the synthesized netlist and both sides
+are rounded down to the row and site grid, so the figure never falls below
+62%. The die-area goal of the sign-off limits follows from it.
 
-The SRAM estimate of the requirements was 1.05 mm2, and the kit macros
-occupy 1.310 mm2 (section 3.2). The figures below show what that does to the
-requirements' own estimate of about 4.2 mm2 placed.
+======================================  ==================================  ============
+Figure                                  Derivation                          Value
+======================================  ==================================  ============
+standard cells, synthesized             netlist at RTL freeze               349,423 um2
+scan flop increase                      every flop as its scan twin         66,523 um2
+macros                                  section 3.2                         1,309,972 um2
+placed area ``A``                       sum                                 1,725,918 um2
+core height                             ``sqrt(1.4 A / 0.62)``, 522 rows    1,973.16 um
+core width                              height / 1.4, 2,936 sites           1,409.28 um
+die                                     core and margins                    1,424.64 x 1,988.28 um
+die area                                                                    2,832,583 um2
+starting utilization                    ``A`` over the core                 62.1%
+======================================  ==================================  ============
 
-============================================  ======================  =======
-Figure                                        Derivation              mm2
-============================================  ======================  =======
-standard cells in the estimate                4.2 - 1.05              3.15
-placed area with the real SRAMs               3.15 + 1.31             4.46
-core at 62%                                   4.46 / 0.62             7.19
-largest core in a 7 mm2 die, less margins     2.22 x 3.11 mm          6.92
-largest placed area at 62%                    6.92 x 0.62             4.29
-largest standard-cell area with four banks    4.29 - 1.31             2.98
-============================================  ======================  =======
+The die-area goal is 2,850,000 um2 and the ceiling of the requirements is
+7 mm2. ``NUM_BANKS`` stays 4, because the logic is far below the estimate of
+the requirements (section 1.2).
 
-The estimate therefore does not fit at four banks, and the 7 mm2 ceiling
-governs over the 62% target. The outline is set after the first synthesis by
-the rule below.
+9.2 SRAM arrangement
+--------------------
 
-- ``NUM_BANKS`` is the largest value from 2 to 4 whose standard-cell area,
-  with scan flops, plus its macro area fits 62% of the largest core
-  (4.29 mm2). The macro areas are 1.310 mm2 with four banks (14 SRAMs),
-  1.024 mm2 with three (11) and 0.739 mm2 with two (8).
-- The core is then sized to 62%, with a height of ``sqrt(1.4 x A)`` for a
-  core area ``A`` and a width of the height over 1.4.
-- If the SRAM column of sections 9.2 and 9.3 needs a taller core, the column
-  sets the height, and the lower utilization is reported with that cause.
+The first full pass stacked the 14 macros in one column at the east edge,
+flat (R0 and MX), with channels between the pin edges. The macros alone are
+1,826.6 um tall (9 x 136.97 + 5 x 118.78 um), and every pin wire had to run
+west along its channel, because the macros block Metal1 to Metal4 and Metal5
+is the only horizontal layer above them. Channels sized for those wires made
+the core 2,525 um tall, and the utilization 37.9%. A 1,973 um core leaves
+146 um for seven channels, so that column cannot meet the outline.
 
-With four banks the standard cells may therefore take about 3.0 mm2 at the
-floorplan. The clock tree and timing repair add to that area after the
-floorplan (about 15 to 20%, an estimate), which raises the final utilization
-above 62%. The floorplan stops with an error if the die would exceed 7 mm2.
-The measured areas, the value of ``NUM_BANKS`` and the outline computed from
-them are in the run record of the first synthesis.
+Two flat macros side by side take 1,405.66 um of the 1,409.28 um core and
+would cut the core in two, so a row of flat macros is used only at an edge.
+The macros' views allow a quarter turn (``SYMMETRY X Y R90``). Upright, a
+two-port macro is 136.97 um wide and 702.83 um tall and a single-port one
+118.78 um wide and up to 784.48 um tall, with all its signal pins on one long
+side. Two stack in the core's height and three do not (2,108 um at least).
 
-9.2 SRAM column
----------------
+The arrangement follows the data flow. Twelve macros stand upright in six
+columns of two, each column with its pins facing a channel that holds the
+logic of those macros. Each bank's committed and peak credit macros face
+each other across one channel, which holds that bank's pipeline, so every
+credit pin wire stays in its channel. The parameter macros of banks 2 and 3
+lie flat at the north-east and south-east corners, pins towards the ends of
+the bank 2 and 3 channel. The EVC macros face the parameter macros of banks
+0 and 1 across the EVC channel, next to the west band and the front end. The
+columns are listed below from west to east.
 
-The SRAMs form one column against the east edge, so that no macro lies
-between the west pins and the bank pipelines. Each macro is placed in R0
-(pins down) or MX (pins up), and its pin edge faces a logic channel that
-opens westward into the logic band. From north to south the column is
-arranged as below.
+================  ===========  ======  =========================================  ==================
+Column            Pins face    Turn    Macros, south then north                   Channel
+================  ===========  ======  =========================================  ==================
+EVC               east         R90     EVC parameters, EVC credit                 EVC
+parameters        west         R270    queue 1 parameters, queue 0 parameters     EVC
+committed 0, 1    east         R90     queue 1 committed, queue 0 committed       banks 0 and 1
+peak 0, 1         west         R270    queue 1 peak, queue 0 peak                 banks 0 and 1
+committed 2, 3    east         R90     queue 3 committed, queue 2 committed       banks 2 and 3
+peak 2, 3         west         R270    queue 3 peak, queue 2 peak                 banks 2 and 3
+================  ===========  ======  =========================================  ==================
 
-=====  ===========================================  ========================
-Order  Macros facing the channel (above, below)     Channel
-=====  ===========================================  ========================
-1      queue 0 committed, queue 0 peak              bank 0 pipeline
-2      queue 0 parameters, queue 1 parameters       parameter read, banks 0
-                                                    and 1
-3      queue 1 committed, queue 1 peak              bank 1 pipeline
-4      EVC credit, EVC parameters                   EVC pipeline
-5      queue 2 peak, queue 2 committed              bank 2 pipeline
-6      queue 2 parameters, queue 3 parameters       parameter read, banks 2
-                                                    and 3
-7      queue 3 peak, queue 3 committed              bank 3 pipeline
-=====  ===========================================  ========================
+The flat macros are queue 2 parameters (R0, pins down) against the north
+edge and queue 3 parameters (MX, pins up) against the south edge, both
+against the east edge. Banks 0 and 2 take the north halves of their channels
+and banks 1 and 3 the south halves, next to their own macros.
 
-The macro above a channel is in R0 and the one below it in MX. Macros of
-neighbouring channels stand back to back. The EVC channel is in the middle of
-the column, nearest the front end, because the EVC bank takes part in every
-charge. With three banks the column keeps the same pattern, ends with the
-queue 2 parameters alone above the last channel, and has six channels. With
-two banks it ends after the EVC pair and the bank 2 pair is dropped.
+Columns that stand back to back are 3 um apart, and so are the two macros of
+a column, because an upright macro's Metal4 supply bars reach both of its
+long sides and would short ``VDD`` to ``VSS`` where two abut. Every column
+is centred on the core's height. A bank column is 1,408.66 um tall and
+leaves 165 um between its ends and the flat macros, where the capture flops
+of the flat macros stand. The floorplan stops with an error where a column
+comes within 60 um of a flat macro.
 
-9.3 Channels and logic band
----------------------------
+9.3 Widths of the bands
+-----------------------
 
-The macros alone are 1,826.6 um tall with four banks (9 x 136.97 + 5 x
-118.78 um). A channel holds the flops at the pins of the two macros that face
-it, the bank pipeline or the parameter registers, and the wires of all
-untied macro pin, all running west to the channel's mouth. Its height in
-rows of 3.78 um is the largest of the three figures below.
+The six columns are 803.63 um wide (5 x 136.97 + 118.78 um) and the two
+back-to-back gaps 6 um, which leaves 599.65 um for the west band and the
+three channels. Each channel holds only logic, since its pin wires end in
+it, and the few wires between the bands (the charge broadcast, the
+configuration fields, the eligibility returns) cross the columns on Metal5.
+The width is shared in proportion to the cell area of each band's units per
+unit of height, every flop counted as its scan twin. A channel holds at
+least one bucket loop, whose forward, add, saturate and compare logic must
+stay compact to close in one cycle, so no channel is narrower than 110 um.
+In a first arrangement with a 52 um EVC channel that loop spread over 650 um
+of height and missed by 0.18 ns (run a1). The west band holds
+``hts_ports``, ``hts_front``, ``hts_status``, ``hts_ahb``, ``hts_cfg``,
+``hts_cfg_cdc``, ``hts_sweep``, ``hts_init`` and the reset synchronizer.
 
-- Wires. Metal3 and Metal5 give 18 horizontal tracks in a row, and half of
-  them are counted, so one row carries 9 wires.
-- Flops. The flops at the pins are counted at half the row density, so the
-  bank logic fits beside them.
-- A floor of 8 rows.
+==========  ===========================  ===========  ==========  ==========
+Band        Units                        Cells (um2)  Height (um) Width (um)
+==========  ===========================  ===========  ==========  ==========
+west        every unit but the banks     125,464      1,973.2     189.60
+EVC         ``hts_evcbank``              24,416       1,572.0     110.00
+banks 0, 1  two ``hts_qbank``            70,711       1,408.7     149.76
+banks 2, 3  two ``hts_qbank``            70,694       1,408.7     150.29
+==========  ===========================  ===========  ==========  ==========
 
-The channel estimates from the wrappers' untied pins are listed below.
+The cell figures count only cells that keep their unit's name after
+synthesis (about two thirds of the area), so they set the proportions and
+not the density. The floorplan stage computes the table from the netlist and
+writes it to its report.
 
-=========  ================================  =====  ==========  =========
-Channel    Macros                            Wires  Rows        Height
-=========  ================================  =====  ==========  =========
-bank       two 2P 256x32 (84 pins each)      168    19          72 um
-parameter  two 1P 256x64 (140 pins each)     280    32          121 um
-EVC        2P 256x32 and 1P 256x48 (108)     192    22          83 um
-=========  ================================  =====  ==========  =========
+The longest wires that the arrangement sets are estimated below. Metal5 over
+an upright macro keeps about half of its tracks free, since the grid puts a
+stripe on every second bar (section 11.1), so a column of 703 um passes
+several hundred wires. Figures are estimates at the slow corner.
 
-Four bank channels, two parameter channels and the EVC channel take 162 rows
-(612 um). With the pin halo of 2 um on each side and the rounding to rows the
-column is about 2.48 mm high (estimate). A core that the utilization alone
-would make shorter than that, below about 4.4 mm2, is set by the column. The
-rows left over in a taller core go to the channels, bank channels first.
-
-Gaps between macros that are too low for a channel of 8 rows are blocked. The
-first 40 um of each channel mouth is held to 40% cell density, because every
-wire of the channel passes through it.
-
-The logic band west of the column holds the units listed below.
-
-===============================  ==========================================
-Region                           Contents
-===============================  ==========================================
-west edge, middle third          link register, ``hts_front``, status merge
-                                 and status register
-beside the front end             ``hts_ports``, ``hts_sweep``, ``hts_cfg``,
-                                 ``hts_init``
-north-west corner                ``hts_ahb``, ``hts_cfg_cdc``
-channels                         ``hts_qbank`` and ``hts_evcbank`` pipelines,
-                                 parameter capture registers
-===============================  ==========================================
-
-The front end reaches each bank in the E0 to E1 stage, and each bank
-returns to the status merge in the E4 to E5 stage.
+==================================  =========  ======================================
+Path                                Length     Budget
+==================================  =========  ======================================
+link input pin to its register      100 um     the register stands in the west band
+                                               (section 10.2)
+front end to the bank 2 and 3       1.2 mm     one full cycle (E0 to E1), buffered
+channel (charge broadcast)                     wire of about 0.6 ns
+SRAM read pin to capture flop       150 um     capture flop in the facing channel,
+                                               under the 300 to 400 um that the
+                                               64 fF pin limit allows
+bank to status merge (E4 to E5)     1.2 mm     one full cycle, a few bits
+==================================  =========  ======================================
 
 9.4 Pins
 --------
@@ -847,15 +860,30 @@ TopMetal2 free for the chip.
 Layer        Direction   Use                                          Stripes
 ===========  ==========  ===========================================  ==========
 Metal1       horizontal  standard-cell rails                          0.44 um
-Metal5       horizontal  over each SRAM, crossing the macros' Metal4  2.0 um,
-                         supply pins                                  11.34 um
+Metal5       horizontal  over each flat SRAM, crossing the macros'    2.0 um,
+                         Metal4 supply pins                           11.34 um
+Metal5       horizontal  on each array supply bar of an upright       bar width,
+                         SRAM, joined to it along its length          bar pitch
 TopMetal1    vertical    full height of the core, joined to the       3.2 um,
-                         rails by via stacks and to the Metal5        60.48 um
-                         stripes
+                         rails by via stacks, to the Metal5 stripes   60.48 um
+                         and to every supply bar of an upright SRAM
+                         that it crosses
 ===========  ==========  ===========================================  ==========
 
 The stripe figures are the width and the pitch of one ``VDD`` and ``VSS``
-pair. The block's supply pins are its TopMetal1 stripes, each a pin over its
+pair. Upright, a macro's Metal4 bars run east to west, parallel to Metal5, so
+a crossing Metal5 stripe cannot pick them up. Every bar instead takes a via
+stack up to each TopMetal1 stripe of its net that crosses it, two or more per
+bar. A ``VDD`` bar of the two arrays is split into a ``VDD`` part at the pin
+side (47 um of the two-port macro, 39 um of the single-port ones) and a
+``VDDARRAY`` part, and a TopMetal1 stripe at a 60.48 um pitch need not cross
+the first, so the array bars also get a Metal5 stripe of their own width
+(4.42 um at 17.68 um for the two-port macro, 2.81 um at 11.24 um for the
+single-port ones) that joins both parts. The arrays stand at the same
+distance from both ends of a macro, so the same offsets serve R90 and R270,
+but the bar pitch breaks in the macro's middle, where 16 narrower bars of
+irregular order are picked up by the TopMetal1 stacks alone. Between the
+stripes about half of the Metal5 tracks over an upright macro stay free. The block's supply pins are its TopMetal1 stripes, each a pin over its
 full length, so that the chip's TopMetal2 straps can drop onto them anywhere.
 
 11.2 IR budget

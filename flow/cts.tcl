@@ -30,11 +30,11 @@ estimate_parasitics -placement
 
 # The SRAM clock pins leave the register tree and get a short tree of their
 # own from its root, so the macros are clocked earlier than the registers
-# that drive their address and data. Each channel gets one buffer at its
-# mouth and the channels of each half of the column one spine buffer, all in
-# a line just west of the column, and the two spines one root buffer. Every
-# long wire of the tap then has a strong driver, and only the wire from the
-# mouth to the pins runs inside the channel.
+# that drive their address and data. The clock pins of each half of a
+# channel, and of each edge row, share one leaf buffer between them, the
+# leaves of the north and south halves of the block one spine buffer each,
+# and the spines one root buffer beside the clock port. Every long wire of
+# the tap then has a strong driver.
 proc clock_load_count {net} {
     set loads 0
     foreach iterm [$net getITerms] {
@@ -62,29 +62,54 @@ proc iterm_y {iterm} {
     expr {([$box yMin] + [$box yMax]) / 2e3}
 }
 
-set column_west [tcl::mathfunc::min {*}[lmap channel $channels {
-    expr {min([[[lindex $channel 1] getBBox] xMin], [[[lindex $channel 2] getBBox] xMin]) / 1e3}
-}]]
-set spine_x [expr {$column_west - 12.0}]
-
-set leaves {}
-set position 0
-foreach channel $channels {
+proc clock_pins {inst} {
     set pins {}
-    foreach inst [lrange $channel 1 2] {
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getName] in {A_CLK B_CLK} && [$iterm getNet] ne "NULL"} {
-                lappend pins $iterm
-            }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {A_CLK B_CLK} && [$iterm getNet] ne "NULL"} {
+            lappend pins $iterm
         }
     }
-    set ys [lmap iterm $pins {iterm_y $iterm}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    lappend leaves [list $position $y $pins]
+    return $pins
+}
+
+proc pin_centre {pins} {
+    set xs {}
+    set ys {}
     foreach iterm $pins {
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2e3}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2e3}]
+    }
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+# A channel's leaf stands midway between the pins of its two columns, and a
+# row's leaf 12 um off the pins, in the band that the row faces.
+set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2e3}]
+set leaves {}
+foreach band [lsort -unique [lmap column $columns {lindex $column 2}]] {
+    foreach half {south north} position {3 4} {
+        set pins {}
+        foreach column $columns {
+            if {[lindex $column 2] eq $band} {
+                lappend pins {*}[clock_pins [lindex $column $position]]
+            }
+        }
+        lassign [pin_centre $pins] x y
+        lappend leaves [list ${band}_$half $x $y $pins]
+    }
+}
+foreach row $rows {
+    lassign $row edge inst
+    set pins [clock_pins $inst]
+    lassign [pin_centre $pins] x y
+    set y [expr {$edge eq "north" ? $y - 12.0 : $y + 12.0}]
+    lappend leaves [list row_$edge $x $y $pins]
+}
+foreach leaf $leaves {
+    foreach iterm [lindex $leaf 3] {
         $iterm disconnect
     }
-    incr position
 }
 
 # ----------------------------------------------------------------------------
@@ -115,27 +140,35 @@ set port_box [[lindex [$port getBPins] 0] getBBox]
 set root_x [expr {[[$block getCoreArea] xMin] / 1e3 + 12.0}]
 set root_y [expr {([$port_box yMin] + [$port_box yMax]) / 2e3}]
 
-set middle [expr {[llength $leaves] / 2}]
-set halves [list north [lrange $leaves 0 $middle-1] south [lrange $leaves $middle end]]
-set half_ys [lmap {half part} $halves {
-    expr {[tcl::mathop::+ {*}[lmap leaf $part {lindex $leaf 1}]] / [llength $part]}
-}]
+# Each spine stands at the leaf nearest the mean place of its half's leaves.
 set tap_net [place_clock_buffer $block sg13g2_buf_16 sram_tap_root $root_x $root_y $root_net]
-
 set tap_cells {sram_tap_root}
-foreach {half part} $halves half_y $half_ys {
-    set spine_net [place_clock_buffer $block sg13g2_buf_16 sram_tap_$half $spine_x $half_y $tap_net]
+foreach half {north south} {
+    set part {}
+    foreach leaf $leaves {
+        if {($half eq "north") == ([lindex $leaf 2] >= $core_middle)} {
+            lappend part $leaf
+        }
+    }
+    set mean_x [expr {[tcl::mathop::+ {*}[lmap leaf $part {lindex $leaf 1}]] / [llength $part]}]
+    set mean_y [expr {[tcl::mathop::+ {*}[lmap leaf $part {lindex $leaf 2}]] / [llength $part]}]
+    set nearest [lindex [lsort -real -index 0 [lmap leaf $part {
+        list [expr {abs([lindex $leaf 1] - $mean_x) + abs([lindex $leaf 2] - $mean_y)}] $leaf
+    }]] 0 1]
+    lassign $nearest name spine_x spine_y
+    set spine_y [expr {$spine_y + ($half eq "north" ? -8.0 : 8.0)}]
+    set spine_net [place_clock_buffer $block sg13g2_buf_16 sram_tap_$half $spine_x $spine_y $tap_net]
     lappend tap_cells sram_tap_$half
     foreach leaf $part {
-        lassign $leaf position y pins
-        set leaf_net [place_clock_buffer $block sg13g2_buf_8 sram_tap_channel$position $spine_x $y $spine_net]
-        lappend tap_cells sram_tap_channel$position
+        lassign $leaf name x y pins
+        set leaf_net [place_clock_buffer $block sg13g2_buf_8 sram_leaf_$name $x $y $spine_net]
+        lappend tap_cells sram_leaf_$name
         foreach iterm $pins {
             $iterm connect $leaf_net
         }
     }
 }
-puts "cts: [llength $leaves] SRAM channels tapped from [$root_net getName]"
+puts "cts: [llength $leaves] SRAM tap leaves on [$root_net getName]"
 
 # ----------------------------------------------------------------------------
 # Tap length
@@ -176,7 +209,7 @@ for {set delay 0} {$delay < $tap_delays} {incr delay} {
     lappend tap_cells {*}[get_full_name [get_cells clk_tap_delay$delay*]]
 }
 
-set sram_pins [get_pins -of_objects [get_nets sram_tap_channel*_clock] -filter "direction == input"]
+set sram_pins [get_pins -of_objects [get_nets sram_leaf_*_clock] -filter "direction == input"]
 set register_pins {}
 set count 0
 foreach pin [get_pins -hierarchical */CLK -filter "direction == input"] {

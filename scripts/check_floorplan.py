@@ -11,11 +11,18 @@ from collections import defaultdict
 
 ASPECT = 1.4
 UTILIZATION = 0.62
-DIE_LIMIT_UM2 = 7.0e6
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 CHAINS = {"clk": range(0, 7), "hclk": range(7, 8)}
-ORIENTATION = {"R0": "N", "MX": "FS"}
 LINK_DEPTH = 120.0
+
+# Side that a macro's pins face in each orientation that the plan uses, the
+# pins being on the bottom edge of the drawn macro
+PIN_SIDE = {"N": "south", "FS": "north", "W": "east", "E": "west"}
+UPRIGHT = {"east": "W", "west": "E"}
+FLAT = {"north": "N", "south": "FS"}
+MACRO_GAP = 3.0
+LEAST_CHANNEL = 110.0
+LEAST_ROW_BAND = 60.0
 
 
 def fail(problems, text):
@@ -79,10 +86,11 @@ def read_def(path):
 # Checks
 # ----------------------------------------------------------------------------
 
-def check_outline(problems, die, rows, components, sizes, blocks):
+def check_outline(problems, die, rows, components, sizes, limits):
     width, height = die[2] - die[0], die[3] - die[1]
-    if width * height > DIE_LIMIT_UM2:
-        fail(problems, f"die of {width * height:.0f} um2 is over 7 mm2")
+    die_goal = next(goal["max"] for goal in limits.get("goal", []) if goal["figure"] == "die_area_um2")
+    if width * height > die_goal:
+        fail(problems, f"die of {width * height:.0f} um2 is over the {die_goal:.0f} um2 goal")
     if abs(height / width - ASPECT) > 0.01 * ASPECT:
         fail(problems, f"die is {height / width:.3f}:1, not {ASPECT}:1")
     core = [min(r[0] for r in rows), min(r[1] for r in rows),
@@ -92,52 +100,104 @@ def check_outline(problems, die, rows, components, sizes, blocks):
     if unknown:
         fail(problems, f"masters without a LEF view: {unknown[:3]}")
     cells = sum(sizes[m][0] * sizes[m][1] for m, *_ in components.values() if m in sizes)
-    macros = [(y, y + sizes[m][1]) for m, x, y, _ in components.values() if m in blocks]
-    span = max(top for _, top in macros) - min(bottom for bottom, _ in macros) if macros else 0.0
     utilization = cells / core_area
-    print(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, utilization {100 * utilization:.1f}%")
-    if utilization > UTILIZATION + 0.08:
+    print(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, utilization {100 * utilization:.1f}% placed")
+    if utilization < UTILIZATION:
+        fail(problems, f"utilization {100 * utilization:.1f}% placed is under the {100 * UTILIZATION:.0f}% start, "
+                       "so the core is sized for less")
+    if utilization > UTILIZATION + 0.10:
         fail(problems, f"utilization {100 * utilization:.1f}% is far over the {100 * UTILIZATION:.0f}% start")
-    if utilization < UTILIZATION - 0.02 and core[3] - core[1] - span > 2 * 3.78:
-        fail(problems, f"utilization {100 * utilization:.1f}% is under target and the SRAM column does not set the height")
     return core
 
 
-def check_column(problems, core, components, sizes, blocks, plan):
-    macros = sorted(((name, *value) for name, value in components.items() if value[0] in blocks),
-                    key=lambda item: -item[3])
-    if len(macros) != len(plan):
-        fail(problems, f"{len(macros)} macros placed, the column plan has {len(plan)}")
-        return
-    for (name, master, x, y, orient), (want_master, pattern, want_orient) in zip(macros, plan):
-        label = name.replace("\\", "")
-        if master != want_master or not re.fullmatch(pattern, label):
-            fail(problems, f"column out of order: {label} ({master}) stands where {pattern} belongs")
-        if orient != ORIENTATION[want_orient]:
-            fail(problems, f"{label} is {orient}, the plan has {want_orient}")
-        if abs(x + sizes[master][0] - core[2]) > 0.01:
-            fail(problems, f"{label} is not against the east edge of the core")
-    for (upper, *u), (lower, *l) in zip(macros, macros[1:]):
-        gap = u[2] - (l[2] + sizes[l[0]][1])
+def macro_box(components, sizes, name):
+    master, x, y, orient = components[name]
+    width, height = sizes[master]
+    if orient in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def find_macro(problems, components, blocks, master, pattern):
+    regex = re.escape(pattern).replace(r"\?", ".").replace(r"\*", ".*")
+    found = [name for name, value in components.items()
+             if value[0] == master and re.fullmatch(regex, name.replace("\\", ""))]
+    if len(found) != 1:
+        fail(problems, f"{master} {pattern} matches {len(found)} placed macros")
+        return None
+    return found[0]
+
+
+def check_macros(problems, core, components, sizes, blocks, plan):
+    columns, flat_rows = plan
+    placed = {name for name, value in components.items() if value[0] in blocks}
+    planned = 2 * len(columns) + len(flat_rows)
+    if len(placed) != planned:
+        fail(problems, f"{len(placed)} macros placed, the plan has {planned}")
+    boxes = {}
+    column_boxes = []
+    for name, side, band, macros in columns:
+        found = []
+        for master, pattern in macros:
+            inst = find_macro(problems, components, blocks, master, pattern)
+            if inst is None:
+                continue
+            orient = components[inst][3]
+            label = inst.replace("\\", "")
+            if PIN_SIDE.get(orient) != side:
+                fail(problems, f"{label} is {orient} with pins to the {PIN_SIDE.get(orient, 'side')}, "
+                               f"facing away from its channel to the {side}")
+            boxes[inst] = macro_box(components, sizes, inst)
+            found.append(boxes[inst])
+        if len(found) == 2:
+            south, north = sorted(found, key=lambda box: box[1])
+            if north[1] - south[3] < MACRO_GAP - 0.001:
+                fail(problems, f"the macros of column {name} stand {north[1] - south[3]:.2f} um apart")
+            column_boxes.append((name, side, min(south[0], north[0]), max(south[2], north[2])))
+    for (name, side, west, east), (next_name, next_side, next_west, _) in zip(column_boxes, column_boxes[1:]):
+        gap = next_west - east
+        if side == "east" and next_side == "west" and gap < LEAST_CHANNEL - 0.01:
+            fail(problems, f"the channel between {name} and {next_name} is {gap:.2f} um wide")
+        if side == "west" and next_side == "east" and gap < MACRO_GAP - 0.001:
+            fail(problems, f"columns {name} and {next_name} stand {gap:.2f} um apart back to back")
         if gap < -0.001:
-            fail(problems, f"{upper} overlaps {lower}")
-    if macros[0][3] + sizes[macros[0][1]][1] > core[3] + 0.01 or macros[-1][3] < core[1] - 0.01:
-        fail(problems, "the column leaves the core")
+            fail(problems, f"columns {name} and {next_name} overlap")
+    for edge, (master, pattern) in flat_rows:
+        inst = find_macro(problems, components, blocks, master, pattern)
+        if inst is None:
+            continue
+        label = inst.replace("\\", "")
+        orient = components[inst][3]
+        if orient != FLAT[edge]:
+            fail(problems, f"{label} is {orient}, the {edge} row stands {FLAT[edge]} with its pins into the core")
+        box = macro_box(components, sizes, inst)
+        boxes[inst] = box
+        edge_y = core[3] if edge == "north" else core[1]
+        if abs((box[3] if edge == "north" else box[1]) - edge_y) > 0.01 or abs(box[2] - core[2]) > 0.01:
+            fail(problems, f"{label} is not in the {edge}-east corner of the core")
+        for other, other_box in boxes.items():
+            if other == inst or other_box[2] <= box[0]:
+                continue
+            gap = other_box[1] - box[3] if edge == "south" else box[1] - other_box[3]
+            if gap < LEAST_ROW_BAND - 0.01:
+                fail(problems, f"{other.replace(chr(92), '')} stands {gap:.1f} um from the {edge} row")
+    print(f"macros: {len(boxes)} of {planned} found as planned, in {len(column_boxes)} columns "
+          f"and {len(flat_rows)} edge rows")
+    for inst, box in boxes.items():
+        if box[0] < core[0] - 0.01 or box[1] < core[1] - 0.01 or box[2] > core[2] + 0.01 or box[3] > core[3] + 0.01:
+            fail(problems, f"{inst.replace(chr(92), '')} leaves the core")
+    return list(boxes.values())
 
 
-def check_keepouts(problems, rows, components, sizes, blocks, blockages, channels):
-    macros = [(x, y, x + sizes[m][0], y + sizes[m][1]) for m, x, y, _ in components.values() if m in blocks]
+def check_keepouts(problems, components, sizes, blocks, macros):
     for name, (master, x, y, _) in components.items():
         if master in blocks or master not in sizes:
             continue
         w, h = sizes[master]
         for box in macros:
-            if x < box[2] and x + w > box[0] and y < box[3] + 1.0 and y + h > box[1] - 1.0:
+            if x < box[2] + 1.0 and x + w > box[0] - 1.0 and y < box[3] + 1.0 and y + h > box[1] - 1.0:
                 fail(problems, f"cell {name} stands within 1 um of a macro")
                 break
-    mouths = [box for kind, box in blockages if "SOFT" in kind]
-    if len(mouths) < channels:
-        fail(problems, f"{len(mouths)} soft blockages, want one at each of the {channels} channel mouths")
 
 
 def check_hold_room(problems, components, sizes, nets, room):
@@ -315,11 +375,16 @@ def check_settings(problems, settings, limits, special_layers):
 def read_plan(path):
     text = open(path).read()
     body = re.search(r"set column_plan \{(.*?)\n\}", text, re.S).group(1)
-    plan = []
-    for master, pattern in re.findall(r"\{(RM_\S+) (\S+)\}", body):
-        regex = re.escape(pattern).replace(r"\?", ".").replace(r"\*", ".*")
-        plan.append((master, regex, "R0" if len(plan) % 2 == 0 else "MX"))
-    return plan
+    columns = []
+    for name, side, band, master_south, pattern_south, master_north, pattern_north in re.findall(
+            r"(\w+)\s+(east|west)\s+(\w+)\s+\{(RM_\S+) (\S+)\}\s+\{(RM_\S+) (\S+)\}", body):
+        columns.append((name, side, band, [(master_south, pattern_south), (master_north, pattern_north)]))
+    body = re.search(r"set row_plan \{(.*?)\n\}", text, re.S).group(1)
+    flat_rows = [(edge, (master, pattern)) for edge, master, pattern in
+                 re.findall(r"(north|south)\s+\{(RM_\S+) (\S+)\}", body)]
+    if not columns:
+        raise SystemExit("check_floorplan: no column plan in " + path)
+    return columns, flat_rows
 
 
 def main():
@@ -337,9 +402,9 @@ def main():
     settings = {stage: f"{args.flow}/{stage}.tcl" for stage in ("floorplan", "place", "pdn")}
 
     problems = []
-    core = check_outline(problems, die, rows, components, sizes, blocks)
-    check_column(problems, core, components, sizes, blocks, plan)
-    check_keepouts(problems, rows, components, sizes, blocks, blockages, len(plan) // 2)
+    core = check_outline(problems, die, rows, components, sizes, limits)
+    macros = check_macros(problems, core, components, sizes, blocks, plan)
+    check_keepouts(problems, components, sizes, blocks, macros)
     check_hold_room(problems, components, sizes, nets, 4.32)
     check_pins(problems, die, pins)
     check_scan(problems, components, nets)

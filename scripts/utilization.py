@@ -27,9 +27,8 @@ except DefError as error:
 
 report = open(args.floorplan).read()
 planned = re.search(r"^utilization\s+([0-9.]+) %", report, re.M)
-cause = re.search(r"^height set by\s+(.+)$", report, re.M)
-if not planned or not cause:
-    sys.exit(f"utilization: {args.floorplan} has no utilization or height line\nutilization: FAIL")
+if not planned:
+    sys.exit(f"utilization: {args.floorplan} has no utilization line\nutilization: FAIL")
 planned = float(planned.group(1))
 
 # Fill cells take no area of their own, and the start has none yet.
@@ -42,12 +41,12 @@ print(f"core                  {width:9.2f} x {height:.2f} um")
 print(f"standard cells        {cells:12.0f} um2")
 print(f"macros                {macros:12.0f} um2")
 print(f"placed utilization    {placed:12.1f} %")
-print(f"floorplan figure      {planned:12.1f} %, height set by {cause.group(1).strip()}")
+print(f"floorplan figure      {planned:12.1f} %")
 
-if placed > TARGET_PCT:
-    problems.append(f"placed utilization {placed:.1f}% is over the {TARGET_PCT}% target")
-if planned < TARGET_PCT - 1.0 and cause.group(1).strip() != "SRAM column":
-    problems.append(f"the floorplan's {planned:.1f}% is under the target without the SRAM column as its cause")
+# The core is sized to the target at the floorplan, and placement adds only
+# tie cells, port buffers and the first repair.
+if planned < TARGET_PCT:
+    problems.append(f"the floorplan's {planned:.1f}% is under the {TARGET_PCT}% target")
 if abs(placed - planned) > GROWTH_PCT:
     problems.append(f"placement moved utilization from {planned:.1f}% to {placed:.1f}%, over {GROWTH_PCT} points")
 
