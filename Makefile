@@ -24,6 +24,7 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 SC_LEF   := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+LIB_TYP  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 
@@ -33,6 +34,7 @@ MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHP
 MACRO_LEFS      := $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef)
 MACRO_LIBS_SLOW := $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 MACRO_LIBS_FAST := $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+MACRO_LIBS_TYP  := $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 
 # ----------------------------------------------------------------------------
 # Cells kept out
@@ -65,7 +67,7 @@ PLACE_TCL      := flow/place.tcl flow/scan_stitch.tcl
 CTS_TCL        := flow/cts.tcl flow/macros.tcl $(SDC_SHIFT)
 
 export THREADS PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW MACRO_LEFS MACRO_LIBS_SLOW SDC_FUNC SDC_SHIFT SYNTH_EFFORT
-export LIB_FAST MACRO_LIBS_FAST CTS_ARGS
+export LIB_FAST MACRO_LIBS_FAST LIB_TYP MACRO_LIBS_TYP CTS_ARGS
 
 # Stages behind the clock tree time both corners, with the tree's latencies.
 TREE_ENV := FLOW_CORNERS="slow fast" FLOW_TREE_BUILT=1
@@ -94,7 +96,7 @@ $(eval $(call stamp_rule,grt,$(BUILD)/cts.odb $(FLOW_COMMON) flow/global_route.t
 $(eval $(call stamp_rule,route,$(BUILD)/grt.odb $(FLOW_COMMON) flow/detail_route.tcl,$(LAYOUT_DONT_USE),$(BUILD)/grt.odb))
 $(eval $(call stamp_rule,final,$(BUILD)/route.odb $(FLOW_COMMON) flow/final.tcl flow/stream_gds.py,$(GDS_FILES),$(BUILD)/route.def))
 
-.PHONY: FORCE all synth floorplan place cts global-route route final views figures layout-checks test-layout-checks signoff early picture check-floorplan test-check-floorplan elab ci versions clean
+.PHONY: FORCE all synth floorplan place cts global-route route final handoff handoff-hts handoff-hts_eco handoff-readback test-handoff-figures views-update figures layout-checks test-layout-checks signoff early picture check-floorplan test-check-floorplan elab ci versions clean
 
 all: place
 
@@ -163,14 +165,131 @@ $(BUILD)/final.gds: $(BUILD)/final.def
 	$(PYTHON_EXE) flow/stream_gds.py --def $< --lyt $(PLATFORM_DIR)/sg13g2.lyt --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
 	    --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' -o $@ > $(LOGS)/gds.log 2>&1 || { tail -30 $(LOGS)/gds.log; exit 1; }
 
-# Hand-off views: the final stage writes the GDS, the abstract LEF, the
-# netlist and the SPEF, and each corner's Liberty is written here.
-views: $(BUILD)/hts_slow.lib $(BUILD)/hts_fast.lib
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
 
-$(BUILD)/hts_%.lib: $(BUILD)/final.def flow/views.tcl
-	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(BUILD)/final.odb FLOW_SPEF=$(BUILD)/final.spef FLOW_OUT=$(BUILD)/hts_$* \
-	    FLOW_SDC_OUT=$(BUILD)/hts.sdc FLOW_CORNERS=$* FLOW_TREE_BUILT=1 \
-	    $(call LAYOUT_CMD,flow/views.tcl,$(LOGS)/views_$*.log) > /dev/null || { tail -30 $(LOGS)/views_$*.log; exit 1; }
+HANDOFF      := build/handoff
+VIEW_THREADS := 2
+VIEW_CORNERS := slow typ fast
+VIEW_MODES   := func shift
+
+# View sessions run on their own thread count, which leaves the stage stamps
+# and their pinned count alone.
+VIEW_CMD = $(let THREADS,$(VIEW_THREADS),$(call LAYOUT_CMD,$(1),$(2)))
+
+# The kit gives one calibrated set of extraction rules. The slow and fast
+# parasitics take its capacitance 12% up and down, as sign-off does.
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+RC_SCALE  := slow 1.12 typ 1.0 fast 0.88
+
+# The ECO revision is laid out by its own script, with its own constraints.
+# Point these at a copy to build its views before it lands.
+ECO_BUILD     ?= build/hts_eco
+ECO_SDC_FUNC  ?= $(ECO_BUILD)/hts_eco_func.sdc
+ECO_SDC_SHIFT ?= $(ECO_BUILD)/hts_eco_shift.sdc
+
+# The layout tool stamps its own name into the first lines of a view. They
+# are replaced by the name of the view and the target that writes it: view,
+# header line
+view_header = sed -i -e '1i\$(2)' -e '1{/generated-by:/d}' -e '/^\# libraries:/d' $(1)
+
+# Views of one revision: name, layout folder, functional SDC, shift SDC
+define revision_views
+handoff-$(1): $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).lef \
+              $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(c).spef $(HANDOFF)/$(1)/$(1)_$(c).lib) \
+              $(foreach m,$(VIEW_MODES),$(HANDOFF)/$(1)/$(1)_$(m).sdc) $(HANDOFF)/$(1)/figures.json
+
+$(HANDOFF)/$(1)/$(1).gds: $(2)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(2)/final.def
+	@mkdir -p $$(@D)
+	cp $(2)/final.v $$@
+
+$(HANDOFF)/$(1)/$(1).lef $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(c).spef) &: $(2)/final.def flow/extract.tcl
+	@mkdir -p $(HANDOFF)/$(1)/logs
+	FLOW_DB=$(2)/final.odb FLOW_OUT=$(HANDOFF)/$(1)/$(1) RCX_RULES=$(RCX_RULES) RC_SCALE="$(RC_SCALE)" \
+	    $$(call VIEW_CMD,flow/extract.tcl,$(HANDOFF)/$(1)/logs/extract.log) > /dev/null || { tail -30 $(HANDOFF)/$(1)/logs/extract.log; exit 1; }
+	$$(call view_header,$(HANDOFF)/$(1)/$(1).lef,# $(1).lef  Pin view of $(2) from make handoff)
+
+# The views are written from constraints without driving cells, because a
+# driver on the clock port would be counted into every arc of the view.
+$(HANDOFF)/$(1)/view_func.sdc: $(3)
+	@mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $$< > $$@
+
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/$(1)_%.spef $(HANDOFF)/$(1)/view_func.sdc flow/views.tcl
+	THREADS=$(VIEW_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(2)/final.odb FLOW_SPEF=$$< \
+	    SDC_FUNC=$(HANDOFF)/$(1)/view_func.sdc FLOW_CORNERS=$$* FLOW_TREE_BUILT=1 FLOW_LIB=$$@ FLOW_LIB_NAME=$(1)_$$* \
+	    $$(call VIEW_CMD,flow/views.tcl,$(HANDOFF)/$(1)/logs/lib_$$*.log) > /dev/null || { tail -30 $(HANDOFF)/$(1)/logs/lib_$$*.log; exit 1; }
+	$$(call view_header,$$@,/* $$(@F)  Timing view of $(2) at the $$* corner from make handoff */)
+
+$(HANDOFF)/$(1)/$(1)_func.sdc: $(3) $(HANDOFF)/$(1)/$(1)_slow.spef flow/views.tcl
+	$$(call mode_sdc,$(1),$(2),$(3),func)
+
+$(HANDOFF)/$(1)/$(1)_shift.sdc: $(4) $(HANDOFF)/$(1)/$(1)_slow.spef flow/views.tcl
+	$$(call mode_sdc,$(1),$(2),$(4),shift)
+
+$(HANDOFF)/$(1)/figures.json: $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(c).lib) $(HANDOFF)/$(1)/$(1).lef scripts/handoff_figures.py
+	python3 scripts/handoff_figures.py measure --def $(2)/final.def --lef $(HANDOFF)/$(1)/$(1).lef --netlist $(2)/final.v \
+	    $(foreach c,$(VIEW_CORNERS),--lib $(c)=$(HANDOFF)/$(1)/$(1)_$(c).lib) -o $$@
+endef
+
+# Constraints of one mode, written with the clock tree's reference pins
+# resolved: revision, layout folder, SDC, mode
+define mode_sdc
+	THREADS=$(VIEW_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(2)/final.odb FLOW_SPEF=$(HANDOFF)/$(1)/$(1)_slow.spef \
+	    SDC_FUNC=$(3) FLOW_CORNERS=slow FLOW_TREE_BUILT=1 FLOW_SDC=$(HANDOFF)/$(1)/$(1)_$(4).sdc \
+	    $(call VIEW_CMD,flow/views.tcl,$(HANDOFF)/$(1)/logs/sdc_$(4).log) > /dev/null || { tail -30 $(HANDOFF)/$(1)/logs/sdc_$(4).log; exit 1; }
+	$(call view_header,$(HANDOFF)/$(1)/$(1)_$(4).sdc,# $(1)_$(4).sdc  Constraints of mode $(4) for $(2) from make handoff)
+endef
+
+$(eval $(call revision_views,hts,$(BUILD),$(SDC_FUNC),$(SDC_SHIFT)))
+$(eval $(call revision_views,hts_eco,$(ECO_BUILD),$(ECO_SDC_FUNC),$(ECO_SDC_SHIFT)))
+
+# The ECO revision's views are built once its layout stands in ECO_BUILD,
+# and views left from an earlier layout are removed until then.
+FIGURE_TABLES = python3 scripts/handoff_figures.py tables --base $(HANDOFF)/hts/figures.json --out doc/handoff
+
+handoff: handoff-hts
+	@if [ -f $(ECO_BUILD)/final.odb ]; then \
+	    $(MAKE) --no-print-directory handoff-hts_eco && $(FIGURE_TABLES) --eco $(HANDOFF)/hts_eco/figures.json; \
+	else \
+	    echo "handoff: no layout in $(ECO_BUILD), so the views of hts_eco are not built"; \
+	    rm -rf $(HANDOFF)/hts_eco && $(FIGURE_TABLES); \
+	fi
+
+# Each Liberty view is read back into the timer inside a wrapper with a flop
+# at every pin.
+handoff-readback: handoff
+	@for revision in hts $$(test -d $(HANDOFF)/hts_eco && echo hts_eco); do \
+	    python3 scripts/handoff_figures.py wrapper --lef $(HANDOFF)/$$revision/$$revision.lef -o $(HANDOFF)/$$revision/wrapper.v || exit 1; \
+	    for corner in $(VIEW_CORNERS); do \
+	        log=$(HANDOFF)/$$revision/logs/readback_$$corner.log; \
+	        case $$corner in slow) lib=$(LIB_SLOW);; typ) lib=$(LIB_TYP);; fast) lib=$(LIB_FAST);; esac; \
+	        CELL_LIB=$$lib VIEW_LIB=$(HANDOFF)/$$revision/$${revision}_$$corner.lib VIEW_WRAPPER=$(HANDOFF)/$$revision/wrapper.v \
+	            VIEW_LOAD=0.020 \
+	            $(call VIEW_CMD,scripts/view_timing.tcl,$$log) > /dev/null || { tail -30 $$log; exit 1; }; \
+	        echo "$$revision $$corner: $$(grep -h '^worst slack' $$log | tr '\n' ' ')"; \
+	    done; \
+	done
+
+# The figures script must refuse a fast view that carries the slow delays.
+MIXED_VIEW := $(HANDOFF)/refused/hts_fast.lib
+
+test-handoff-figures: handoff-hts
+	@mkdir -p $(dir $(MIXED_VIEW))
+	python3 tests/cases/view_corner_mix.py $(HANDOFF)/hts/hts_slow.lib $(HANDOFF)/hts/hts_fast.lib $(MIXED_VIEW)
+	$(call refuses,handoff_figures,python3 scripts/handoff_figures.py measure --def $(BUILD)/final.def \
+	    --lef $(HANDOFF)/hts/hts.lef --netlist $(BUILD)/final.v --lib slow=$(HANDOFF)/hts/hts_slow.lib \
+	    --lib typ=$(HANDOFF)/hts/hts_typ.lib --lib fast=$(MIXED_VIEW) -o $(dir $(MIXED_VIEW))figures.json,the fast view is not faster)
+
+# The committed LEF and Liberty views are refreshed from the built ones.
+views-update: handoff-hts
+	@mkdir -p views/hts
+	cp $(HANDOFF)/hts/hts.lef $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/hts/hts_$(c).lib) views/hts/
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
@@ -239,7 +358,7 @@ test-layout-checks:
 # checks. Every step runs, and the target fails if any of them fails.
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) final views
+	$(MAKE) final handoff
 	bash scripts/ci_steps.sh \
 	    "signoff=signoff run signoff/hts.toml -j $(THREADS) --out $(SIGNOFF_OUT)" \
 	    "figures=$(MAKE) figures" \
