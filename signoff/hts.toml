@@ -97,3 +97,16 @@ reason = "read data held in clk while the acknowledge is high, taken in hclk on 
 # a release of over 10,000 cells leaves them out as well.
 [decks]
 extra_rules = false
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# make handoff writes them, and make views-update commits them.
+[[rebuilt]]
+committed = "views/hts/*.lef"
+built     = "build/handoff/hts/*.lef"
+
+[[rebuilt]]
+committed = "views/hts/*.lib"
+built     = "build/handoff/hts/*.lib"
