@@ -1,0 +1,42 @@
+.. Written by make handoff (scripts/handoff_figures.py) from build/hts.
+
+The layout in ``build/hts`` is 1,819.20 um wide and 2,540.16 um tall (4.621
+mm2), and its LEF view gives 1,819.20 by 2,540.16 um. It has 174 signal pins,
+placed as listed below. Positions are pin centres along the edge, from the
+west end of the north and south edges and from the south end of the west and
+east edges.
+
+==================  ======  =====  ======  =====  =========  ========
+Pins                Dir     Side   Layer   Count  From (um)  To (um)
+==================  ======  =====  ======  =====  =========  ========
+``sts_word[23:0]``  output  west   Metal3  24     1,100.19   1,245.09
+``sts_valid``       output  west   Metal3  1      1,251.39   1,251.39
+``chg_ready``       output  west   Metal3  1      1,257.69   1,257.69
+``clk``             input   west   Metal3  1      1,270.29   1,270.29
+``rst_n``           input   west   Metal3  1      1,282.89   1,282.89
+``chg_len[13:0]``   input   west   Metal3  14     1,295.49   1,377.39
+``chg_port[3:0]``   input   west   Metal3  4      1,383.69   1,402.59
+``chg_evc[7:0]``    input   west   Metal3  8      1,408.89   1,452.99
+``chg_queue[9:0]``  input   west   Metal3  10     1,459.29   1,515.99
+``chg_valid``       input   west   Metal3  1      1,522.29   1,522.29
+``hresetn``         input   north  Metal4  1      47.76      47.76
+``hsel``            input   north  Metal4  1      52.56      52.56
+``htrans[1:0]``     input   north  Metal4  2      57.36      62.16
+``hwrite``          input   north  Metal4  1      66.96      66.96
+``hsize[2:0]``      input   north  Metal4  3      71.76      81.36
+``hburst[2:0]``     input   north  Metal4  3      86.16      95.76
+``hprot[3:0]``      input   north  Metal4  4      100.56     114.96
+``hready``          input   north  Metal4  1      119.76     119.76
+``haddr[7:0]``      input   north  Metal4  8      124.56     158.16
+``hclk``            input   north  Metal4  1      167.76     167.76
+``hwdata[31:0]``    input   north  Metal4  32     177.36     326.16
+``hreadyout``       output  north  Metal4  1      330.96     330.96
+``hresp``           output  north  Metal4  1      335.76     335.76
+``hrdata[31:0]``    output  north  Metal4  32     340.56     489.36
+``scan_in[7]``      input   north  Metal4  1      498.96     498.96
+``scan_out[7]``     output  north  Metal4  1      503.76     503.76
+``test_mode``       input   south  Metal4  1      47.76      47.76
+``scan_en``         input   south  Metal4  1      57.36      57.36
+``scan_in[6:0]``    input   south  Metal4  7      76.56      191.76
+``scan_out[6:0]``   output  south  Metal4  7      86.16      201.36
+==================  ======  =====  ======  =====  =========  ========
