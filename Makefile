@@ -357,13 +357,15 @@ test-layout-checks:
 # From a clean build to GDS, then the sign-off command and the project's own
 # checks. Every step runs, and the target fails if any of them fails.
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(HANDOFF)
 	$(MAKE) final handoff
 	bash scripts/ci_steps.sh \
 	    "signoff=signoff run signoff/hts.toml -j $(THREADS) --out $(SIGNOFF_OUT)" \
 	    "figures=$(MAKE) figures" \
 	    "layout_checks=$(MAKE) layout-checks" \
-	    "layout_checks_bad=$(MAKE) test-layout-checks"
+	    "layout_checks_bad=$(MAKE) test-layout-checks" \
+	    "handoff_readback=$(MAKE) handoff-readback" \
+	    "handoff_figures_bad=$(MAKE) test-handoff-figures"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -392,7 +394,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(HANDOFF)
 
 # ----------------------------------------------------------------------------
 # Scan shift and reset simulations
