@@ -287,9 +287,11 @@ test-handoff-figures: handoff-hts
 	    --lib typ=$(HANDOFF)/hts/hts_typ.lib --lib fast=$(MIXED_VIEW) -o $(dir $(MIXED_VIEW))figures.json,the fast view is not faster)
 
 # The committed LEF and Liberty views are refreshed from the built ones.
-views-update: handoff-hts
-	@mkdir -p views/hts
-	cp $(HANDOFF)/hts/hts.lef $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/hts/hts_$(c).lib) views/hts/
+views-update: handoff
+	@for revision in hts $$(test -d $(HANDOFF)/hts_eco && echo hts_eco); do \
+	    mkdir -p views/$$revision && \
+	    cp $(HANDOFF)/$$revision/$$revision.lef $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/$$revision/$${revision}_$(c).lib) views/$$revision/ || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Checks and pictures

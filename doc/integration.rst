@@ -53,8 +53,8 @@ File                        Contents
 ``REVISION_shift.sdc``      constraints of the scan shift mode
 ==========================  ==================================================
 
-The LEF and Liberty views of the base revision are also committed in
-``views/hts/``, and sign-off compares them with the rebuilt ones.
+The LEF and Liberty views are also committed in ``views/REVISION/`` by
+``make views-update``, and sign-off compares them with the rebuilt ones.
 
 1.2 Corners
 -----------
@@ -292,6 +292,8 @@ views                             ``hts_*``       ``hts_eco_*``
 ================================  ==============  ==============
 
 .. include:: handoff/revisions.rst
+
+.. include:: handoff/timing_eco.rst
 
 The Liberty cell is ``hts`` in both revisions and only the library names
 differ, so a chip selects a revision by the views and netlist that it reads.

@@ -420,7 +420,9 @@ def tables(args):
     if eco:
         (out / "timing_eco.rst").write_text(timing_rst(eco))
     else:
-        (out / "timing_eco.rst").unlink(missing_ok=True)
+        (out / "timing_eco.rst").write_text(stamp(base["layout"]) + paragraph(
+            "The clock and port figures of ``hts_eco`` are written here by ``make handoff`` once its layout "
+            "is built.").rstrip() + "\n")
     (out / "revisions.rst").write_text(revisions_rst(base, eco))
 
 
