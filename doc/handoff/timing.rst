@@ -8,12 +8,12 @@ shortest and longest, at an ideal edge on the clock pin.
 ========  ==================  ======================
 Clock     Figure              ns (slow / typ / fast)
 ========  ==================  ======================
-``clk``   mean arrival        1.876 / 1.224 / 0.849
-``clk``   shortest tree path  0.737 / 0.509 / 0.372
-``clk``   longest tree path   2.010 / 1.335 / 0.943
-``hclk``  mean arrival        0.605 / 0.400 / 0.286
-``hclk``  shortest tree path  0.582 / 0.378 / 0.265
-``hclk``  longest tree path   0.621 / 0.418 / 0.298
+``clk``   mean arrival        1.527 / 0.988 / 0.681
+``clk``   shortest tree path  0.577 / 0.393 / 0.283
+``clk``   longest tree path   1.617 / 1.048 / 0.731
+``hclk``  mean arrival        0.432 / 0.280 / 0.197
+``hclk``  shortest tree path  0.408 / 0.269 / 0.186
+``hclk``  longest tree path   0.437 / 0.283 / 0.200
 ========  ==================  ======================
 
 The port figures below hold for the worst bit of each group at an ideal edge
@@ -24,19 +24,19 @@ pin.
 ==============  ========  ======================  ========================
 Ports           Clock     Figure                  ns (slow / typ / fast)
 ==============  ========  ======================  ========================
-scheduler link  ``clk``   setup                   -0.845 / -0.585 / -0.426
-scheduler link  ``clk``   hold                    1.584 / 1.018 / 0.704
-scheduler link  ``clk``   clock to output, late   2.663 / 1.676 / 1.117
-scheduler link  ``clk``   clock to output, early  2.450 / 1.553 / 1.047
-core reset      ``clk``   setup                   -1.290 / -0.844 / -0.587
-AHB-Lite        ``hclk``  setup                   1.732 / 1.043 / 0.643
-AHB-Lite        ``hclk``  hold                    0.060 / 0.052 / 0.057
-AHB-Lite        ``hclk``  clock to output, late   2.182 / 1.334 / 0.857
-AHB-Lite        ``hclk``  clock to output, early  1.238 / 0.784 / 0.531
-fabric reset    ``hclk``  setup                   1.468 / 0.876 / 0.562
-fabric reset    ``hclk``  hold                    -0.476 / -0.262 / -0.159
-test            ``clk``   setup                   0.009 / -0.007 / -0.027
-test            ``clk``   hold                    1.568 / 1.037 / 0.741
-test            ``clk``   clock to output, late   2.943 / 1.916 / 1.326
-test            ``clk``   clock to output, early  1.215 / 0.771 / 0.522
+scheduler link  ``clk``   setup                   -0.808 / -0.559 / -0.394
+scheduler link  ``clk``   hold                    1.313 / 0.841 / 0.579
+scheduler link  ``clk``   clock to output, late   2.347 / 1.477 / 0.982
+scheduler link  ``clk``   clock to output, early  2.016 / 1.260 / 0.835
+core reset      ``clk``   setup                   -1.036 / -0.657 / -0.440
+AHB-Lite        ``hclk``  setup                   1.832 / 1.133 / 0.712
+AHB-Lite        ``hclk``  hold                    -0.021 / -0.001 / 0.005
+AHB-Lite        ``hclk``  clock to output, late   1.266 / 0.779 / 0.509
+AHB-Lite        ``hclk``  clock to output, early  1.004 / 0.630 / 0.424
+fabric reset    ``hclk``  setup                   1.067 / 0.645 / 0.401
+fabric reset    ``hclk``  hold                    -0.021 / 0.006 / 0.016
+test            ``clk``   setup                   0.148 / 0.088 / 0.043
+test            ``clk``   hold                    1.083 / 0.710 / 0.507
+test            ``clk``   clock to output, late   2.661 / 1.736 / 1.208
+test            ``clk``   clock to output, early  0.964 / 0.608 / 0.415
 ==============  ========  ======================  ========================
