@@ -309,6 +309,14 @@ test-check-floorplan: $(BUILD)/place.def
 	python3 tests/cases/floorplan_damage.py $(BUILD)/place.def $(BUILD)/floorplan_damaged.def
 	$(call refuses,check_floorplan,python3 scripts/check_floorplan.py --def $(BUILD)/floorplan_damaged.def --lef $(SC_LEF) $(MACRO_LEFS),facing away from its channel)
 
+# Global-route congestion over the macros, after placement and after the
+# clock tree's global route, for the run records
+congestion-maps: $(BUILD)/grt.odb
+	$(PYTHON_EXE) scripts/congestion_map.py --def $(BUILD)/place.def --lef $(MACRO_LEFS) \
+	    --report $(REPORTS)/place_congestion.rpt --width 300 -o $(REPORTS)/congestion_place.png
+	$(PYTHON_EXE) scripts/congestion_map.py --def $(BUILD)/place.def --lef $(MACRO_LEFS) \
+	    --report $(REPORTS)/grt_congestion.rpt --width 300 -o $(REPORTS)/congestion_grt.png
+
 picture: doc/layout_placed.png doc/layout.png
 
 # 560 pixels keep the placed picture under 300 kB, and 480 the routed one.
