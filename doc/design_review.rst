@@ -10,7 +10,8 @@ The plan of the shaper was reviewed before design work by reviewers who had
 no part in it, each working concrete cases through it. Every finding was
 fixed in the plan before the RTL was written, and the HTS Shaper Design
 Specification and the HTS Shaper Interface Specification describe the design
-as fixed. Findings R12 and R13 come from a second review of the same plan.
+as fixed. Findings R12 and R13 come from a second review of the same plan,
+and R14 on from the review of the outline change at RTL freeze (section 2).
 
 1 Findings
 ==========
@@ -95,3 +96,68 @@ R13    A fabric reset during the       serious   The core starts no access      
                                                  acknowledge is low
                                                  (Design 7.2).
 =====  ==============================  ========  ==============================  ==========================
+
+2 Outline change
+================
+
+The first full pass met every target but the starting utilization of 62%,
+so the floorplan was changed to the 2.85 mm2 outline and the SRAM arrangement
+redesigned (Design 9). The change was reviewed twice by reviewers who had no
+part in it: first the plan's new floorplan section (R14 to R18), then the
+arrangement derived in the design specification, with concrete cases of
+area, channel capacity, grid, SRAM read and link timing and SRAM input hold
+(R19 on). The findings are listed below in the same form.
+
+=====  ==============================  ========  ==============================  ==========================
+ID     Failing case                    Severity  Fix                             Covered by
+=====  ==============================  ========  ==============================  ==========================
+R14    Upright, an SRAM's Metal4       serious   Every bar takes a via stack     sign-off grid, IR and LVS
+       supply bars run east to west,             to each crossing TopMetal1      on the a2 layout (r12)
+       parallel to Metal5, so the                stripe, and the array bars a
+       flat macros' Metal5 stripes               Metal5 stripe of their own
+       reach 14 to 25 of 32 to 68                width, and upright macros
+       bars per rail, and two                    stand 3 um apart (Design 9.2,
+       upright macros back to back               11.1).
+       short ``VDD`` to ``VSS``.
+R15    Upright macros stack two to a   serious   Six upright columns and two     placement and global-route
+       column, and seven columns with            flat corner macros, with each   record of runs a1 and a2
+       channels for pin wires and                column's pin wires ending in
+       pipelines leave a 32 um west              its own channel, and the band
+       band for the link registers.              widths derived before layout
+                                                 (Design 9.2, 9.3).
+R16    A 0.7 ns SRAM clock tap misses  serious   The first pass's tap and a      SRAM input hold script at
+       address hold with 60 ps, and a            clock-pin slew near 0.2 ns      60 ps and hold-cell share
+       delay cell on each of the 827             are kept, with one tap leaf     on the a2 layout (r12)
+       SRAM inputs breaks the 2%                 per channel half and edge row
+       hold-cell budget.                         (Design 8.3).
+R17    Two flat macros cannot share a  moderate  Flat macros stand only at the   floorplan check, macro plan
+       row of the core, so a row of              north-east and south-east       and placement of a2
+       flat macros cuts the core in              corners, one to a row (Design
+       two.                                      9.2).
+R18    The floorplan numbered the      moderate  The floorplan uses the          bench run test=workload,
+       bank stages E1 to E2 and E5 to            pipeline's numbering, E0 to E1  FIGURE status_latency_cycles
+       E6, which would push status to            and E4 to E5 (Design 9.3).
+       E7.
+R19    The specification's tap of      serious   The tap table counts the        SRAM input hold script at
+       about 0.8 ns slow and 0.35 ns             Liberty clock-to-output and     60 ps on r12: tap 0.928 /
+       fast, with 0.45 ns of flop                5% of both clock branches,      0.390 ns, worst data pin
+       clock-to-output and 0.05 ns of            and the tap of the first        +0.268 / +0.104 ns
+       derate, misses data hold by               pass is kept (0.91 and 0.38
+       0.11 ns with 60 ps at a 0.8 ns            ns needed, Design 8.3).
+       tap, and a delay cell on
+       every data pin would take
+       1.35 to 3.0% of cell area.
+R20    One Metal5 stripe set at the    moderate  Each array of an upright        sign-off grid (no pin or
+       bar pitch cannot cover both               macro has its own stripe set,   shape cut off) and LVS on
+       arrays of an upright macro,               with its own offset and         r12
+       since the second array is                 count, and the middle bars
+       23.8 pitches from the first:              none (Design 11.1).
+       stripes then sit half on
+       gaps, and one covers a VSS
+       bar in the middle.
+R21    The link budgets leave out the  minor     A row for the derate on the     sign-off port budgets,
+       5% derate on the link                     registers' own branch, 0.06     clocks and slack on r12
+       registers' own clock branch,              ns at each end (Design 10.2).
+       about 0.06 ns at each end.
+=====  ==============================  ========  ==============================  ==========================
+

@@ -533,33 +533,36 @@ of the register tree set the length of the tap. The SRAM address hold grows
 with the clock slew at the macro pin (1.02 ns at 0.19 ns of slew, 1.38 ns at
 0.6 ns), so the leaves keep that slew near 0.2 ns.
 The tap is sized for the hold of the data and address pins at the ECO's
-uncertainty, as derived below. The derate term covers the 5% early and late
-derate on the clock branches below the tap point, where the common path
-ends (estimate for branches of about 0.5 ns).
+uncertainty, as derived below. The tap tree and the register tree both
+start at the clock port, so no part of either branch is common, and the
+derate term is 5% of both branches (about 0.4 ns to the SRAM pins and 1.2 ns
+to the registers at the slow corner). The flop's clock-to-output is the
+Liberty figure of ``sg13g2_sdfrbpq_1`` at 0.1 to 0.2 ns of clock slew, with
+the early derate.
 
 =======================================  ===========  ===========
 Figure                                   Slow (ns)    Fast (ns)
 =======================================  ===========  ===========
 macro data hold (section 3.2)            1.11         0.43
 hold uncertainty after the ECO           0.06         0.06
-flop clock to output, early derate       -0.43        -0.17
-derate on the divergent clock branches   0.05         0.03
-tap needed                               0.79         0.35
-tap built                                about 0.8    at least 0.35
+flop clock to output, early derate       -0.34        -0.15
+derate on both clock branches            0.08         0.04
+tap needed                               0.91         0.38
+tap built (run r12)                      0.928        0.390
 =======================================  ===========  ===========
 
 The tap shrinks at the fast corner with the buffers that form it. Where it
 falls short on a pin, delay cells stand on that pin in the base revision and
 count against the budget of 2% of cell area for hold cells.
 
-The tap also helps the read. Read data launched 0.8 ns early leaves
-6.4 + 0.8 - 5.40 x 1.05 - 0.32 - 0.19 - 0.05 = 0.97 ns at the slow corner
-for the short wire from the pin to its capture flop, against 0.22 ns without
-the tap. Paths into the macros lose the tap from their cycle. The enable
-setup of up to 0.74 ns and the uncertainty then leave
-(6.4 - 0.8 - 0.74 - 0.19) / 1.05 = 4.4 ns for the logic and wire from the
+The tap also helps the read. Read data launched 0.93 ns early leaves
+6.4 + 0.93 - 5.40 x 1.05 - 0.36 - 0.19 - 0.08 = 1.03 ns at the slow corner
+for the wire from the pin to its capture flop, against 0.22 ns without the
+tap. Paths into the macros lose the tap from their cycle. The enable setup of
+up to 0.74 ns and the uncertainty then leave
+(6.4 - 0.93 - 0.74 - 0.19) / 1.05 = 4.3 ns for the logic and wire from the
 bank registers. The parameter macros take their row from the broadcast, so
-the E0 to E1 stage ends at their pins with the same 4.4 ns, which still
+the E0 to E1 stage ends at their pins with the same 4.3 ns, which still
 covers the estimate of about 3 ns in section 4.1.
 
 8.4 Scan
@@ -782,16 +785,21 @@ outside delay                                -4.16         -4.16
 setup uncertainty                            -0.19         -0.19
 scan-flop setup (``sg13g2_sdfrbpq_1``)       -0.32
 port-register skew, 2% of the period         -0.13         -0.13
-remaining                                    1.60          1.92
-divided by the 1.05 late derate              1.52          1.83
+derate on the registers' own clock branch,   -0.06         -0.06
+5% of 1.2 ns of insertion
+remaining                                    1.54          1.86
+divided by the 1.05 late derate              1.47          1.77
 flop clock to output                                       -0.45
-left for wire and buffers                    1.52          1.38
+left for wire and buffers                    1.47          1.32
 ===========================================  ============  ============
 
 That leaves room for one port buffer and the wire to a flop at the pin, not
 for logic. Each link input therefore goes straight to a flop in the west
 band, and each link output comes straight from one. The SRAM strips block
-Metal1 to Metal4, and none lies between these pins and the front end.
+Metal1 to Metal4, and none lies between these pins and the front end. The
+port budgets count from the mean clock arrival at the link registers, but
+that arrival itself carries the derate of the register tree's branch, which
+holds the SRAM tap, so 5% of its insertion delay is taken off at each end.
 
 10.3 Minimum delay on the inputs
 --------------------------------
@@ -879,10 +887,14 @@ side (47 um of the two-port macro, 39 um of the single-port ones) and a
 ``VDDARRAY`` part, and a TopMetal1 stripe at a 60.48 um pitch need not cross
 the first, so the array bars also get a Metal5 stripe of their own width
 (4.42 um at 17.68 um for the two-port macro, 2.81 um at 11.24 um for the
-single-port ones) that joins both parts. The arrays stand at the same
-distance from both ends of a macro, so the same offsets serve R90 and R270,
-but the bar pitch breaks in the macro's middle, where 16 narrower bars of
-irregular order are picked up by the TopMetal1 stacks alone. Between the
+single-port ones) that joins both parts. The bar pitch breaks in the
+macro's middle, where 16 narrower bars of irregular order stand, and the
+second array is not a whole number of pitches from the first (23.808 pitches
+for the two-port macro). Each array therefore gets a stripe set of its own,
+with its own offset and number of stripes (16, 32 and 24 pairs for the
+two-port, 256x64 and 256x48 macros), and the middle bars get no Metal5
+stripe, only the TopMetal1 stacks. Each array stands at the same distance
+from its end of the macro, so the same offsets serve R90 and R270. Between the
 stripes about half of the Metal5 tracks over an upright macro stay free. The block's supply pins are its TopMetal1 stripes, each a pin over its
 full length, so that the chip's TopMetal2 straps can drop onto them anywhere.
 

@@ -42,6 +42,7 @@ r10  GDS, checks [2]    +0.55      0.00      +0.07     0 (3,161)        0      1
 r11  sign-off PASS      +0.43 [3]  0.00      +0.07     0 (3,161)        0      1,826,671    signoff_r11.rst
 a1   GDS                -0.18      -0.31     +0.09     0 (234)          0      1,822,387    floorplan_outline.rst
 a2   GDS                +0.65      0.00      +0.09     0 (1,194)        0      1,822,202    floorplan_outline.rst
+r12  sign-off PASS      +0.60 [3]  0.00      +0.03     0 (1,194)        0      1,822,202    signoff_r12.rst
 ===  =================  =========  ========  ========  ===============  =====  ===========  ===============================
 
 [2] Judged only by sign-off's electrical, slack and clocks checks.
@@ -72,3 +73,4 @@ layout, with the bench, mutants and coverage of the final RTL.
 Runs a1 and a2 are the SRAM arrangement for the 62% outline (die
 2,832,583 um2 against 4,621,059 um2 before), taken from the floorplan to
 GDS on the netlist of s2. They differ only in the least channel width.
+Run r12 is the whole sign-off run on the a2 layout.

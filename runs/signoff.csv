@@ -3,16 +3,16 @@ hts,bench_charge_mps,78.125
 hts,bench_cycles,27023
 hts,bench_ready_low_cycles,258
 hts,bench_status_latency_cycles,7
-hts,cell_area_um2,516699
-hts,core_area_um2,4.55477e+06
-hts,die_area_um2,4.62106e+06
+hts,cell_area_um2,512231
+hts,core_area_um2,2.78073e+06
+hts,die_area_um2,2.83258e+06
 hts,excepted_endpoints,586
 hts,exceptions,14
-hts,hold_slack_ns,0.065475
+hts,hold_slack_ns,0.033305
 hts,max_delays_ns,6.4
 hts,period_ns,6.4
-hts,power_mw,136.354
-hts,setup_slack_ns,0.433623
+hts,power_mw,134.414
+hts,setup_slack_ns,0.600299
 hts,synth_cells,18149
 hts,timed_endpoints,19982
-hts,wire_length_um,2.59618e+06
+hts,wire_length_um,2.25527e+06
