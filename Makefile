@@ -319,13 +319,13 @@ congestion-maps: $(BUILD)/grt.odb
 
 picture: doc/layout_placed.png doc/layout.png
 
-# 560 pixels keep the placed picture under 300 kB, and 480 the routed one.
+# 440 pixels keep the placed picture under 300 kB, and 400 the routed one.
 doc/layout_placed.png: $(BUILD)/place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$@ PICTURE_WIDTH=560 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$@ PICTURE_WIDTH=440 \
 	    openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 doc/layout.png: $(BUILD)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=480 PICTURE_ROUTED=1 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=400 PICTURE_ROUTED=1 \
 	    openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
 
 # ----------------------------------------------------------------------------
