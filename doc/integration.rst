@@ -113,8 +113,10 @@ it refusing a fast view that carries the slow corner's delays.
 The scheduler link is on the middle of the west edge, and ``clk`` stands at
 its centre. The AHB-Lite pins are on the west half of the north edge, and the
 test pins on the west half of the south edge. Chain 7 is clocked by ``hclk``,
-so its pins stand with the AHB-Lite group. The 14 SRAMs form one column
-against the east edge, where Metal1 to Metal4 are blocked.
+so its pins stand with the AHB-Lite group. Twelve of the 14 SRAMs stand
+upright in six columns across the east three fifths of the block, and two
+lie flat in its north-east and south-east corners. Metal1 to Metal4 are
+blocked over every SRAM.
 
 The block routes its signals on Metal1 to Metal5 and its grid on Metal5 and
 TopMetal1. Chip signals may cross the block on TopMetal2 only.
