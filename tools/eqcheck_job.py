@@ -34,6 +34,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--netlist", required=True, type=Path)
+    parser.add_argument("--golden", type=Path, help="a netlist in place of the RTL reference")
     parser.add_argument("--top", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--clocks", nargs="+", required=True)
@@ -46,6 +47,25 @@ def main():
     # Candidate copy without the scan outputs
     netlist = remove_ports(args.netlist.read_text(), args.remove_port)
     (args.work / "in" / "netlist.v").write_text(netlist)
+
+    # Netlist against netlist, register by register
+    if args.golden:
+        (args.work / "in" / "golden.v").write_text(args.golden.read_text())
+        job = [
+            "input_paths: ['in/golden.v', 'in/netlist.v']",
+            f"verilog_design1_top: '{args.top}'",
+            f"verilog_design2_top: '{args.top}'",
+            f"liberty_files: {yaml_list(args.liberty)}",
+            "registers: paired",
+            f"clock: {yaml_list(args.clocks)}",
+            "control_rule: off",
+            f"threads: {args.threads}",
+            f"budget_wall_s: {args.budget}",
+            "report_json: report.json",
+            "log_file: eqcheck.log",
+        ]
+        (args.work / "job.yaml").write_text("\n".join(job) + "\n")
+        return
 
     # Job file
     constants = ", ".join(f"{name}: {value}" for name, value in
