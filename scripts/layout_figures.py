@@ -15,15 +15,21 @@ LIBRARIES = {"slow": ("LIB_SLOW", "MACRO_LIBS_SLOW"), "fast": ("LIB_FAST", "MACR
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--spef", action="append", required=True, help="CORNER=FILE, for slow and fast")
+parser.add_argument("--sdc", action="append", default=[], help="MODE=FILE, in place of the base constraints")
 parser.add_argument("--out", required=True)
 parser.add_argument("--timeout", type=int, default=900)
 args = parser.parse_args()
 
 spefs = dict(item.split("=", 1) for item in args.spef)
+for item in args.sdc:
+    mode, path = item.split("=", 1)
+    if mode not in MODES:
+        sys.exit(f"layout_figures: no mode {mode}")
+    MODES[mode] = path
 missing = [corner for corner in LIBRARIES if corner not in spefs]
 if missing:
     sys.exit(f"layout_figures: no SPEF for {', '.join(missing)}")
-for path in [args.def_file, *spefs.values()]:
+for path in [args.def_file, *spefs.values(), *MODES.values()]:
     if not os.path.isfile(path):
         sys.exit(f"layout_figures: {path} is missing")
 
