@@ -337,3 +337,9 @@ test-equiv: $(BUILD)/final.def
 	python3 tests/cases/netlist_damage.py $(BUILD)/final.v $(EQUIV_WORK)/damaged/final_damaged.v
 	$(call EQUIV_PREPARE,$(EQUIV_WORK)/damaged,$(EQUIV_WORK)/damaged/final_damaged.v)
 	$(call refuses,equivalence,$(call EQUIV_CMD,$(EQUIV_WORK)/damaged),$(EQUIV_REFUSAL))
+
+# ----------------------------------------------------------------------------
+# Production ECO
+# ----------------------------------------------------------------------------
+
+include eco/eco.mk
