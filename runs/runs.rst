@@ -40,6 +40,11 @@ r8   GDS, sign-off      +0.47      0.00      +0.11     0 (2,887)        0      1
 r9   GDS, sign-off      +0.68      0.00      +0.07     0                0      --           signoff_r7.rst
 r10  GDS, checks [2]    +0.55      0.00      +0.07     0 (3,161)        0      1,826,671    signoff_r7.rst
 r11  sign-off PASS      +0.43 [3]  0.00      +0.07     0 (3,161)        0      1,826,671    signoff_r11.rst
+e0   base, ECO limits   +0.43 [3]  0.00      +0.045    --               0      1,826,671    eco.rst
+e1   ECO, groups [4]    +0.64 [3]  0.00      +0.048    --               0      --           eco.rst
+e2   ECO stage          --         --        --        --               0      --           eco.rst
+e3   ECO, groups [4]    +0.63 [3]  0.00      +0.046    --               0      1,826,794    eco.rst
+e4   ECO sign-off OPEN  +0.63 [3]  0.00      +0.046    --               0      1,826,794    eco.rst
 ===  =================  =========  ========  ========  ===============  =====  ===========  ===============================
 
 [2] Judged only by sign-off's electrical, slack and clocks checks.
@@ -66,3 +71,14 @@ the flow and not from sign-off, whose figures are in the sign-off record.
 [3] Sign-off's own figures: the worst setup slack of every mode and corner,
 and the worst hold slack. Run r11 is the whole sign-off run on the r10
 layout, with the bench, mutants and coverage of the final RTL.
+
+[4] Judged by sign-off's ``slack`` and ``electrical`` groups and some
+others, under the ECO's configuration ``signoff/hts_eco.toml``.
+
+Runs e0 to e4 belong to the production ECO. Run e0 is the r10 layout judged
+with the ECO's 60 ps hold uncertainty and 1.0 ns transition limit, and e1 to
+e3 are the ECO stage on a copy of it. Run e4 is the whole sign-off run of
+e3, open only on the base's die-area goal. Their hold column is sign-off's worst
+hold slack of every mode and corner, given to three places because the ECO
+moves it by a few picoseconds. The ECO routes only the nets that it
+changed, so it has no overflow figure of its own.
