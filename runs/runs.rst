@@ -43,6 +43,11 @@ r11  sign-off PASS      +0.43 [3]  0.00      +0.07     0 (3,161)        0      1
 a1   GDS                -0.18      -0.31     +0.09     0 (234)          0      1,822,387    floorplan_outline.rst
 a2   GDS                +0.65      0.00      +0.09     0 (1,194)        0      1,822,202    floorplan_outline.rst
 r12  sign-off PASS      +0.60 [3]  0.00      +0.03     0 (1,194)        0      1,822,202    signoff_r12.rst
+e0   base, ECO limits   +0.43 [3]  0.00      +0.045    --               0      1,826,671    eco.rst
+e1   ECO, groups [4]    +0.64 [3]  0.00      +0.048    --               0      --           eco.rst
+e2   ECO stage          --         --        --        --               0      --           eco.rst
+e3   ECO, groups [4]    +0.63 [3]  0.00      +0.046    --               0      1,826,794    eco.rst
+e4   ECO sign-off OPEN  +0.63 [3]  0.00      +0.046    --               0      1,826,794    eco.rst
 ===  =================  =========  ========  ========  ===============  =====  ===========  ===============================
 
 [2] Judged only by sign-off's electrical, slack and clocks checks.
@@ -74,3 +79,14 @@ Runs a1 and a2 are the SRAM arrangement for the 62% outline (die
 2,832,583 um2 against 4,621,059 um2 before), taken from the floorplan to
 GDS on the netlist of s2. They differ only in the least channel width.
 Run r12 is the whole sign-off run on the a2 layout.
+
+[4] Judged by sign-off's ``slack`` and ``electrical`` groups and some
+others, under the ECO's configuration ``signoff/hts_eco.toml``.
+
+Runs e0 to e4 belong to the production ECO. Run e0 is the r10 layout judged
+with the ECO's 60 ps hold uncertainty and 1.0 ns transition limit, and e1 to
+e3 are the ECO stage on a copy of it. Run e4 is the whole sign-off run of
+e3, open only on the base's die-area goal. Their hold column is sign-off's worst
+hold slack of every mode and corner, given to three places because the ECO
+moves it by a few picoseconds. The ECO routes only the nets that it
+changed, so it has no overflow figure of its own.
