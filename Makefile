@@ -183,11 +183,11 @@ VIEW_CMD = $(let THREADS,$(VIEW_THREADS),$(call LAYOUT_CMD,$(1),$(2)))
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 RC_SCALE  := slow 1.12 typ 1.0 fast 0.88
 
-# The ECO revision is laid out by its own script, with its own constraints.
-# Point these at a copy to build its views before it lands.
+# The ECO revision is laid out by its own script, with its own constraints,
+# which make patches from the base's into its build folder.
 ECO_BUILD     ?= build/hts_eco
-ECO_SDC_FUNC  ?= $(ECO_BUILD)/hts_eco_func.sdc
-ECO_SDC_SHIFT ?= $(ECO_BUILD)/hts_eco_shift.sdc
+ECO_SDC_FUNC  ?= $(ECO_BUILD)/constraints/hts_func.sdc
+ECO_SDC_SHIFT ?= $(ECO_BUILD)/constraints/hts_shift.sdc
 
 # The layout tool stamps its own name into the first lines of a view. They
 # are replaced by the name of the view and the target that writes it: view,
@@ -249,17 +249,13 @@ endef
 $(eval $(call revision_views,hts,$(BUILD),$(SDC_FUNC),$(SDC_SHIFT)))
 $(eval $(call revision_views,hts_eco,$(ECO_BUILD),$(ECO_SDC_FUNC),$(ECO_SDC_SHIFT)))
 
-# The ECO revision's views are built once its layout stands in ECO_BUILD,
-# and views left from an earlier layout are removed until then.
+# Both revisions are built first, the ECO on a copy of the routed base.
 FIGURE_TABLES = python3 scripts/handoff_figures.py tables --base $(HANDOFF)/hts/figures.json --out doc/handoff
 
 handoff: handoff-hts
-	@if [ -f $(ECO_BUILD)/final.odb ]; then \
-	    $(MAKE) --no-print-directory handoff-hts_eco && $(FIGURE_TABLES) --eco $(HANDOFF)/hts_eco/figures.json; \
-	else \
-	    echo "handoff: no layout in $(ECO_BUILD), so the views of hts_eco are not built"; \
-	    rm -rf $(HANDOFF)/hts_eco && $(FIGURE_TABLES); \
-	fi
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory handoff-hts_eco
+	$(FIGURE_TABLES) --eco $(HANDOFF)/hts_eco/figures.json
 
 # Each Liberty view is read back into the timer inside a wrapper with a flop
 # at every pin.
@@ -365,18 +361,28 @@ test-layout-checks:
 	$(call refuses,utilization,python3 scripts/utilization.py --def tests/cases/utilization_low.def --floorplan tests/cases/utilization_low.rpt --lef $(CELL_LEFS),under the 62.0% target)
 	$(call refuses,hold_cells,python3 scripts/hold_cells.py --def tests/cases/hold_cells_over.def --lef $(CELL_LEFS),of the cell area)
 
-# From a clean build to GDS, then the sign-off command and the project's own
-# checks. Every step runs, and the target fails if any of them fails.
+# Both revisions from a clean build to GDS, then the sign-off command and the
+# project's own checks on each. Every step runs, and the target fails if any
+# of them fails.
 signoff:
-	rm -rf $(BUILD) $(HANDOFF)
+	rm -rf $(BUILD) $(ECO_BUILD) $(HANDOFF)
 	$(MAKE) final handoff
 	bash scripts/ci_steps.sh \
 	    "signoff=signoff run signoff/hts.toml -j $(THREADS) --out $(SIGNOFF_OUT)" \
 	    "figures=$(MAKE) figures" \
 	    "layout_checks=$(MAKE) layout-checks" \
 	    "layout_checks_bad=$(MAKE) test-layout-checks" \
+	    "scan=$(MAKE) scan-sim SCAN_DEF=$(BUILD)/final.def" \
+	    "xcheck=$(MAKE) xcheck" \
+	    "equiv=$(MAKE) equiv" \
 	    "handoff_readback=$(MAKE) handoff-readback" \
-	    "handoff_figures_bad=$(MAKE) test-handoff-figures"
+	    "handoff_figures_bad=$(MAKE) test-handoff-figures" \
+	    "signoff_eco=signoff run signoff/hts_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF)" \
+	    "eco_figures=$(MAKE) eco-figures" \
+	    "eco_checks=$(MAKE) eco-checks" \
+	    "eco_checks_bad=$(MAKE) test-eco-checks" \
+	    "eco_equiv=$(MAKE) eco-equiv" \
+	    "eco_equiv_bad=$(MAKE) test-eco-equiv"
 
 # ----------------------------------------------------------------------------
 # Continuous integration

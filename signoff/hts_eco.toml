@@ -107,6 +107,18 @@ to     = ["u_ahb.rdata_lo", "u_ahb.rdata_hi"]
 reason = "read data held in clk while the acknowledge is high, taken in hclk on the synchronized acknowledge"
 
 # -----------------------------------------------------------------------------
+# Committed views
+# -----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/hts_eco/*.lef"
+built     = "build/handoff/hts_eco/*.lef"
+
+[[rebuilt]]
+committed = "views/hts_eco/*.lib"
+built     = "build/handoff/hts_eco/*.lib"
+
+# -----------------------------------------------------------------------------
 # Decks
 # -----------------------------------------------------------------------------
 
