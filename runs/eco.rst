@@ -1,9 +1,9 @@
 .. ============================================================================
-.. eco.rst  Production hold and transition ECO, runs e0 to e4
+.. eco.rst  Production hold and transition ECO, runs e0 to e5
 .. ============================================================================
 
 =========================================
-Runs e0 to e4: Production ECO
+Runs e0 to e5: Production ECO
 =========================================
 
 1 Base by the ECO's limits (e0)
@@ -159,3 +159,54 @@ spare, so a setup miss on another layout would show only at sign-off. The
 later floorplan of the same RTL has not been through the ECO, so the
 script's queries have only been run on this layout. The kit's extra DRC
 rules and the density rules were left out, as in the base.
+
+6 On the 62% outline (e5)
+=========================
+
+The base was then laid out again in the upright-column arrangement and
+signed off in r12. The ECO stage ran unchanged on a copy of that layout
+(``make eco`` at commit 476f17c), and its queries found the rotated SRAMs,
+the new clock tap and the grid without any edit. On sign-off's extraction
+of the base, with the ECO's constraints, hold met 60 ps everywhere with
++0.015 ns at worst, and 21 pins were over the 1.0 ns transition limit::
+
+    ECO: 786 clock nets and 5381 clock and SRAM cells kept
+    ECO: 12 added, 3 resized, 0 moved, 0 removed, 31 nets to route
+
+Eight of the added cells are slew buffers. The other four are hold buffers
+on the link inputs ``chg_queue[3]``, ``[7]``, ``[8]`` and ``[9]``, whose
+registers held less than the 20 ps margin over the 60 ps uncertainty (the
+base's ECO forecast listed the same registers). They stand in the room
+that placement kept beside the link registers. The router ended with no
+violation and no antenna fault.
+
+==================================  ===============  ===============
+Figure                              base, ECO limits e5
+==================================  ===============  ===============
+instances added / resized           --               12 / 3
+instances moved / removed           --               0 / 0
+touched share (3% allowed)          --               0.05%
+hold slack with 60 ps, worst        +0.015 ns [1]    +0.019 ns
+pins over 1.0 ns transition         21 [1]           0
+setup slack, worst                  +0.600 ns        +0.601 ns
+hold cells                          0.09%            0.10%
+SRAM input hold at 60 ps, fast      +0.104 ns        +0.105 ns
+clock-tree slew, worst pin          0.237 ns         0.237 ns
+==================================  ===============  ===============
+
+[1] The ECO stage's own timing on sign-off's extraction of the base. The
+other figures of e5 are sign-off's.
+
+Run e5 is the whole sign-off run of that layout under the ECO's
+configuration (``signoff run signoff/hts_eco.toml -j 8 --record``), which
+took 18 minutes and ended::
+
+    SIGNOFF PASS hts_eco: 31 passed; not applicable: levels, faults, record
+
+The ``frozen`` check passed on logic, clock tree, pins, pin order and
+outline. The ECO's own checks then passed on the same layout: 14 of 14
+SRAMs in place and orientation, 24,983 ``VDD`` and 22,151 ``VSS`` grid
+wires unchanged, 15 instances touched, and the ECO netlist proved
+equivalent to the base's final netlist register by register (``make
+eco-equiv``). Each of them refused its bad case again.
+
