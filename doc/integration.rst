@@ -135,18 +135,23 @@ The block has one supply. ``VDD`` also feeds the SRAMs' ``VDD!`` and
 The chip's TopMetal2 straps should cross the TopMetal1 stripes and drop onto
 them along the height of the block, because every stripe is a pin over its
 full length. TopMetal2 belongs to the chip, and the block places no shape on
-it. The grid inside joins the stripes to the Metal1 rails by via stacks and
-to Metal5 stripes over each SRAM, which cross the macros' Metal4 supply pins.
+it. The grid inside joins the stripes to the Metal1 rails by via stacks.
+Over a flat SRAM, Metal5 stripes cross the macro's Metal4 supply pins. Over
+an upright SRAM, whose Metal4 bars run parallel to Metal5, every bar takes a
+via stack to each TopMetal1 stripe that crosses it, and Metal5 stripes lie
+on the bars of the two bit-cell arrays.
 
 3.2 IR drop
 -----------
 
-The static drop is limited to 2.5% of the supply on each rail, which is
-30 mV at the typical 1.2 V. The block takes the whole 2.5% from its
-TopMetal1 pins down to the cell rails and the SRAM pins. The drop of the
-chip's grid down to those pins adds to it and must be budgeted by the chip.
-The block's measured drop, fed over every TopMetal1 pin with the sign-off
-workload's activity, is given in its sign-off record.
+The static drop is limited to 2.5% of the supply on each rail, 30 mV at
+the typical 1.2 V, from the chip's supply to the cell rails and the SRAM
+pins. The drops of the chip's grid and of the block's own grid add, so the
+limit is shared between them. The block takes 0.5% (6 mV) from its
+TopMetal1 pins down to the rails, and leaves 2.0% (24 mV) to the chip's
+grid down to those pins. Its measured drop, fed over every TopMetal1 pin
+with the sign-off workload's activity, is 0.14% on the worse rail
+(``VSS``, run r12) and the same in the ECO revision (run e5).
 
 4 Clocks and port timing
 ========================

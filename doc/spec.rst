@@ -903,9 +903,9 @@ full length, so that the chip's TopMetal2 straps can drop onto them anywhere.
 
 The static drop is limited to 2.5% of the supply on each rail, 30 mV at the
 typical 1.2 V. In the chip the drop of its own grid down to these pins adds
-to the block's, so the 2.5% is the block's share from its TopMetal1 pins to
-the cell rails and the macro pins. The estimate below shows where the share
-goes.
+to the block's, so the limit is shared: the block takes 0.5% (6 mV) from its
+TopMetal1 pins to the cell rails and the macro pins, and leaves 2.0% to the
+chip. The estimate below shows where the block's share goes.
 
 =============================================  ================  ==========
 Item                                           Basis             Estimate
