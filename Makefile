@@ -405,7 +405,9 @@ ci:
 	    "scan=$(MAKE) scan-sim SCAN_DEF=$(BUILD)/final.def" \
 	    "xcheck=$(MAKE) xcheck" \
 	    "equiv=$(MAKE) equiv" \
-	    "equiv_bad=$(MAKE) test-equiv"
+	    "equiv_bad=$(MAKE) test-equiv" \
+	    "eco=$(MAKE) eco" \
+	    "eco_equiv=$(MAKE) eco-equiv"
 
 versions:
 	@$(TOOL_VERSIONS)
