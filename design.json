@@ -65,6 +65,7 @@
       "+test=core_reset +seed=5",
       "+test=fabric_reset +seed=6",
       "+test=both_reset +seed=7",
+      "+test=handshake +seed=10",
       "+test=random +seed=8",
       "+test=random +seed=9 +test_mode"
     ]

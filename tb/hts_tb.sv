@@ -913,6 +913,8 @@ module hts_tb;
       ready_from_other <= 1'b0;
     if (ends) begin
       complete_transfer(data_req, data_seen, resp_seen);
+      if (data_req.polls_left > 0 && fabric_access != null)
+        repeat_poll(data_req);
       data_req          = null;
       data_error_second = 1'b0;
     end
@@ -922,7 +924,7 @@ module hts_tb;
       next = ahb_queue[0];
       if (!(previous_write && !next.write && next.sel && next.trans[1] && ends) &&
           !(previous_cmd && next.write && next.addr == REG_CMD && ends) &&
-          !(next.reset_delay >= 0 && (ends || data_req != null))) begin
+          !(next.reset_delay == 0 && (ends || data_req != null))) begin
         address_req = ahb_queue.pop_front();
       end
     end
@@ -962,6 +964,18 @@ module hts_tb;
     end else
       address_req.done = 1'b1;
     address_req = null;
+  endtask
+
+  // A poll reads STATUS again in the next cycle while the access is outstanding
+  task automatic repeat_poll(hts_ahb_req r);
+    hts_ahb_req again;
+    if (r.polls_left == 1) begin
+      fail("STATUS.BUSY never fell while polled in every cycle");
+      return;
+    end
+    again            = make_req(1'b0, REG_STATUS);
+    again.polls_left = r.polls_left - 1;
+    ahb_queue.push_front(again);
   endtask
 
   task automatic drive_address(hts_ahb_req r);
@@ -1217,6 +1231,21 @@ module hts_tb;
 
   task automatic ahb_post(bit write, logic [7:0] addr, logic [31:0] data = '0);
     ahb_queue.push_back(make_req(write, addr, data));
+  endtask
+
+  // STATUS read in every cycle until the access has ended
+  task automatic ahb_poll();
+    hts_ahb_req r;
+    r            = make_req(1'b0, REG_STATUS);
+    r.polls_left = 400;
+    ahb_queue.push_back(r);
+  endtask
+
+  task automatic ahb_idle();
+    hts_ahb_req r;
+    r       = make_req(1'b0, REG_ID);
+    r.trans = 2'b00;
+    ahb_queue.push_back(r);
   endtask
 
   task automatic ahb_drain();
@@ -1507,6 +1536,7 @@ module hts_tb;
       "core_reset":   test_core_reset();
       "fabric_reset": test_fabric_reset();
       "both_reset":   test_both_reset();
+      "handshake":    test_handshake();
       "random":       test_random();
       default:        fail($sformatf("no test named %s", test_name));
     endcase

@@ -255,6 +255,7 @@ package hts_tb_pkg;
     logic [31:0] wdata;
     int          other_waits;
     int          reset_delay = -1;
+    int          polls_left;
     longint      accept_hcycle = -1;
     bit          done;
     bit          aborted;

@@ -787,6 +787,90 @@
   endtask
 
   // ==========================================================================
+  // Indirect accesses back to back
+  // ==========================================================================
+
+  typedef struct {
+    bit          write;
+    int          table_id;
+    int          row;
+    logic [63:0] data;
+  } command_t;
+
+  function automatic command_t random_command();
+    command_t c;
+    c.write    = $urandom_range(1, 0);
+    c.table_id = $urandom_range(7, 0);
+    c.row      = pool_row(c.table_id);
+    c.data     = random_table_data(c.table_id);
+    return c;
+  endfunction
+
+  // The second CMD goes out after the given idle cycles once BUSY reads low,
+  // while the acknowledge of the first may still be crossing back.
+  task automatic command_pair(command_t first, command_t second, int gap, int reset_cycle);
+    hts_ahb_req r;
+    wait_fabric_ready();
+    cmd_post(first.write, first.table_id, first.row, first.data);
+    if (second.write) begin
+      ahb_post(1'b1, REG_WDATA_LO, second.data[31:0]);
+      ahb_post(1'b1, REG_WDATA_HI, second.data[63:32]);
+    end
+    ahb_poll();
+    repeat (gap)
+      ahb_idle();
+    r = make_req(1'b1, REG_CMD, command(second.write, second.table_id, second.row));
+    r.reset_delay = reset_cycle;
+    ahb_queue.push_back(r);
+    ahb_poll();
+    repeat (4)
+      ahb_post(1'b0, REG_STATUS);
+    ahb_post(1'b0, REG_RDATA_LO);
+    ahb_post(1'b0, REG_RDATA_HI);
+    ahb_drain();
+  endtask
+
+  task automatic test_handshake();
+    command_t first;
+    command_t second;
+
+    reserve_queues(12'h3F0, 16);
+    build_pools(8, 8);
+    gen_mode    = GEN_POOL;
+    gen_density = 100;
+    gen_enable  = 1'b1;
+    configure_pools(1'b1);
+
+    // BUSY read in every cycle, the next CMD at once or after idle cycles
+    for (int n = 0; n < 48; n++) begin
+      first  = random_command();
+      second = random_command();
+      if (n % 4 == 3)
+        second.row = first.row;
+      command_pair(first, second, n % 3 == 2 ? $urandom_range(4, 1) : 0, -1);
+      if (n % 6 == 5) begin
+        config_check(first.table_id, first.row);
+        config_check(second.table_id, second.row);
+      end
+    end
+
+    // hresetn in each cycle after the second CMD
+    for (int k = 0; k < 36; k++) begin
+      first  = random_command();
+      second = random_command();
+      second.write = 1'b1;
+      command_pair(first, second, 0, k % 12);
+      wait_fabric_ready();
+      check_registers();
+      settle_accesses();
+      resolve_rows();
+      config_check(first.table_id, first.row);
+      config_check(second.table_id, second.row);
+      config_check(second.table_id, second.row ^ 1);
+    end
+  endtask
+
+  // ==========================================================================
   // Both resets
   // ==========================================================================
 
