@@ -66,6 +66,7 @@
       "+test=fabric_reset +seed=6",
       "+test=both_reset +seed=7",
       "+test=handshake +seed=10",
+      "+test=start +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=random +seed=8",
       "+test=random +seed=9 +test_mode"
     ]

@@ -607,13 +607,12 @@ module hts_tb;
     for (int i = 0; i < 16; i++)
       expect_kind[i] = EXPECT_NONE;
 
-    // Accesses in flight
-    foreach (pending[i]) begin
+    // Accesses in flight. One whose request hresetn has withdrawn is lost
+    // with the core's copy, and the pass clears its row if it was written.
+    foreach (pending[i])
       if (pending[i].kind == ACCESS_NORMAL)
         pending[i].kind = ACCESS_WAITING;
-      else if (pending[i].kind == ACCESS_MAYBE)
-        pending[i].kind = ACCESS_LOOSE;
-    end
+    pending = pending.find(access) with (access.kind == ACCESS_WAITING || access == fabric_access);
     a = fabric_access;
     if (a != null) begin
       if (a.slot >= 0 && a.kind == ACCESS_NORMAL) begin
@@ -651,6 +650,11 @@ module hts_tb;
 
   task automatic config_slot(longint slot_edge);
     hts_access a;
+
+    // A withdrawn request that the core had not started by now never will be
+    while (pending.size() > 0 && pending[0].kind == ACCESS_MAYBE && slot_edge > pending[0].slot_by)
+      void'(pending.pop_front());
+
     if (pending.size() == 0) begin
       fail($sformatf("chg_ready low before charge edge %0d with no configuration access outstanding", slot_edge));
       return;
@@ -660,6 +664,11 @@ module hts_tb;
     last_config_slot = slot_edge;
     a = pending.pop_front();
     a.slot = slot_edge;
+
+    // A waiting write before the sweep is located is applied when BUSY
+    // falls, because the model cannot refill a changed row until then.
+    if (a.kind == ACCESS_WAITING && (!a.write || core_running()))
+      a.kind = ACCESS_NORMAL;
     if (a.kind == ACCESS_NORMAL || a.kind == ACCESS_MAYBE) begin
       if (a.write)
         table_write(a.table_id, a.row, a.data);
@@ -743,7 +752,11 @@ module hts_tb;
     realtime now;
     margin = 4.0 * hclk_period + 4.0 * clk_period;
     now    = $realtime;
-    if (now - fabric_release_time < margin)
+
+    // Zero in the first transfer after hresetn, then the core within three cycles
+    if (last_release_hcycle >= 0 && hcycle == last_release_hcycle)
+      return 0;
+    if (now - fabric_release_time < 3.0 * hclk_period)
       return 2;
     if (core_state == CORE_RUN && now - core_init_time > margin)
       return 1;
@@ -1020,13 +1033,22 @@ module hts_tb;
     previous_cmd      = 1'b0;
     fabric_registers_reset();
     if (fabric_access != null) begin
-      if (fabric_access.kind == ACCESS_NORMAL && fabric_access.slot < 0 && core_running())
-        fabric_access.kind = ACCESS_MAYBE;
-      else if (fabric_access.slot < 0)
+      if (fabric_access.kind == ACCESS_NORMAL && fabric_access.slot < 0 && core_running()) begin
+        fabric_access.kind    = ACCESS_MAYBE;
+        fabric_access.slot_by = cycle + 8;
+      end else if (fabric_access.slot < 0)
         fabric_access.kind = ACCESS_LOOSE;
+      if (fabric_access.slot < 0 && request_unseen())
+        remove_pending(fabric_access);
       fabric_access = null;
     end
   endtask
+
+  // The core starts no access before its pass ends, and a request withdrawn
+  // this early has fallen through its synchronizer by then.
+  function automatic bit request_unseen();
+    return core_state == CORE_RESET || (core_state == CORE_INIT && cycle < release_edge + 250);
+  endfunction
 
   task automatic check_response(logic ready_seen, logic resp_seen, logic [31:0] data_seen);
     bit    expected_ready;
@@ -1525,6 +1547,8 @@ module hts_tb;
     hreset_length      = 4;
     hreset_release_at  = hcycle + 4;
     fabric_in_reset    = 1'b1;
+    if (test_name == "start")
+      power_up_traffic();
     wait_core_ready();
     wait_fabric_ready();
 
@@ -1537,6 +1561,7 @@ module hts_tb;
       "fabric_reset": test_fabric_reset();
       "both_reset":   test_both_reset();
       "handshake":    test_handshake();
+      "start":        test_start();
       "random":       test_random();
       default:        fail($sformatf("no test named %s", test_name));
     endcase

@@ -240,6 +240,7 @@ package hts_tb_pkg;
     logic [63:0]  result;
     logic [63:0]  options[$];
     realtime      certain_until;
+    longint       slot_by = -1;
   endclass
 
   typedef enum int {CHECK_NONE, CHECK_EXACT, CHECK_STATUS, CHECK_RDATA_LO, CHECK_RDATA_HI} check_kind_t;

@@ -947,6 +947,119 @@
   endtask
 
   // ==========================================================================
+  // Resets at their minimum length from the start state
+  // ==========================================================================
+
+  hts_ahb_req first_request;
+
+  // Queued while hresetn is low, so that the first of them is taken in the
+  // first hclk cycle after the release. Writes go to reserved rows, because
+  // the model applies a write that waited for the pass only when BUSY falls,
+  // and no charge may reach its row before then.
+  task automatic first_transfers();
+    command_t c;
+    c = random_command();
+    if (c.write) begin
+      c.table_id = $urandom_range(TABLE_QPEAK, TABLE_QCOMMIT);
+      c.row      = 12'h0F0 + $urandom_range(15, 0);
+    end
+    case ($urandom_range(3, 0))
+      0: begin
+        first_request = make_req(1'b0, REG_STATUS);
+        ahb_queue.push_back(first_request);
+        ahb_post(1'b0, REG_ID);
+        ahb_post(1'b1, REG_WDATA_LO, $urandom);
+        ahb_post(1'b0, REG_WDATA_LO);
+      end
+      1: begin
+        first_request = make_req(1'b1, REG_WDATA_LO, c.data[31:0]);
+        ahb_queue.push_back(first_request);
+        ahb_post(1'b1, REG_WDATA_HI, c.data[63:32]);
+        ahb_post(1'b1, REG_CMD, command(c.write, c.table_id, c.row));
+        ahb_poll();
+      end
+      2: begin
+        first_request = make_req(1'b1, REG_CMD, command(c.write, c.table_id, c.row));
+        ahb_queue.push_back(first_request);
+        ahb_poll();
+        ahb_post(1'b0, REG_RDATA_LO);
+        ahb_post(1'b0, REG_RDATA_HI);
+      end
+      default: begin
+        first_request = make_req(1'b0, REG_RDATA_LO);
+        ahb_queue.push_back(first_request);
+        ahb_post(1'b0, REG_RDATA_HI);
+        ahb_post(1'b0, REG_CMD);
+        ahb_post(1'b1, REG_CMD, command(1'b0, c.table_id, c.row));
+      end
+    endcase
+  endtask
+
+  // Charges from the first cycle, and transfers from the first hclk cycle
+  task automatic power_up_traffic();
+    reserve_queues(12'h0F0, 16);
+    build_pools(8, 8);
+    gen_mode    = GEN_RANDOM;
+    gen_density = 100;
+    gen_enable  = 1'b1;
+    first_transfers();
+  endtask
+
+  task automatic test_start();
+    int polls;
+    int choice;
+
+    // Both resets from the power-up state
+    ahb_drain();
+    first_cycle_check(first_request, "power-up");
+    check_first_charge();
+    wait_not_busy(polls);
+    check_registers();
+    for (int table_id = 0; table_id < 8; table_id++)
+      for (int i = 0; i < 3; i++)
+        config_check(table_id, $urandom_range(table_rows(table_id) - 1, 0));
+
+    // Each reset alone and both together, from traffic and table writes
+    gen_mode = GEN_POOL;
+    for (int i = 0; i < 18; i++) begin
+      repeat ($urandom_range(3, 1))
+        random_access(1'b1);
+      if ($urandom_range(1, 0)) begin
+        wait_fabric_ready();
+        cmd_post(1'b1, TABLE_QCOMMIT, 12'h0F0 + i % 16, credit($urandom));
+        ahb_drain();
+        wait_clk($urandom_range(12, 0));
+      end
+      choice = i % 3;
+      case (choice)
+        0: core_reset(4);
+        1: begin
+          fabric_reset(4);
+          first_transfers();
+        end
+        default: begin
+          both_resets();
+          first_transfers();
+        end
+      endcase
+      wait_core_ready();
+      wait_fabric_ready();
+      ahb_drain();
+      if (choice != 1)
+        check_first_charge();
+      if (choice != 0)
+        first_cycle_check(first_request, choice == 1 ? "hresetn" : "both resets");
+      wait_not_busy(polls);
+      settle_accesses();
+      resolve_rows();
+      check_registers();
+      config_check(TABLE_QCOMMIT, 12'h0F0 + i % 16);
+      config_check(TABLE_PCREDIT, $urandom_range(15, 0));
+      config_check(TABLE_QPARAM, queue_pool[$urandom_range(queue_pool.size() - 1, 0)]);
+    end
+  endtask
+
+  // ==========================================================================
   // Random mix
   // ==========================================================================
 
