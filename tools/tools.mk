@@ -46,6 +46,10 @@ CTS_ARGS      := -max_skew 0.15
 # Four-state run of a testbench: top, file list
 SIM_CMD       = $(SIM_TOOL) sim --threads $(DFT_THREADS) --top $(1) -f $(2)
 
+# Every register and memory of the design drawn at random before the run,
+# the rest of the run in four states: seed
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module hts
+
 # Kit cell models without their specify blocks, SRAM models in their
 # functional form
 SIM_KIT_OPTS  = -nospecify +define+FUNCTIONAL
