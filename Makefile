@@ -259,6 +259,8 @@ ci:
 	    "model=python3 -m pytest -q tests/test_model.py" \
 	    "signoff=signoff run signoff/hts.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_SIGNOFF)" \
 	    "model_check=bash scripts/model_check.sh $(CI_SIGNOFF)/bench/obj/bench $(BUILD)/model_check" \
+	    "bench_sim=$(MAKE) bench-sim" \
+	    "bench_sim_bad=$(MAKE) test-bench-sim" \
 	    "flow=$(MAKE) final" \
 	    "early=$(MAKE) early" \
 	    "floorplan=$(MAKE) check-floorplan" \
@@ -315,6 +317,31 @@ xcheck: $(XCHECK_NETLIST)
 	    --rtl-sim-cmd "$(call SIM_CMD,reset_x_tb,$(XCHECK_WORK)/rtl.f) $(SIM_KIT_OPTS)" \
 	    --netlist-sim-cmd "$(call SIM_CMD,reset_x_tb,$(XCHECK_WORK)/netlist.f) $(SIM_KIT_OPTS)" \
 	    --cells $(SC_MODELS) --macro-models $(MACRO_MODELS) $(XCHECK_EDIT)
+
+# ----------------------------------------------------------------------------
+# Bench in the simulator
+# ----------------------------------------------------------------------------
+
+# Every bench run of design.json, a run with a random start drawn from its
+# own seed. BENCH_PATCH names a patch of the RTL among the test cases, with
+# which a run must fail.
+BENCH_PATCH ?=
+
+BENCH_WORK := $(DFT)/bench$(if $(BENCH_PATCH),_patched)
+
+.PHONY: bench-sim test-bench-sim
+
+bench-sim: DFT_THREADS := 1
+bench-sim:
+	python3 scripts/bench_sim.py --out $(BENCH_WORK) \
+	    --sim-cmd "$(call SIM_CMD,hts_tb,$(BENCH_WORK)/files.f) $(SIM_KIT_OPTS)" \
+	    --random-start "$(call SIM_RANDOM_START,{seed})" \
+	    --cells $(SC_MODELS) --macro-models $(MACRO_MODELS) $(if $(BENCH_PATCH),--patch $(BENCH_PATCH))
+
+# The handshake run must fail on the crossing with its pending term inverted.
+test-bench-sim:
+	@mkdir -p $(BUILD)
+	$(call refuses,bench_sim,$(MAKE) bench-sim BENCH_PATCH=tests/cases/pending_term_inverted.patch,+test=handshake +seed=10: FAIL)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the routed netlist
