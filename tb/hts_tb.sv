@@ -1417,6 +1417,14 @@ module hts_tb;
     config_write(TABLE_PCREDIT, p, credit(credit_value));
   endtask
 
+  // A pool row brings the queue of that row in every bank
+  function automatic bit row_reserved(int row);
+    for (int b = 0; b < NUM_BANKS; b++)
+      if (reserved_queue[256 * b + row])
+        return 1;
+    return 0;
+  endfunction
+
   task automatic build_pools(int rows, int extra_evcs);
     int row;
     queue_pool.delete();
@@ -1425,7 +1433,7 @@ module hts_tb;
     for (int i = 0; i < rows; i++) begin
       do
         row = $urandom_range(255, 0);
-      while (contains(evc_pool, row) || reserved_queue[row]);
+      while (contains(evc_pool, row) || row_reserved(row));
       evc_pool.push_back(row);
       for (int b = 0; b < NUM_BANKS; b++)
         queue_pool.push_back(256 * b + row);
