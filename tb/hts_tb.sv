@@ -607,13 +607,12 @@ module hts_tb;
     for (int i = 0; i < 16; i++)
       expect_kind[i] = EXPECT_NONE;
 
-    // Accesses in flight
-    foreach (pending[i]) begin
+    // Accesses in flight. One whose request hresetn has withdrawn is lost
+    // with the core's copy, and the pass clears its row if it was written.
+    foreach (pending[i])
       if (pending[i].kind == ACCESS_NORMAL)
         pending[i].kind = ACCESS_WAITING;
-      else if (pending[i].kind == ACCESS_MAYBE)
-        pending[i].kind = ACCESS_LOOSE;
-    end
+    pending = pending.find(access) with (access.kind == ACCESS_WAITING || access == fabric_access);
     a = fabric_access;
     if (a != null) begin
       if (a.slot >= 0 && a.kind == ACCESS_NORMAL) begin
@@ -651,6 +650,11 @@ module hts_tb;
 
   task automatic config_slot(longint slot_edge);
     hts_access a;
+
+    // A withdrawn request that the core had not started by now never will be
+    while (pending.size() > 0 && pending[0].kind == ACCESS_MAYBE && slot_edge > pending[0].slot_by)
+      void'(pending.pop_front());
+
     if (pending.size() == 0) begin
       fail($sformatf("chg_ready low before charge edge %0d with no configuration access outstanding", slot_edge));
       return;
@@ -660,6 +664,11 @@ module hts_tb;
     last_config_slot = slot_edge;
     a = pending.pop_front();
     a.slot = slot_edge;
+
+    // A waiting write before the sweep is located is applied when BUSY
+    // falls, because the model cannot refill a changed row until then.
+    if (a.kind == ACCESS_WAITING && (!a.write || core_running()))
+      a.kind = ACCESS_NORMAL;
     if (a.kind == ACCESS_NORMAL || a.kind == ACCESS_MAYBE) begin
       if (a.write)
         table_write(a.table_id, a.row, a.data);
@@ -743,7 +752,11 @@ module hts_tb;
     realtime now;
     margin = 4.0 * hclk_period + 4.0 * clk_period;
     now    = $realtime;
-    if (now - fabric_release_time < margin)
+
+    // Zero in the first transfer after hresetn, then the core within three cycles
+    if (last_release_hcycle >= 0 && hcycle == last_release_hcycle)
+      return 0;
+    if (now - fabric_release_time < 3.0 * hclk_period)
       return 2;
     if (core_state == CORE_RUN && now - core_init_time > margin)
       return 1;
@@ -913,6 +926,8 @@ module hts_tb;
       ready_from_other <= 1'b0;
     if (ends) begin
       complete_transfer(data_req, data_seen, resp_seen);
+      if (data_req.polls_left > 0 && fabric_access != null)
+        repeat_poll(data_req);
       data_req          = null;
       data_error_second = 1'b0;
     end
@@ -922,7 +937,7 @@ module hts_tb;
       next = ahb_queue[0];
       if (!(previous_write && !next.write && next.sel && next.trans[1] && ends) &&
           !(previous_cmd && next.write && next.addr == REG_CMD && ends) &&
-          !(next.reset_delay >= 0 && (ends || data_req != null))) begin
+          !(next.reset_delay == 0 && (ends || data_req != null))) begin
         address_req = ahb_queue.pop_front();
       end
     end
@@ -962,6 +977,18 @@ module hts_tb;
     end else
       address_req.done = 1'b1;
     address_req = null;
+  endtask
+
+  // A poll reads STATUS again in the next cycle while the access is outstanding
+  task automatic repeat_poll(hts_ahb_req r);
+    hts_ahb_req again;
+    if (r.polls_left == 1) begin
+      fail("STATUS.BUSY never fell while polled in every cycle");
+      return;
+    end
+    again            = make_req(1'b0, REG_STATUS);
+    again.polls_left = r.polls_left - 1;
+    ahb_queue.push_front(again);
   endtask
 
   task automatic drive_address(hts_ahb_req r);
@@ -1006,13 +1033,22 @@ module hts_tb;
     previous_cmd      = 1'b0;
     fabric_registers_reset();
     if (fabric_access != null) begin
-      if (fabric_access.kind == ACCESS_NORMAL && fabric_access.slot < 0 && core_running())
-        fabric_access.kind = ACCESS_MAYBE;
-      else if (fabric_access.slot < 0)
+      if (fabric_access.kind == ACCESS_NORMAL && fabric_access.slot < 0 && core_running()) begin
+        fabric_access.kind    = ACCESS_MAYBE;
+        fabric_access.slot_by = cycle + 8;
+      end else if (fabric_access.slot < 0)
         fabric_access.kind = ACCESS_LOOSE;
+      if (fabric_access.slot < 0 && request_unseen())
+        remove_pending(fabric_access);
       fabric_access = null;
     end
   endtask
+
+  // The core starts no access before its pass ends, and a request withdrawn
+  // this early has fallen through its synchronizer by then.
+  function automatic bit request_unseen();
+    return core_state == CORE_RESET || (core_state == CORE_INIT && cycle < release_edge + 250);
+  endfunction
 
   task automatic check_response(logic ready_seen, logic resp_seen, logic [31:0] data_seen);
     bit    expected_ready;
@@ -1219,6 +1255,21 @@ module hts_tb;
     ahb_queue.push_back(make_req(write, addr, data));
   endtask
 
+  // STATUS read in every cycle until the access has ended
+  task automatic ahb_poll();
+    hts_ahb_req r;
+    r            = make_req(1'b0, REG_STATUS);
+    r.polls_left = 400;
+    ahb_queue.push_back(r);
+  endtask
+
+  task automatic ahb_idle();
+    hts_ahb_req r;
+    r       = make_req(1'b0, REG_ID);
+    r.trans = 2'b00;
+    ahb_queue.push_back(r);
+  endtask
+
   task automatic ahb_drain();
     hts_ahb_req r;
     r = make_req(1'b0, REG_ID);
@@ -1366,6 +1417,14 @@ module hts_tb;
     config_write(TABLE_PCREDIT, p, credit(credit_value));
   endtask
 
+  // A pool row brings the queue of that row in every bank
+  function automatic bit row_reserved(int row);
+    for (int b = 0; b < NUM_BANKS; b++)
+      if (reserved_queue[256 * b + row])
+        return 1;
+    return 0;
+  endfunction
+
   task automatic build_pools(int rows, int extra_evcs);
     int row;
     queue_pool.delete();
@@ -1374,7 +1433,7 @@ module hts_tb;
     for (int i = 0; i < rows; i++) begin
       do
         row = $urandom_range(255, 0);
-      while (contains(evc_pool, row) || reserved_queue[row]);
+      while (contains(evc_pool, row) || row_reserved(row));
       evc_pool.push_back(row);
       for (int b = 0; b < NUM_BANKS; b++)
         queue_pool.push_back(256 * b + row);
@@ -1496,6 +1555,8 @@ module hts_tb;
     hreset_length      = 4;
     hreset_release_at  = hcycle + 4;
     fabric_in_reset    = 1'b1;
+    if (test_name == "start")
+      power_up_traffic();
     wait_core_ready();
     wait_fabric_ready();
 
@@ -1507,6 +1568,8 @@ module hts_tb;
       "core_reset":   test_core_reset();
       "fabric_reset": test_fabric_reset();
       "both_reset":   test_both_reset();
+      "handshake":    test_handshake();
+      "start":        test_start();
       "random":       test_random();
       default:        fail($sformatf("no test named %s", test_name));
     endcase

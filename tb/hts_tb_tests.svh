@@ -787,6 +787,90 @@
   endtask
 
   // ==========================================================================
+  // Indirect accesses back to back
+  // ==========================================================================
+
+  typedef struct {
+    bit          write;
+    int          table_id;
+    int          row;
+    logic [63:0] data;
+  } command_t;
+
+  function automatic command_t random_command();
+    command_t c;
+    c.write    = $urandom_range(1, 0);
+    c.table_id = $urandom_range(7, 0);
+    c.row      = pool_row(c.table_id);
+    c.data     = random_table_data(c.table_id);
+    return c;
+  endfunction
+
+  // The second CMD goes out after the given idle cycles once BUSY reads low,
+  // while the acknowledge of the first may still be crossing back.
+  task automatic command_pair(command_t first, command_t second, int gap, int reset_cycle);
+    hts_ahb_req r;
+    wait_fabric_ready();
+    cmd_post(first.write, first.table_id, first.row, first.data);
+    if (second.write) begin
+      ahb_post(1'b1, REG_WDATA_LO, second.data[31:0]);
+      ahb_post(1'b1, REG_WDATA_HI, second.data[63:32]);
+    end
+    ahb_poll();
+    repeat (gap)
+      ahb_idle();
+    r = make_req(1'b1, REG_CMD, command(second.write, second.table_id, second.row));
+    r.reset_delay = reset_cycle;
+    ahb_queue.push_back(r);
+    ahb_poll();
+    repeat (4)
+      ahb_post(1'b0, REG_STATUS);
+    ahb_post(1'b0, REG_RDATA_LO);
+    ahb_post(1'b0, REG_RDATA_HI);
+    ahb_drain();
+  endtask
+
+  task automatic test_handshake();
+    command_t first;
+    command_t second;
+
+    reserve_queues(12'h3F0, 16);
+    build_pools(8, 8);
+    gen_mode    = GEN_POOL;
+    gen_density = 100;
+    gen_enable  = 1'b1;
+    configure_pools(1'b1);
+
+    // BUSY read in every cycle, the next CMD at once or after idle cycles
+    for (int n = 0; n < 48; n++) begin
+      first  = random_command();
+      second = random_command();
+      if (n % 4 == 3)
+        second.row = first.row;
+      command_pair(first, second, n % 3 == 2 ? $urandom_range(4, 1) : 0, -1);
+      if (n % 6 == 5) begin
+        config_check(first.table_id, first.row);
+        config_check(second.table_id, second.row);
+      end
+    end
+
+    // hresetn in each cycle after the second CMD
+    for (int k = 0; k < 36; k++) begin
+      first  = random_command();
+      second = random_command();
+      second.write = 1'b1;
+      command_pair(first, second, 0, k % 12);
+      wait_fabric_ready();
+      check_registers();
+      settle_accesses();
+      resolve_rows();
+      config_check(first.table_id, first.row);
+      config_check(second.table_id, second.row);
+      config_check(second.table_id, second.row ^ 1);
+    end
+  endtask
+
+  // ==========================================================================
   // Both resets
   // ==========================================================================
 
@@ -859,6 +943,119 @@
     for (int row = 4; row <= 10; row++) begin
       config_check(TABLE_QPARAM, row);
       config_check(TABLE_QCOMMIT, row);
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets at their minimum length from the start state
+  // ==========================================================================
+
+  hts_ahb_req first_request;
+
+  // Queued while hresetn is low, so that the first of them is taken in the
+  // first hclk cycle after the release. Writes go to reserved rows, because
+  // the model applies a write that waited for the pass only when BUSY falls,
+  // and no charge may reach its row before then.
+  task automatic first_transfers();
+    command_t c;
+    c = random_command();
+    if (c.write) begin
+      c.table_id = $urandom_range(TABLE_QPEAK, TABLE_QCOMMIT);
+      c.row      = 12'h0F0 + $urandom_range(15, 0);
+    end
+    case ($urandom_range(3, 0))
+      0: begin
+        first_request = make_req(1'b0, REG_STATUS);
+        ahb_queue.push_back(first_request);
+        ahb_post(1'b0, REG_ID);
+        ahb_post(1'b1, REG_WDATA_LO, $urandom);
+        ahb_post(1'b0, REG_WDATA_LO);
+      end
+      1: begin
+        first_request = make_req(1'b1, REG_WDATA_LO, c.data[31:0]);
+        ahb_queue.push_back(first_request);
+        ahb_post(1'b1, REG_WDATA_HI, c.data[63:32]);
+        ahb_post(1'b1, REG_CMD, command(c.write, c.table_id, c.row));
+        ahb_poll();
+      end
+      2: begin
+        first_request = make_req(1'b1, REG_CMD, command(c.write, c.table_id, c.row));
+        ahb_queue.push_back(first_request);
+        ahb_poll();
+        ahb_post(1'b0, REG_RDATA_LO);
+        ahb_post(1'b0, REG_RDATA_HI);
+      end
+      default: begin
+        first_request = make_req(1'b0, REG_RDATA_LO);
+        ahb_queue.push_back(first_request);
+        ahb_post(1'b0, REG_RDATA_HI);
+        ahb_post(1'b0, REG_CMD);
+        ahb_post(1'b1, REG_CMD, command(1'b0, c.table_id, c.row));
+      end
+    endcase
+  endtask
+
+  // Charges from the first cycle, and transfers from the first hclk cycle
+  task automatic power_up_traffic();
+    reserve_queues(12'h0F0, 16);
+    build_pools(8, 8);
+    gen_mode    = GEN_RANDOM;
+    gen_density = 100;
+    gen_enable  = 1'b1;
+    first_transfers();
+  endtask
+
+  task automatic test_start();
+    int polls;
+    int choice;
+
+    // Both resets from the power-up state
+    ahb_drain();
+    first_cycle_check(first_request, "power-up");
+    check_first_charge();
+    wait_not_busy(polls);
+    check_registers();
+    for (int table_id = 0; table_id < 8; table_id++)
+      for (int i = 0; i < 3; i++)
+        config_check(table_id, $urandom_range(table_rows(table_id) - 1, 0));
+
+    // Each reset alone and both together, from traffic and table writes
+    gen_mode = GEN_POOL;
+    for (int i = 0; i < 18; i++) begin
+      repeat ($urandom_range(3, 1))
+        random_access(1'b1);
+      if ($urandom_range(1, 0)) begin
+        wait_fabric_ready();
+        cmd_post(1'b1, TABLE_QCOMMIT, 12'h0F0 + i % 16, credit($urandom));
+        ahb_drain();
+        wait_clk($urandom_range(12, 0));
+      end
+      choice = i % 3;
+      case (choice)
+        0: core_reset(4);
+        1: begin
+          fabric_reset(4);
+          first_transfers();
+        end
+        default: begin
+          both_resets();
+          first_transfers();
+        end
+      endcase
+      wait_core_ready();
+      wait_fabric_ready();
+      ahb_drain();
+      if (choice != 1)
+        check_first_charge();
+      if (choice != 0)
+        first_cycle_check(first_request, choice == 1 ? "hresetn" : "both resets");
+      wait_not_busy(polls);
+      settle_accesses();
+      resolve_rows();
+      check_registers();
+      config_check(TABLE_QCOMMIT, 12'h0F0 + i % 16);
+      config_check(TABLE_PCREDIT, $urandom_range(15, 0));
+      config_check(TABLE_QPARAM, queue_pool[$urandom_range(queue_pool.size() - 1, 0)]);
     end
   endtask
 
