@@ -364,11 +364,14 @@ test-layout-checks:
 # Both revisions from a clean build to GDS, then the sign-off command and the
 # project's own checks on each. Every step runs, and the target fails if any
 # of them fails.
+# A release run gives SIGNOFF_FLAGS=--record, so that its figures become the
+# record that later runs are compared with.
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD) $(ECO_BUILD) $(HANDOFF)
 	$(MAKE) final handoff
 	bash scripts/ci_steps.sh \
-	    "signoff=signoff run signoff/hts.toml -j $(THREADS) --out $(SIGNOFF_OUT)" \
+	    "signoff=signoff run signoff/hts.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)" \
 	    "figures=$(MAKE) figures" \
 	    "layout_checks=$(MAKE) layout-checks" \
 	    "layout_checks_bad=$(MAKE) test-layout-checks" \
@@ -377,7 +380,7 @@ signoff:
 	    "equiv=$(MAKE) equiv" \
 	    "handoff_readback=$(MAKE) handoff-readback" \
 	    "handoff_figures_bad=$(MAKE) test-handoff-figures" \
-	    "signoff_eco=signoff run signoff/hts_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF)" \
+	    "signoff_eco=signoff run signoff/hts_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)" \
 	    "eco_figures=$(MAKE) eco-figures" \
 	    "eco_checks=$(MAKE) eco-checks" \
 	    "eco_checks_bad=$(MAKE) test-eco-checks" \

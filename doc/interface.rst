@@ -251,7 +251,9 @@ Offset    Name      Type  Fields
 ========  ========  ====  =================================================
 
 ``STATUS.READY`` follows the core with a delay of up to three ``hclk``
-cycles.
+cycles. After ``hresetn`` ends it reads zero in the first two ``hclk``
+cycles, whatever the core's state, because the readiness crosses into
+``hclk`` through two stages that ``hresetn`` clears.
 
 4.3 Tables
 ----------

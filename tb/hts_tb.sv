@@ -753,8 +753,8 @@ module hts_tb;
     margin = 4.0 * hclk_period + 4.0 * clk_period;
     now    = $realtime;
 
-    // Zero in the first transfer after hresetn, then the core within three cycles
-    if (last_release_hcycle >= 0 && hcycle == last_release_hcycle)
+    // Zero in the first two transfers after hresetn, then the core within three cycles
+    if (last_release_hcycle >= 0 && (hcycle == last_release_hcycle || hcycle == last_release_hcycle + 1))
       return 0;
     if (now - fabric_release_time < 3.0 * hclk_period)
       return 2;
