@@ -161,3 +161,34 @@ R21    The link budgets leave out the  minor     A row for the derate on the    
        about 0.06 ns at each end.
 =====  ==============================  ========  ==============================  ==========================
 
+3 Mutants without a killing test
+================================
+
+The sign-off command's mutant check plants faults in the RTL and runs the
+bench on each. Two of its 30 mutants survive every bench run, because no
+sequence at the ports can tell them from the design. They are listed below
+with the reason. The design is not changed for them.
+
+=====  ==================================  =============================================
+Line   Mutant                              Why no port sees it
+=====  ==================================  =============================================
+M3     ``valid_e4`` of bank 3 is never     From the first ``clk`` edge of any reset it
+       reset (``hts_qbank``)               loads ``valid_e3``, which the reset holds at
+                                           zero, so it equals the design's from then on.
+                                           Before that edge it can only write one bank 3
+                                           credit row, and the initialization pass after
+                                           every reset rewrites all 256 rows before
+                                           ``chg_ready`` rises or any access is taken.
+M23    ``cfg_table`` of the core-side      It is read only while the access request is
+       access copy is never reset          high, and the request rises only on the edge
+       (``hts_cfg``)                       that loads it, which the reset holds off, so a
+                                           value left from before the reset is never used.
+=====  ==================================  =============================================
+
+Two further survivors of the first full pass now have killing runs: the
+inverted term of the fabric pending flag (bench run test=handshake, which
+polls ``STATUS.BUSY`` in every cycle and writes the next ``CMD`` at once),
+and the missing reset of the ready synchronizer's first stage (every run,
+since ``STATUS.READY`` must read zero in the first two ``hclk`` cycles after
+``hresetn``, Interface 4.2).
+
