@@ -1,9 +1,9 @@
 .. ============================================================================
-.. eco.rst  Production hold and transition ECO, runs e0 to e5
+.. eco.rst  Production hold and transition ECO, runs e0 to e6
 .. ============================================================================
 
 =========================================
-Runs e0 to e5: Production ECO
+Runs e0 to e6: Production ECO
 =========================================
 
 1 Base by the ECO's limits (e0)
@@ -209,4 +209,14 @@ SRAMs in place and orientation, 24,983 ``VDD`` and 22,151 ``VSS`` grid
 wires unchanged, 15 instances touched, and the ECO netlist proved
 equivalent to the base's final netlist register by register (``make
 eco-equiv``). Each of them refused its bad case again.
+
+7 Release (e6)
+==============
+
+Run e6 is the ECO's sign-off run within the release run (``make signoff``
+from a clean clone of commit 8e95ef8, ``signoff_r13.rst``). The ECO stage
+gave the same DEF and netlist as in e5, and the run ended in SIGNOFF PASS
+with 31 checks passed, hold +0.019 ns at 60 ps, setup +0.601 ns and 0.05%
+of the instances touched. The ECO's own checks and its equivalence with the
+base netlist passed again in the same run.
 

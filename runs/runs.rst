@@ -49,6 +49,8 @@ e2   ECO stage          --         --        --        --               0      -
 e3   ECO, groups [4]    +0.63 [3]  0.00      +0.046    --               0      1,826,794    eco.rst
 e4   ECO sign-off OPEN  +0.63 [3]  0.00      +0.046    --               0      1,826,794    eco.rst
 e5   ECO sign-off PASS  +0.60 [3]  0.00      +0.019    --               0      1,822,297    eco.rst
+r13  release, PASS     +0.60 [3]  0.00      +0.03     0 (1,194)        0      1,822,202    signoff_r13.rst
+e6   release, PASS     +0.60 [3]  0.00      +0.019    --               0      1,822,297    signoff_r13.rst
 ===  =================  =========  ========  ========  ===============  =====  ===========  ===============================
 
 [2] Judged only by sign-off's electrical, slack and clocks checks.
@@ -85,7 +87,8 @@ Run r12 is the whole sign-off run on the a2 layout.
 others, under the ECO's configuration ``signoff/hts_eco.toml``.
 
 Runs e0 to e5 belong to the production ECO, e0 to e4 on the first pass's
-layout and e5 on the r12 layout. Run e0 is the r10 layout judged
+layout and e5 on the r12 layout. Runs r13 and e6 are the two sign-off runs
+of the release run, ``make signoff`` from a clean clone of commit 8e95ef8. Run e0 is the r10 layout judged
 with the ECO's 60 ps hold uncertainty and 1.0 ns transition limit, and e1 to
 e3 are the ECO stage on a copy of it. Run e4 is the whole sign-off run of
 e3, open only on the base's die-area goal. Their hold column is sign-off's worst
