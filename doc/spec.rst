@@ -688,14 +688,14 @@ of height and missed by 0.18 ns (run a1). The west band holds
 ``hts_ports``, ``hts_front``, ``hts_status``, ``hts_ahb``, ``hts_cfg``,
 ``hts_cfg_cdc``, ``hts_sweep``, ``hts_init`` and the reset synchronizer.
 
-==========  ===========================  ===========  ==========  ==========
-Band        Units                        Cells (um2)  Height (um) Width (um)
-==========  ===========================  ===========  ==========  ==========
-west        every unit but the banks     125,464      1,973.2     189.60
-EVC         ``hts_evcbank``              24,416       1,572.0     110.00
-banks 0, 1  two ``hts_qbank``            70,711       1,408.7     149.76
-banks 2, 3  two ``hts_qbank``            70,694       1,408.7     150.29
-==========  ===========================  ===========  ==========  ==========
+==========  ===========================  ===========  ===========  ==========
+Band        Units                        Cells (um2)  Height (um)  Width (um)
+==========  ===========================  ===========  ===========  ==========
+west        every unit but the banks     125,464      1,973.2      189.60
+EVC         ``hts_evcbank``              24,416       1,572.0      110.00
+banks 0, 1  two ``hts_qbank``            70,711       1,408.7      149.76
+banks 2, 3  two ``hts_qbank``            70,694       1,408.7      150.29
+==========  ===========================  ===========  ===========  ==========
 
 The cell figures count only cells that keep their unit's name after
 synthesis (about two thirds of the area), so they set the proportions and

@@ -106,29 +106,29 @@ Setup gained 0.2 ns because the slowest functional path at the slow corner
 ran through one of the resized buffers. The checks of e3 gave the results
 below.
 
-=====================================  =====================================
-Check                                  Result (e3)
-=====================================  =====================================
-``frozen``: logic, clock tree, pins,   5 of 5 passed
+========================================  =====================================
+Check                                     Result (e3)
+========================================  =====================================
+``frozen``: logic, clock tree, pins,      5 of 5 passed
 pin order, outline
-equivalence with ``build/hts/final.v``  EQUIVALENT, register by register,
-(``make eco-equiv``)                   every port, scan included
-sign-off ``equiv``                     passed, with ``scan_en`` at 0
-SRAM places and orientations           14 of 14 unchanged
-supply grid wires                      50,439 VDD and 52,510 VSS unchanged
-clock-tree slew, every pin             0.369 ns worst (slow), base 0.365 ns
-SRAM input hold at 60 ps               +0.227 ns (fast), +0.573 ns (slow)
-hold cells                             0.40% of the cell area, as the base
-placement, routing, antenna, grid,     passed
+equivalence with ``build/hts/final.v``    EQUIVALENT, register by register,
+(``make eco-equiv``)                      every port, scan included
+sign-off ``equiv``                        passed, with ``scan_en`` at 0
+SRAM places and orientations              14 of 14 unchanged
+supply grid wires                         50,439 VDD and 52,510 VSS unchanged
+clock-tree slew, every pin                0.369 ns worst (slow), base 0.365 ns
+SRAM input hold at 60 ps                  +0.227 ns (fast), +0.573 ns (slow)
+hold cells                                0.40% of the cell area, as the base
+placement, routing, antenna, grid,        passed
 macros, clocks, sdc, electrical
-=====================================  =====================================
+========================================  =====================================
 
 Each project check refused its bad case in ``tests/cases`` (``make
 test-eco-checks``), and the equivalence check refused the ECO netlist with
 one NAND2 turned into a NOR2 (``make test-eco-equiv``).
 
 4 Sign-off (e4)
-==============
+===============
 
 Run e4 is the whole sign-off run of the e3 layout under the ECO's
 configuration (``signoff run signoff/hts_eco.toml -j 4 --record``), which
@@ -180,19 +180,19 @@ base's ECO forecast listed the same registers). They stand in the room
 that placement kept beside the link registers. The router ended with no
 violation and no antenna fault.
 
-==================================  ===============  ===============
-Figure                              base, ECO limits e5
-==================================  ===============  ===============
-instances added / resized           --               12 / 3
-instances moved / removed           --               0 / 0
-touched share (3% allowed)          --               0.05%
-hold slack with 60 ps, worst        +0.015 ns [1]    +0.019 ns
-pins over 1.0 ns transition         21 [1]           0
-setup slack, worst                  +0.600 ns        +0.601 ns
-hold cells                          0.09%            0.10%
-SRAM input hold at 60 ps, fast      +0.104 ns        +0.105 ns
-clock-tree slew, worst pin          0.237 ns         0.237 ns
-==================================  ===============  ===============
+==================================  ================  ===============
+Figure                              base, ECO limits  e5
+==================================  ================  ===============
+instances added / resized           --                12 / 3
+instances moved / removed           --                0 / 0
+touched share (3% allowed)          --                0.05%
+hold slack with 60 ps, worst        +0.015 ns [1]     +0.019 ns
+pins over 1.0 ns transition         21 [1]            0
+setup slack, worst                  +0.600 ns         +0.601 ns
+hold cells                          0.09%             0.10%
+SRAM input hold at 60 ps, fast      +0.104 ns         +0.105 ns
+clock-tree slew, worst pin          0.237 ns          0.237 ns
+==================================  ================  ===============
 
 [1] The ECO stage's own timing on sign-off's extraction of the base. The
 other figures of e5 are sign-off's.

@@ -49,8 +49,8 @@ e2   ECO stage          --         --        --        --               0      -
 e3   ECO, groups [4]    +0.63 [3]  0.00      +0.046    --               0      1,826,794    eco.rst
 e4   ECO sign-off OPEN  +0.63 [3]  0.00      +0.046    --               0      1,826,794    eco.rst
 e5   ECO sign-off PASS  +0.60 [3]  0.00      +0.019    --               0      1,822,297    eco.rst
-r13  release, PASS     +0.60 [3]  0.00      +0.03     0 (1,194)        0      1,822,202    signoff_r13.rst
-e6   release, PASS     +0.60 [3]  0.00      +0.019    --               0      1,822,297    signoff_r13.rst
+r13  release, PASS      +0.60 [3]  0.00      +0.03     0 (1,194)        0      1,822,202    signoff_r13.rst
+e6   release, PASS      +0.60 [3]  0.00      +0.019    --               0      1,822,297    signoff_r13.rst
 ===  =================  =========  ========  ========  ===============  =====  ===========  ===============================
 
 [2] Judged only by sign-off's electrical, slack and clocks checks.

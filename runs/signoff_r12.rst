@@ -56,20 +56,20 @@ The five worst setup and hold paths below are read from sign-off's timing
 reports of every mode and corner (``timing/*/*/setup.rpt`` and
 ``hold.rpt``), one line per start and end.
 
-=====  ======  ======  ===========================  =================================
-Slack  Mode    Corner  Start                        End
-=====  ======  ======  ===========================  =================================
-+0.600 func    slow    ``u_ports.port_e1[0]``       ``u_ports.eligible_e2``
-+0.656 func    slow    ``u_ports.port_e1[0]``       ``u_ports.credits[13][18]``
-+0.663 func    slow    ``u_ports.port_e1[0]``       ``u_ports.credits[0][3]``
-+0.678 func    slow    ``u_ports.port_e1[0]``       ``u_ports.credits[1][3]``
-+0.679 func    slow    ``u_ports.port_e1[0]``       ``u_ports.credits[2][3]``
-+0.033 shift   fast    ``chg_queue[7]``             ``u_front.link_queue[7]``
-+0.034 shift   fast    ``chg_queue[9]``             ``u_front.link_queue[9]``
-+0.035 shift   fast    ``chg_queue[8]``             ``u_front.link_queue[8]``
-+0.036 shift   fast    ``chg_queue[3]``             ``u_front.link_queue[3]``
-+0.039 shift   fast    ``chg_queue[4]``             ``u_front.link_queue[4]``
-=====  ======  ======  ===========================  =================================
+======  ======  ======  ===========================  =================================
+Slack   Mode    Corner  Start                        End
+======  ======  ======  ===========================  =================================
++0.600  func    slow    ``u_ports.port_e1[0]``       ``u_ports.eligible_e2``
++0.656  func    slow    ``u_ports.port_e1[0]``       ``u_ports.credits[13][18]``
++0.663  func    slow    ``u_ports.port_e1[0]``       ``u_ports.credits[0][3]``
++0.678  func    slow    ``u_ports.port_e1[0]``       ``u_ports.credits[1][3]``
++0.679  func    slow    ``u_ports.port_e1[0]``       ``u_ports.credits[2][3]``
++0.033  shift   fast    ``chg_queue[7]``             ``u_front.link_queue[7]``
++0.034  shift   fast    ``chg_queue[9]``             ``u_front.link_queue[9]``
++0.035  shift   fast    ``chg_queue[8]``             ``u_front.link_queue[8]``
++0.036  shift   fast    ``chg_queue[3]``             ``u_front.link_queue[3]``
++0.039  shift   fast    ``chg_queue[4]``             ``u_front.link_queue[4]``
+======  ======  ======  ===========================  =================================
 
 The first five are setup, the last five hold. The worst setup paths are now
 the port-bucket datapath in the west band, which charges and refills the
