@@ -5,6 +5,8 @@
     "rtl/hts_sync.sv",
     "rtl/hts_reset_sync.sv",
     "rtl/hts_clock_gate.sv",
+    "rtl/hts_strap.sv",
+    "rtl/hts_revision.sv",
     "rtl/hts_sram_2p_256x32.sv",
     "rtl/hts_sram_1p_256x64.sv",
     "rtl/hts_sram_1p_256x48.sv",

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module hts #(
-  parameter int NUM_BANKS = 4
+  parameter int         NUM_BANKS = 4,
+  parameter logic [7:0] REVISION  = hts_pkg::REVISION_DEFAULT
 ) (
   // Core clock and reset
   input  logic        clk,
@@ -90,7 +91,8 @@ module hts #(
   logic        core_ready;
 
   hts_ahb #(
-    .NUM_BANKS (NUM_BANKS)
+    .NUM_BANKS (NUM_BANKS),
+    .REVISION  (REVISION)
   ) u_ahb (
     .hclk       (hclk),
     .hresetn    (hresetn),
@@ -202,7 +204,9 @@ module hts #(
   logic [63:0] op_wdata;
   logic [7:0]  op_overhead;
 
-  hts_front u_front (
+  hts_front #(
+    .SIGNED_OVERHEAD (REVISION >= hts_pkg::REVISION_SIGNED_OVERHEAD)
+  ) u_front (
     .clk          (clk),
     .rst_n_sync   (rst_n_sync),
     .chg_valid    (chg_valid),

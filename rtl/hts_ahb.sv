@@ -3,7 +3,8 @@
 // ============================================================================
 
 module hts_ahb #(
-  parameter int NUM_BANKS = 4
+  parameter int         NUM_BANKS = 4,
+  parameter logic [7:0] REVISION  = 8'h01
 ) (
   input  logic        hclk,
   input  logic        hresetn,
@@ -49,7 +50,18 @@ module hts_ahb #(
   localparam logic [2:0] INDEX_RDATA_HI = 3'd6;
 
   localparam logic [7:0]  BANK_COUNT = 8'(NUM_BANKS);
-  localparam logic [31:0] ID_VALUE   = {16'h4854, 8'h01, BANK_COUNT};
+
+  // The revision field comes from straps, which a metal change can reset.
+  logic [7:0]  revision;
+  logic [31:0] id_value;
+
+  hts_revision #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
+  assign id_value = {16'h4854, revision, BANK_COUNT};
 
   logic        command_write;
   logic [2:0]  command_table;
@@ -118,7 +130,7 @@ module hts_ahb #(
 
   always_comb begin
     case (index)
-      INDEX_ID:       read_value = ID_VALUE;
+      INDEX_ID:       read_value = id_value;
       INDEX_STATUS:   read_value = {30'd0, cmd_ready, busy};
       INDEX_CMD:      read_value = {6'd0, command_row_next, 9'd0, command_table_next, 3'd0, command_write_next};
       INDEX_WDATA_LO: read_value = wdata_lo_next;

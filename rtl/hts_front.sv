@@ -4,7 +4,10 @@
 
 module hts_front
   import hts_pkg::*;
-(
+#(
+  // Port overheads are two's complement numbers of bytes
+  parameter bit SIGNED_OVERHEAD = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n_sync,
 
@@ -122,10 +125,33 @@ module hts_front
   // Charge amount
   // ==========================================================================
 
+  // The unsigned sum of length and overhead, and the overhead's top bit,
+  // are kept as nets of their own, so that a later stepping can take the
+  // signed charge from them with spare cells and metal alone.
+  logic [7:0] link_overhead;
+  (* keep *) logic [14:0] cost_sum;
+  (* keep *) logic        overhead_sign;
   logic [14:0] cost;
   logic [AMOUNT_WIDTH-1:0] amount;
 
-  assign cost = {1'b0, link_len} + {7'd0, overheads[link_port]};
+  assign link_overhead = overheads[link_port];
+  assign cost_sum = {1'b0, link_len} + {7'd0, link_overhead};
+  assign overhead_sign = link_overhead[7];
+
+  if (SIGNED_OVERHEAD) begin : g_signed
+    // length + OVERHEAD as a signed overhead is cost_sum - 256 * sign,
+    // from -128 to 16,510, so no bit of the sum is lost. It is below zero
+    // only where the sign is set and bits 14:8 of cost_sum are all zero,
+    // and then costs nothing. Else bits 14:8 lose the sign, and bits 7:0
+    // stay.
+    logic negative;
+
+    assign negative = overhead_sign & (cost_sum[14:8] == 7'd0);
+    assign cost = negative ? 15'd0 : {cost_sum[14:8] - {6'd0, overhead_sign}, cost_sum[7:0]};
+  end else begin : g_unsigned
+    assign cost = cost_sum;
+  end
+
   assign amount = {cost, 4'd0};
 
   // ==========================================================================

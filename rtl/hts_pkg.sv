@@ -2,7 +2,24 @@
 // hts_pkg.sv  Shared types and credit arithmetic
 // ============================================================================
 
+// The stepping: 1 samples, 2 production ECO, 3 metal ECO with signed port
+// overheads. Each revision's design description defines it; without a
+// definition the RTL is the sample stepping.
+`ifndef HTS_REVISION
+`define HTS_REVISION 1
+`endif
+
 package hts_pkg;
+
+  // ==========================================================================
+  // Stepping
+  // ==========================================================================
+
+  // Default of the top level's REVISION parameter
+  localparam logic [7:0] REVISION_DEFAULT = 8'(`HTS_REVISION);
+
+  // First revision whose port overheads are signed
+  localparam logic [7:0] REVISION_SIGNED_OVERHEAD = 8'h03;
 
   // ==========================================================================
   // Tables
@@ -38,7 +55,7 @@ package hts_pkg;
     BUCKET_CLEAR  = 3'd4
   } bucket_op_t;
 
-  // A charge costs 16 * (length + overhead), below 2^19 credit units.
+  // A charge costs 16 * max(length + overhead, 0), below 2^19 credit units.
   localparam int AMOUNT_WIDTH = 19;
 
   // ==========================================================================

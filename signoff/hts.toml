@@ -2,13 +2,19 @@
 # hts.toml  HTS shaper sign-off configuration
 # =============================================================================
 
-include = "signoff/hts.limits.toml"
+include = ["signoff/hts.limits.toml", "signoff/decks_$decks.toml"]
 design  = "design.json"
+
+# The layout folder may be set to a copy (-D layout=FOLDER), and the deck
+# set to the full one (-D decks=full).
+[vars]
+layout = "build/hts"
+decks  = "fast"
 
 [files]
 synth = "build/hts/synth.v"
-def   = "build/hts/final.def"
-gds   = "build/hts/final.gds"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -89,14 +95,6 @@ from   = ["u_cfg.xfer_rdata"]
 to     = ["u_ahb.rdata_lo", "u_ahb.rdata_hi"]
 reason = "read data held in clk while the acknowledge is high, taken in hclk on the synchronized acknowledge"
 
-# -----------------------------------------------------------------------------
-# Decks
-# -----------------------------------------------------------------------------
-
-# The kit's extra rules run on one core for over an hour at this die size;
-# a release of over 10,000 cells leaves them out as well.
-[decks]
-extra_rules = false
 
 # -----------------------------------------------------------------------------
 # Hand-off views

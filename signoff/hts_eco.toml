@@ -2,13 +2,14 @@
 # hts_eco.toml  HTS shaper production ECO sign-off configuration
 # =============================================================================
 
-include = "signoff/hts_eco.limits.toml"
+include = ["signoff/hts_eco.limits.toml", "signoff/decks_$decks.toml"]
 design  = "design.json"
 
 # The layout folder may be set to the base's (-D layout=build/hts), to
 # judge the base by the ECO's limits.
 [vars]
 layout = "build/hts_eco"
+decks  = "fast"
 
 # The ECO's netlist is proved equal to the base's routed one.
 [files]
@@ -118,11 +119,3 @@ built     = "build/handoff/hts_eco/*.lef"
 committed = "views/hts_eco/*.lib"
 built     = "build/handoff/hts_eco/*.lib"
 
-# -----------------------------------------------------------------------------
-# Decks
-# -----------------------------------------------------------------------------
-
-# The kit's extra rules run on one core for over an hour at this die size;
-# a release of over 10,000 cells leaves them out as well.
-[decks]
-extra_rules = false
