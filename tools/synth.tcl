@@ -40,11 +40,20 @@ set_keep_registers
 # Design
 # ----------------------------------------------------------------------------
 
-read_rtl -top hts {*}$sources
+# The stepping's revision, where the build names one
+set defines {}
+if {[info exists ::env(HTS_REVISION)] && $::env(HTS_REVISION) ne ""} {
+    lappend defines -define HTS_REVISION=$::env(HTS_REVISION)
+}
+read_rtl -top hts {*}$defines {*}$sources
 read_sdc -read_dir $::env(SIGNOFF_DIR) $::env(SDC_FUNC)
 
 # The clock gates are instantiated cells, and an idle one must stay.
 set_dont_touch [get_cells -hierarchical *u_clock_gate.u_cell]
+
+# The revision straps keep their buffer and both tie cells, so that a later
+# stepping can set each bit in metal.
+set_dont_touch [get_cells -hierarchical *u_revision.u_bit*]
 
 # The inner stages beside the netlist guide the equivalence check.
 synthesize -effort $::env(SYNTH_EFFORT) -stages [file rootname $netlist]_stages
