@@ -89,7 +89,11 @@ bucket holds a credit, a 32-bit two's complement number in credit units of
 
 A charge of ``L`` bytes to port ``p`` costs ``A = 16 * (L + OVERHEAD[p])``
 credit units, where ``OVERHEAD[p]`` is the port's 8-bit framing overhead in
-bytes. The charge subtracts ``A`` from the queue's committed and peak credit,
+bytes (0 to 255). From revision 0x03 the overhead is a two's complement
+number (-128 to +127), so that a port can take off bytes that the length
+counts but the line does not carry, such as an internal header or a stripped
+tag. The charge then costs ``A = 16 * max(L + OVERHEAD[p], 0)``, with the sum
+formed without overflow (-128 to 16,510 bytes). The charge subtracts ``A`` from the queue's committed and peak credit,
 from the EVC's credit and from the port's credit. A result below -2^31 is held
 at -2^31.
 
@@ -238,8 +242,8 @@ except ``ID``.
 ========  ========  ====  =================================================
 Offset    Name      Type  Fields
 ========  ========  ====  =================================================
-0x00      ID        RO    31:16 0x4854, 15:8 revision 0x01, 7:0 number of
-                          queue banks (4)
+0x00      ID        RO    31:16 0x4854, 15:8 revision (section 4.5), 7:0
+                          number of queue banks (4)
 0x04      STATUS    RO    0 BUSY, an indirect access is in progress; 1 READY,
                           the core is out of reset and initialized
 0x08      CMD       RW    0 WRITE (1 write, 0 read), 6:4 TABLE, 25:16 ROW;
@@ -274,7 +278,8 @@ TABLE  Contents                Rows   Data
 4      EVC parameters          256    LO 23:0 rate; HI 23:0 burst
 5      port credit             16     LO 31:0 credit
 6      port parameters         16     LO 15:0 rate, LO 31:16 burst
-7      port overhead           16     LO 7:0 overhead in bytes
+7      port overhead           16     LO 7:0 overhead in bytes, unsigned
+                                      (two's complement from revision 0x03)
 =====  ======================  =====  ======================================
 
 Rates are unsigned, in credit units per refill. Queue and port bursts are
@@ -299,6 +304,26 @@ too, and the new overhead applies from the next accepted charge. The
 handshake between the clocks spaces accesses so that at most one charge slot
 in eight is taken, which leaves at least 68 M charges per second for the
 link.
+
+4.5 Revisions
+-------------
+
+The block is built in three steppings, which differ in the ID register's
+revision field and in the port overhead alone. Each later stepping is a
+change of the one before it: the production stepping adds hold and
+transition repair to the layout of the samples, and the third changes only
+metal on the production layout. The steppings are listed below.
+
+==========  ========  ===================================================
+Stepping    Revision  Port overhead
+==========  ========  ===================================================
+Samples     0x01      unsigned, 0 to 255 bytes
+Production  0x02      unsigned, 0 to 255 bytes
+Metal ECO   0x03      two's complement, -128 to +127 bytes, charge
+                      ``16 * max(L + OVERHEAD[p], 0)``
+==========  ========  ===================================================
+
+A ``TABLE`` 7 read returns the byte as written in every stepping.
 
 5 Resets
 ========
