@@ -295,6 +295,30 @@ access to such a queue row writes nothing and reads zero, and the sweep word
 reports ``QELIG`` low for each missing bank. ``ID`` reports the number of
 banks built.
 
+4.8 Steppings
+-------------
+
+The RTL builds each stepping of section 4.5 of the interface specification
+from the parameter ``REVISION`` of ``hts``, whose default is the define
+``HTS_REVISION`` (1 where none is given). Each stepping has its own design
+description, which sets the define for the RTL and for the testbench.
+
+The revision field of ``ID`` comes from eight straps in ``u_ahb.u_revision``,
+one a bit (``u_bit0`` to ``u_bit7``). Each strap is a buffer (``u_cell``)
+whose input comes from one of two tie cells beside it (``u_tie_high``,
+``u_tie_low``). The cells are instantiated and kept through synthesis and
+layout, so a stepping sets a bit by moving the buffer's input from one tie
+output to the other in metal alone.
+
+From revision 3 the charge takes the signed overhead. The front end keeps the
+unsigned sum ``cost_sum`` (15 bits) and the overhead's top bit
+``overhead_sign`` as nets of their own in every stepping. With a signed
+overhead the charge is ``cost_sum - 256 * overhead_sign``. It is below zero
+only where the sign is set and bits 14:8 of ``cost_sum`` are all zero, and is
+then cleared. Otherwise bits 14:8 lose the sign and bits 7:0 pass. The
+production layout takes this change from spare cells beside the front end,
+with a borrow of at most four gates (section 9.5 gives the spares).
+
 5 Slots and throughput
 ======================
 
