@@ -62,3 +62,26 @@ def special_wires(path):
     if len(nets) != count:
         raise DefError(f"{path}: {len(nets)} special nets read of {count}")
     return nets
+
+
+def connections(path):
+    """Net name to the list of its (instance, pin) pairs, with ("PIN", name) for a port"""
+    count, body = section(path, "NETS")
+    nets = {}
+    for statement in body.split(";"):
+        if not statement.strip():
+            continue
+        header = re.match(r"\s*- (\S+)((?:\s*(?:MUSTJOIN\s*)?\([^()]*\))*)", statement)
+        rest = statement[header.end():].lstrip() if header else ""
+        if not header or (rest and not rest.startswith("+")):
+            raise DefError(f"{path}: unparsed net '{statement.strip()[:80]}'")
+        pins = []
+        for connection in re.findall(r"\(([^()]*)\)", header.group(2)):
+            words = connection.split()
+            if len(words) < 2:
+                raise DefError(f"{path}: unparsed connection '({connection})' of net {header.group(1)}")
+            pins.append((words[0], words[1]))
+        nets[header.group(1)] = pins
+    if len(nets) != count:
+        raise DefError(f"{path}: {len(nets)} nets read of {count}")
+    return nets
