@@ -214,20 +214,23 @@ class DefShapes:
 
         self.rules = self.nondefault_rules()
         self.def_vias = {}
-        for statement in self.statements("VIAS", required=False):
-            self.def_via(statement.split())
+        self.read("VIAS", self.def_via, required=False)
 
         for name, (master, _, x, y, orient) in components(path).items():
             self.layers[BASE][("cell", master, x, y, orient)] += 1
-        for statement in self.statements("PINS", required=False):
-            self.pin(statement.split())
-        for statement in self.statements("SPECIALNETS"):
-            self.net(statement.split(), special=True)
-        for statement in self.statements("NETS"):
-            self.net(statement.split(), special=False)
-        for statement in self.statements("FILLS", required=False):
-            self.fill(statement.split())
+        self.read("PINS", self.pin, required=False)
+        self.read("SPECIALNETS", lambda words: self.net(words, special=True))
+        self.read("NETS", lambda words: self.net(words, special=False))
+        self.read("FILLS", self.fill, required=False)
         del self.text
+
+    def read(self, name, reader, required=True):
+        for statement in self.statements(name, required):
+            words = statement.split()
+            try:
+                reader(words)
+            except (IndexError, ValueError):
+                self.fail(f"{name} statement '{' '.join(words[:6])} ...' ends early or holds a bad number")
 
     def fail(self, message):
         raise DefError(f"{self.path}: {message}")
@@ -449,8 +452,7 @@ class DefShapes:
             elif word == "VIRTUAL" and not special:
                 previous, index = self.point(words, index + 1, previous, where)
             elif previous is not None and layer is not None and word not in ("TAPER", "TAPERRULE", "RECT", "VIRTUAL", "STYLE"):
-                index = self.route_via(words, index, previous, layer, where)
-                metals = self.last_metals
+                index, metals = self.route_via(words, index, previous, layer, where)
                 layer = metals[1] if layer == metals[0] else metals[0]
                 if not special:
                     width = self.width(layer, rule, where)
@@ -476,14 +478,16 @@ class DefShapes:
             if words[index + 2] != "BY" or words[index + 4] != "STEP":
                 self.fail(f"unparsed via array of {name} in {where}")
             index += 7
+        if columns < 1 or rows < 1:
+            self.fail(f"empty via array of {name} in {where}")
         for column in range(columns):
             for row in range(rows):
                 x = SCALE * (previous[0] + column * step_x)
                 y = SCALE * (previous[1] + row * step_y)
-                self.last_metals = self.place_via(name, orient, x, y)
-        if layer not in self.last_metals:
+                metals = self.place_via(name, orient, x, y)
+        if layer not in metals:
             self.fail(f"via {name} does not touch {layer} in {where}")
-        return index
+        return index, metals
 
     def width(self, layer, rule, where):
         """Half width of a wire in half units"""

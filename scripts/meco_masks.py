@@ -42,7 +42,7 @@ for layer in [BASE] + technology.mask_layers:
     if held and changed:
         example = next(iter(removed or added))
         problems.append(f"{'the ' + BASE if layer == BASE else 'held layer ' + layer} changed: "
-                        f"{sum(added.values())} shapes added, {sum(removed.values())} removed, "
+                        f"{sum(added.values())} added, {sum(removed.values())} removed, "
                         f"e.g. {'removed' if removed else 'added'} {describe(example, start.scale)}")
 
 for problem in problems:
