@@ -76,6 +76,8 @@ def parse_record(line_number, text):
             )
         elif kind == "INIT" and not arguments:
             values = ()
+        elif kind == "REVISION" and len(arguments) == 1 and DECIMAL.fullmatch(arguments[0]) and int(arguments[0]) in model.REVISIONS:
+            values = (int(arguments[0]),)
         else:
             return None
     except ValueError:
@@ -106,6 +108,7 @@ class Checker:
         self.status_cycles = []
         self.last_cycle = 0
         self.reads = []
+        self.revision = 1
 
     def fail(self, message):
         print(message)
@@ -138,6 +141,14 @@ class Checker:
         if trace_lines == 0:
             self.fail(f"empty trace: {path} holds no TRACE line")
             return False
+
+        # A trace from before the revision record is of the sample stepping.
+        revisions = {record.values[0] for record in self.records if record.kind == "REVISION"}
+        if len(revisions) > 1:
+            self.fail(f"the trace names revisions {sorted(revisions)}")
+            return False
+        if revisions:
+            self.revision = revisions.pop()
 
         init_cycles = [record.cycle for record in self.records if record.kind == "INIT"]
         self.inits = sorted(set(init_cycles))
@@ -245,7 +256,7 @@ class Checker:
         self.fail(f"cycle {due}: no status word for the charge at {edge}")
 
     def replay(self, index, slots):
-        shaper = model.Shaper()
+        shaper = model.Shaper(self.revision)
         previous_refill = None
 
         for edge in sorted(slots):

@@ -21,6 +21,10 @@ WORD_MASK      = (1 << 32) - 1
 
 STATUS_LATENCY = 7
 
+# Steppings, and the first whose port overheads are two's complement
+REVISIONS                = (1, 2, 3)
+SIGNED_OVERHEAD_REVISION = 3
+
 # -----------------------------------------------------------------------------
 # Tables
 # -----------------------------------------------------------------------------
@@ -171,7 +175,10 @@ class Bucket:
 # -----------------------------------------------------------------------------
 
 class Shaper:
-    def __init__(self):
+    def __init__(self, revision=1):
+        if revision not in REVISIONS:
+            raise ValueError(f"no revision {revision}")
+        self.revision = revision
         self.reset()
 
     def reset(self):
@@ -188,8 +195,14 @@ class Shaper:
 
     # Charges and refills
 
+    def overhead_bytes(self, port):
+        overhead = self.overhead[port]
+        if self.revision >= SIGNED_OVERHEAD_REVISION and overhead >> 7:
+            return overhead - (1 << 8)
+        return overhead
+
     def charge_cost(self, port, length):
-        return 16 * (length + self.overhead[port])
+        return 16 * max(length + self.overhead_bytes(port), 0)
 
     def charge(self, queue, evc, port, length):
         if not (0 <= queue < QUEUES and 0 <= evc < EVCS and 0 <= port < PORTS and 0 <= length <= MAX_LENGTH):

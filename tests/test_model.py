@@ -82,6 +82,76 @@ def test_charge_out_of_range_is_refused():
 
 
 # -----------------------------------------------------------------------------
+# Revisions
+# -----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("revision", [1, 2])
+def test_overhead_is_unsigned_before_revision_3(revision):
+    shaper = Shaper(revision)
+    shaper.write(7, 3, 0x80)
+    shaper.write(7, 4, 0xFF)
+    assert shaper.charge_cost(3, 0) == 16 * 128
+    assert shaper.charge_cost(4, 16383) == 16 * 16638
+
+
+@pytest.mark.parametrize("overhead, length, cost_bytes", [
+    (0x80, 0, 0), (0x80, 1, 0), (0x80, 127, 0), (0x80, 128, 0), (0x80, 129, 1), (0x80, 16383, 16255),
+    (0xFF, 0, 0), (0xFF, 1, 0), (0xFF, 2, 1),
+    (0x00, 0, 0), (0x00, 16383, 16383),
+    (0x01, 16256, 16257), (0x01, 16257, 16258), (0x01, 16383, 16384),
+    (0x7F, 16256, 16383), (0x7F, 16257, 16384), (0x7F, 16300, 16427), (0x7F, 16383, 16510),
+])
+def test_signed_overhead_at_revision_3(overhead, length, cost_bytes):
+    shaper = Shaper(3)
+    shaper.write(7, 9, overhead)
+    assert shaper.charge_cost(9, length) == 16 * cost_bytes
+
+
+def test_top_length_with_overhead_127_is_charged_in_full():
+    shaper = Shaper(3)
+    shaper.write(7, 2, 0x7F)
+    word = shaper.charge(700, 30, 2, 16300)
+
+    for table, row in ((0, 700), (1, 700), (3, 30), (5, 2)):
+        assert shaper.read(table, row) == -262832 & 0xFFFFFFFF
+    assert word & 0b111 == 0
+
+
+def test_charge_below_zero_bytes_leaves_credit():
+    shaper = Shaper(3)
+    for table, row in ((0, 12), (1, 12), (3, 12), (5, 6)):
+        shaper.write(table, row, 100)
+    shaper.write(7, 6, 0x80)
+    word = shaper.charge(12, 12, 6, 127)
+
+    for table, row in ((0, 12), (1, 12), (3, 12), (5, 6)):
+        assert shaper.read(table, row) == 100
+    assert word & 0b111 == 0b111
+
+
+def test_signed_overhead_reads_back_raw_byte():
+    shaper = Shaper(3)
+    shaper.write(7, 1, 0xFFFF_FFFF_FFFF_FF80)
+    assert shaper.read(7, 1) == 0x80
+    assert shaper.overhead_bytes(1) == -128
+
+
+def test_new_signed_overhead_applies_from_next_charge():
+    shaper = Shaper(3)
+    shaper.perform(1, Access(True, 7, 1, 0x7F))
+    shaper.perform(3, Charge(0, 0, 1, 10))
+    shaper.perform(5, Access(True, 7, 1, 0xF6))
+    shaper.perform(7, Charge(0, 0, 1, 10))
+    shaper.perform(9, Charge(0, 0, 1, 11))
+    assert shaper.read(5, 1) == -16 * (137 + 0 + 1) & 0xFFFFFFFF
+
+
+def test_unknown_revision_is_refused():
+    with pytest.raises(ValueError):
+        Shaper(4)
+
+
+# -----------------------------------------------------------------------------
 # Refill
 # -----------------------------------------------------------------------------
 
@@ -448,3 +518,23 @@ def test_lost_charge_word_needs_silent_status_output(tmp_path):
     code, lines = run_checker(edited_case(tmp_path, "good_reset.log", add=["TRACE 299 STS 80140a"]))
     assert code == 1
     assert "cycle 298: no status word for the charge at 291" in lines
+
+
+def test_revision_record_sets_the_model(tmp_path):
+    import check_trace
+
+    checker = check_trace.Checker()
+    assert checker.run(edited_case(tmp_path, "good.log", add=["TRACE 0 REVISION 3"])) == 0
+    assert checker.revision == 3
+
+
+def test_two_revisions_in_one_trace_are_rejected(tmp_path):
+    code, lines = run_checker(edited_case(tmp_path, "good.log", add=["TRACE 0 REVISION 1", "TRACE 0 REVISION 3"]))
+    assert code == 1
+    assert lines[0] == "the trace names revisions [1, 3]"
+
+
+def test_unknown_revision_record_is_rejected(tmp_path):
+    code, lines = run_checker(edited_case(tmp_path, "good.log", add=["TRACE 0 REVISION 4"]))
+    assert code == 1
+    assert lines[0] == "line 158: cannot parse 'TRACE 0 REVISION 4'"
