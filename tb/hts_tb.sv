@@ -1511,6 +1511,8 @@ module hts_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
     trace_on = $test$plusargs("trace");
+    if (trace_on)
+      $display("TRACE 0 REVISION %0d", REVISION);
     void'($urandom(seed));
     hclk_offset = real'($urandom_range(999, 0)) / 100.0;
     for (int i = 0; i < 16; i++) begin

@@ -4,7 +4,21 @@
 
 `timescale 1ns/1ps
 
+// The stepping under test, from the same define as the design's default
+`ifndef HTS_REVISION
+`define HTS_REVISION 1
+`endif
+
 package hts_tb_pkg;
+
+  // --------------------------------------------------------------------------
+  // Stepping
+  // --------------------------------------------------------------------------
+
+  localparam int REVISION = `HTS_REVISION;
+
+  // Port overheads are two's complement from revision 3 on
+  localparam bit SIGNED_OVERHEAD = REVISION >= 3;
 
   // --------------------------------------------------------------------------
   // Sizes and register map
@@ -23,7 +37,7 @@ package hts_tb_pkg;
   localparam logic [7:0] REG_RDATA_LO = 8'h14;
   localparam logic [7:0] REG_RDATA_HI = 8'h18;
 
-  localparam logic [31:0] ID_VALUE = {16'h4854, 8'h01, 8'(NUM_BANKS)};
+  localparam logic [31:0] ID_VALUE = {16'h4854, 8'(REVISION), 8'(NUM_BANKS)};
   localparam logic [31:0] CMD_MASK = 32'h03FF_0071;
 
   localparam int TABLE_QCOMMIT  = 0;
@@ -111,13 +125,28 @@ package hts_tb_pkg;
     return port_credit[p] > 0;
   endfunction
 
+  function automatic longint overhead_bytes(logic [7:0] overhead);
+    if (SIGNED_OVERHEAD)
+      return longint'($signed(overhead));
+    return longint'(overhead);
+  endfunction
+
+  // A frame shorter than a negative overhead costs nothing
+  function automatic longint charge_amount(int len, logic [7:0] overhead);
+    longint bytes;
+    bytes = longint'(len) + overhead_bytes(overhead);
+    if (bytes < 0)
+      bytes = 0;
+    return 16 * bytes;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Operations, each returning its status word
   // --------------------------------------------------------------------------
 
   function automatic logic [23:0] charge(int q, int e, int p, int len);
     longint amount;
-    amount          = 16 * (longint'(len) + longint'(port_overhead[p]));
+    amount          = charge_amount(len, port_overhead[p]);
     queue_commit[q] = debit(queue_commit[q], amount);
     queue_peak[q]   = debit(queue_peak[q], amount);
     evc_credit[e]   = debit(evc_credit[e], amount);
