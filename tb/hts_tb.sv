@@ -1572,6 +1572,7 @@ module hts_tb;
       "both_reset":   test_both_reset();
       "handshake":    test_handshake();
       "start":        test_start();
+      "signed":       test_signed();
       "random":       test_random();
       default:        fail($sformatf("no test named %s", test_name));
     endcase

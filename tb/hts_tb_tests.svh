@@ -1060,6 +1060,92 @@
   endtask
 
   // ==========================================================================
+  // Port overheads at the clamp and at the top of the length range
+  // ==========================================================================
+
+  function automatic void overhead_lengths(logic [7:0] overhead, ref int lengths [$]);
+    case (overhead)
+      8'h80:   lengths = '{0, 1, 127, 128, 129, 16383};
+      8'hFF:   lengths = '{0, 1, 2, 16383};
+      8'h00:   lengths = '{0, 16383};
+      8'h01:   lengths = '{0, 16256, 16257, 16383};
+      default: lengths = '{0, 16256, 16257, 16300, 16383};
+    endcase
+  endfunction
+
+  task automatic test_signed();
+    logic [7:0] overheads [5];
+    logic [7:0] rewrites [5];
+    int         lengths [$];
+    int         queues [$];
+    int         evcs [$];
+    int         queue;
+    int         evc;
+    hts_access  access;
+    longint     slot;
+
+    overheads   = '{8'h80, 8'hFF, 8'h00, 8'h01, 8'h7F};
+    gen_mode    = GEN_DIRECTED;
+    gen_enable  = 1'b1;
+    gen_density = 100;
+
+    // One port for each overhead, read back as the raw byte
+    foreach (overheads[p]) begin
+      config_write(TABLE_OVERHEAD, p, {32'($urandom), 24'($urandom), overheads[p]});
+      config_check(TABLE_OVERHEAD, p);
+    end
+
+    // Each length on a queue and an EVC of its own, in consecutive charge slots
+    foreach (overheads[p]) begin
+      overhead_lengths(overheads[p], lengths);
+      foreach (lengths[i]) begin
+        queue = 256 * (queues.size() % NUM_BANKS) + 8'h80 + queues.size();
+        evc   = 8'h80 + evcs.size();
+        queues.push_back(queue);
+        evcs.push_back(evc);
+        directed_charge(queue, evc, p, lengths[i]);
+      end
+    end
+    wait_directed();
+    foreach (queues[i]) begin
+      config_check(TABLE_QCOMMIT, queues[i]);
+      config_check(TABLE_QPEAK, queues[i]);
+      config_check(TABLE_ECREDIT, evcs[i]);
+    end
+    foreach (overheads[p])
+      config_check(TABLE_PCREDIT, p);
+
+    // Two costs worked by hand: 16,300 + 127 needs a 15-bit sum, and
+    // 127 - 128 is held at zero
+    check_value(TABLE_QCOMMIT, queues[19], credit(-16 * 16427), "length 16,300 with overhead +127");
+    check_value(TABLE_QPEAK, queues[2], credit(SIGNED_OVERHEAD ? 0 : -16 * 255), "length 127 with overhead 0x80");
+
+    // Overhead rewritten while its port takes every charge slot
+    rewrites = '{8'h7F, 8'h80, 8'hFF, 8'h01, 8'h80};
+    config_write(TABLE_PCREDIT, 5, credit(0));
+    gen_target.queue = 12'h2A0;
+    gen_target.evc   = 8'hA0;
+    gen_target.port  = 5;
+    gen_share        = 100;
+    len_mode         = LEN_SHORT;
+    foreach (rewrites[i]) begin
+      gen_mode = GEN_TARGET;
+      config_write(TABLE_OVERHEAD, 5, 64'(rewrites[i]));
+      access = last_access;
+      wait_clk(4);
+      gen_mode = GEN_DIRECTED;
+      slot = access.slot;
+      if (slot < 0 || edge_log[(slot + 2) & 63] != slot + 2 || port_log[(slot + 2) & 63] != 5)
+        fail($sformatf("no charge to port 5 in the charge slot after the overhead write at edge %0d", slot));
+      wait_clk(20);
+      config_check(TABLE_PCREDIT, 5);
+    end
+    config_check(TABLE_QCOMMIT, 12'h2A0);
+    config_check(TABLE_ECREDIT, 8'hA0);
+    len_mode = LEN_MIXED;
+  endtask
+
+  // ==========================================================================
   // Random mix
   // ==========================================================================
 
