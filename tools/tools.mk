@@ -50,6 +50,9 @@ SIM_CMD       = $(SIM_TOOL) sim --threads $(DFT_THREADS) --top $(1) -f $(2)
 # the rest of the run in four states: seed
 SIM_RANDOM_START = --two-state=random:$(1) --two-state-module hts
 
+# Macro definition on the command line: NAME=VALUE
+SIM_DEFINE    = +define+$(1)
+
 # Kit cell models without their specify blocks, SRAM models in their
 # functional form
 SIM_KIT_OPTS  = -nospecify +define+FUNCTIONAL
