@@ -69,6 +69,7 @@
       "+test=both_reset +seed=7",
       "+test=handshake +seed=10",
       "+test=start +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=signed +seed=12",
       "+test=random +seed=8",
       "+test=random +seed=9 +test_mode"
     ]
