@@ -5,7 +5,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# The bench binary is the one that the sign-off bench check built.
+# The bench binary is the one that the sign-off bench check built. Its
+# traces name the revision that it was built for, and the model replays them
+# at that revision.
 bench=${1:?usage: model_check.sh BENCH_BINARY [OUT_DIR]}
 out=${2:-build/model_check}
 mkdir -p "$out"
@@ -16,7 +18,7 @@ if [ ! -x "$bench" ]; then
 fi
 
 status=0
-for run in "workload +seed=1" "config +seed=2" "buckets +seed=3"; do
+for run in "workload +seed=1" "config +seed=2" "buckets +seed=3" "signed +seed=12"; do
     name=${run%% *}
     log=$out/$name.log
     # shellcheck disable=SC2086
@@ -26,7 +28,8 @@ for run in "workload +seed=1" "config +seed=2" "buckets +seed=3"; do
         status=1
         continue
     fi
-    echo "model_check: run $name"
+    revision=$(sed -n 's/^TRACE 0 REVISION //p' "$log")
+    echo "model_check: run $name at revision ${revision:-1}"
     if ! python3 model/check_trace.py "$log" | tail -n 5; then
         status=1
     fi
