@@ -400,7 +400,7 @@ ci:
 	    "model=python3 -m pytest -q tests/test_model.py" \
 	    "signoff=signoff run signoff/hts.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_SIGNOFF)" \
 	    "model_check=bash scripts/model_check.sh $(CI_SIGNOFF)/bench/obj/bench $(BUILD)/model_check" \
-	    "bench_sim=$(MAKE) bench-sim" \
+	    "bench_sim=$(MAKE) bench-sim-all" \
 	    "bench_sim_bad=$(MAKE) test-bench-sim" \
 	    "flow=$(MAKE) final" \
 	    "early=$(MAKE) early" \
@@ -465,26 +465,43 @@ xcheck: $(XCHECK_NETLIST)
 # Bench in the simulator
 # ----------------------------------------------------------------------------
 
-# Every bench run of design.json, a run with a random start drawn from its
-# own seed. BENCH_PATCH names a patch of the RTL among the test cases, with
-# which a run must fail.
-BENCH_PATCH ?=
+# Every bench run of one revision's design description, with its defines, a
+# run with a random start drawn from its own seed. BENCH_PATCH names a patch
+# of the RTL among the test cases, with which a run must fail.
+HTS_REVISION ?= 1
+BENCH_PATCH  ?=
 
-BENCH_WORK := $(DFT)/bench$(if $(BENCH_PATCH),_patched)
+BENCH_DESIGN_1 := design.json
+BENCH_DESIGN_2 := design_eco.json
+BENCH_DESIGN_3 := design_meco.json
+BENCH_DESIGN   := $(BENCH_DESIGN_$(HTS_REVISION))
 
-.PHONY: bench-sim test-bench-sim
+BENCH_WORK := $(DFT)/bench_rev$(HTS_REVISION)$(if $(BENCH_PATCH),_patched)
+
+.PHONY: bench-sim bench-sim-all test-bench-sim
 
 bench-sim: DFT_THREADS := 1
 bench-sim:
-	python3 scripts/bench_sim.py --out $(BENCH_WORK) \
+	$(if $(BENCH_DESIGN),,$(error no design description of revision $(HTS_REVISION)))
+	python3 scripts/bench_sim.py --design $(BENCH_DESIGN) --revision $(HTS_REVISION) --out $(BENCH_WORK) \
 	    --sim-cmd "$(call SIM_CMD,hts_tb,$(BENCH_WORK)/files.f) $(SIM_KIT_OPTS)" \
-	    --random-start "$(call SIM_RANDOM_START,{seed})" \
+	    --random-start "$(call SIM_RANDOM_START,{seed})" --define "$(call SIM_DEFINE,{define})" \
 	    --cells $(SC_MODELS) --macro-models $(MACRO_MODELS) $(if $(BENCH_PATCH),--patch $(BENCH_PATCH))
 
-# The handshake run must fail on the crossing with its pending term inverted.
+# Every revision runs even when an earlier one fails.
+bench-sim-all:
+	@status=0; for revision in 1 2 3; do \
+	    $(MAKE) --no-print-directory bench-sim HTS_REVISION=$$revision || status=1; \
+	done; exit $$status
+
+# The handshake run must fail on the crossing with its pending term inverted,
+# and the signed run of revision 3 on a charge sum formed in 15 bits and on
+# a charge without the clamp at zero.
 test-bench-sim:
 	@mkdir -p $(BUILD)
 	$(call refuses,bench_sim,$(MAKE) bench-sim BENCH_PATCH=tests/cases/pending_term_inverted.patch,+test=handshake +seed=10: FAIL)
+	$(call refuses,bench_sim,$(MAKE) bench-sim HTS_REVISION=3 BENCH_PATCH=tests/cases/signed_sum_15bit.patch,+test=signed +seed=12: FAIL)
+	$(call refuses,bench_sim,$(MAKE) bench-sim HTS_REVISION=3 BENCH_PATCH=tests/cases/signed_clamp_dropped.patch,+test=signed +seed=12: FAIL)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the routed netlist

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# bench_sim.py  Bench runs of design.json in the simulator
+# bench_sim.py  Bench runs of a design description in the simulator
 # ============================================================================
 
 import argparse
@@ -23,10 +23,13 @@ SEED_PREFIX = "+verilator+seed+"
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Run every bench run of design.json in the simulator.")
+    parser = argparse.ArgumentParser(description="Run every bench run of a design description in the simulator.")
+    parser.add_argument("--design", default="design.json", help="design description of the revision")
+    parser.add_argument("--revision", type=int, default=1, help="revision that the description must define")
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--sim-cmd", required=True, help="simulates the file list files.f in the work folder")
     parser.add_argument("--random-start", required=True, help="options of a random start, {seed} replaced")
+    parser.add_argument("--define", required=True, help="option that defines a macro, {define} replaced")
     parser.add_argument("--cells", required=True, help="folder of the kit's cell models")
     parser.add_argument("--macro-models", nargs="*", default=[])
     parser.add_argument("--patch", help="patch applied to a copy of the RTL")
@@ -47,9 +50,18 @@ def main():
 def check(args):
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / args.design).read_text())
     bench = design["bench"]
     period = design["clocks"][0]["period_ns"]
+
+    # Defines of the RTL and the bench. A description without the revision
+    # define is of revision 1, as the RTL's default is.
+    defines = list(dict.fromkeys([*(design.get("defines") or []), *(bench.get("defines") or [])]))
+    named = {define.split("=", 1)[1] for define in defines if define.startswith("HTS_REVISION=")} or {"1"}
+    if named != {str(args.revision)}:
+        raise CheckError(f"{args.design} is of revision {', '.join(sorted(named))}, not {args.revision}")
+    define_options = [args.define.format(define=define) for define in defines]
+    print(f"bench-sim: {args.design} at revision {args.revision}")
 
     # Sources
     rtl = [ROOT / path for path in design["files"]]
@@ -68,10 +80,10 @@ def check(args):
 
     # Runs
     if not bench["plusargs"]:
-        raise CheckError("design.json names no bench run")
+        raise CheckError(f"{args.design} names no bench run")
     passed = True
     for plusargs in bench["plusargs"]:
-        passed &= simulate(args, out, plusargs, period)
+        passed &= simulate(args, out, plusargs, period, define_options)
     return passed
 
 
@@ -85,7 +97,7 @@ def patched_copy(files, patch, copy):
     return [copy / path for path in files]
 
 
-def simulate(args, out, plusargs, period):
+def simulate(args, out, plusargs, period, define_options):
     """One run, which passes on its last BENCH line alone."""
     words = plusargs.split()
     options = [word for word in words if not word.startswith("+verilator+")]
@@ -96,7 +108,7 @@ def simulate(args, out, plusargs, period):
         options = shlex.split(args.random_start.format(seed=seeds[0])) + options
     name = "_".join(word.lstrip("+").removeprefix("test=").replace("=", "") for word in options if word.startswith("+"))
     log = out / f"{name}.log"
-    command = " ".join([args.sim_cmd, *options, f"+period_ns={period}"])
+    command = " ".join([args.sim_cmd, *define_options, *options, f"+period_ns={period}"])
     status = run(command, log, args.timeout)
 
     lines = log.read_text(errors="replace").splitlines()
