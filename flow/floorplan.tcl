@@ -228,6 +228,10 @@ source flow/scan_swap.tcl
 
 source flow/pdn.tcl
 
+# The revision straps keep their buffer and both tie cells, so that a later
+# stepping can move each buffer's input between the ties in metal alone.
+set_dont_touch [get_cells -quiet *u_revision.u_bit*]
+
 # One tie cell for every tied pin, placed beside it later
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI

@@ -145,6 +145,19 @@ source flow/scan_stitch.tcl
 
 global_placement -timing_driven -skip_initial_place -density $density
 
+# Revision straps
+# The idle tie cell of a strap drives no net, so global placement leaves it
+# anywhere on the die. Both ties are put on their buffer before legalization,
+# to keep the wire of a later rewiring a few microns long.
+foreach buffer [$block getInsts] {
+    if {![regexp {^(.*u_revision\.u_bit\d+)\.u_cell$} [$buffer getName] -> strap]} {
+        continue
+    }
+    foreach tie {u_tie_high u_tie_low} {
+        [$block findInst $strap.$tie] setLocation {*}[$buffer getLocation]
+    }
+}
+
 estimate_parasitics -placement
 
 # Buffers the high-fanout nets, scan_en and the resets among them.
