@@ -157,6 +157,47 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
 
 # ----------------------------------------------------------------------------
+# Revision straps
+# ----------------------------------------------------------------------------
+
+# Each strap buffer takes its input from the tie that gives its bit of the
+# production revision. The idle tie keeps its own net, so no cell or net is
+# added or renamed. The buffers are dont_touch from the base's floorplan on,
+# which the rewiring must lift for a moment.
+set revision 0x02
+set straps [open $reports/eco_straps.rpt w]
+puts $straps [format "%-4s %-40s %-12s %-12s" bit buffer from to]
+set strap_count 0
+set rewired {}
+foreach buffer [$block getInsts] {
+    if {![regexp {^(.*u_revision\.u_bit(\d+))\.u_cell$} [$buffer getName] -> strap bit]} {
+        continue
+    }
+    incr strap_count
+    if {($revision >> $bit) & 1} {
+        set output [[$block findInst $strap.u_tie_high] findITerm L_HI]
+    } else {
+        set output [[$block findInst $strap.u_tie_low] findITerm L_LO]
+    }
+    set input [$buffer findITerm A]
+    set from [[$input getNet] getName]
+    set to [[$output getNet] getName]
+    if {$from ne $to} {
+        $buffer setDoNotTouch 0
+        $input disconnect
+        $input connect [$output getNet]
+        $buffer setDoNotTouch 1
+        lappend rewired [$buffer getName]
+    }
+    puts $straps [format "%-4d %-40s %-12s %-12s" $bit [$buffer getName] $from $to]
+}
+close $straps
+if {$strap_count != 8} {
+    error "ECO: $strap_count revision straps found, 8 expected"
+}
+puts "ECO: revision straps set to $revision, [llength $rewired] of $strap_count rewired"
+
+# ----------------------------------------------------------------------------
 # Legalization of the changed cells
 # ----------------------------------------------------------------------------
 
@@ -240,7 +281,8 @@ dict for {name net} $touched {
 }
 
 set changes [open $reports/eco_changes.rpt w]
-foreach {kind names} [list added $added resized $resized moved $moved removed $removed rerouted [dict keys $touched]] {
+foreach {kind names} [list added $added resized $resized moved $moved removed $removed rewired $rewired \
+                          rerouted [dict keys $touched]] {
     puts $changes "$kind [llength $names]"
     foreach name [lsort $names] {
         puts $changes "  $name"
@@ -248,7 +290,7 @@ foreach {kind names} [list added $added resized $resized moved $moved removed $r
 }
 close $changes
 puts "ECO: [llength $added] added, [llength $resized] resized, [llength $moved] moved,\
-      [llength $removed] removed, [dict size $touched] nets to route"
+      [llength $removed] removed, [llength $rewired] rewired, [dict size $touched] nets to route"
 
 # ----------------------------------------------------------------------------
 # Routing
