@@ -80,9 +80,10 @@ export SIGNOFF_DIR := /opt/signoff
 # A stage's stamp holds the hash of its inputs' content and settings. It is
 # rewritten only when that hash changes, and a stage depends on its stamp
 # alone, so it reruns when an input's content changes and not when only its
-# date does. The stage before it is built first.
+# date does. The stage before it is built first. A stage outside the base
+# build names its own stamp folder.
 define stamp_rule
-$(STAMP)/$(1).sha: FORCE | $(4)
+$(or $(5),$(STAMP))/$(1).sha: FORCE | $(4)
 	@mkdir -p $$(@D)
 	@{ cat $(2); echo '$(3)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
@@ -96,7 +97,7 @@ $(eval $(call stamp_rule,grt,$(BUILD)/cts.odb $(FLOW_COMMON) flow/global_route.t
 $(eval $(call stamp_rule,route,$(BUILD)/grt.odb $(FLOW_COMMON) flow/detail_route.tcl,$(LAYOUT_DONT_USE),$(BUILD)/grt.odb))
 $(eval $(call stamp_rule,final,$(BUILD)/route.odb $(FLOW_COMMON) flow/final.tcl flow/stream_gds.py,$(GDS_FILES),$(BUILD)/route.def))
 
-.PHONY: FORCE all synth floorplan place cts global-route route final handoff handoff-hts handoff-hts_eco handoff-readback test-handoff-figures views-update figures layout-checks test-layout-checks signoff early picture check-floorplan test-check-floorplan elab ci versions clean
+.PHONY: FORCE all synth synth-rev2 synth-rev3 revision floorplan place cts global-route route final handoff handoff-hts handoff-hts_eco handoff-readback test-handoff-figures views-update figures layout-checks test-layout-checks signoff early picture check-floorplan test-check-floorplan elab ci versions clean
 
 all: place
 
@@ -114,6 +115,46 @@ $(BUILD)/synth.v: $(STAMP)/synth.sha
 	@mkdir -p $(LOGS) $(REPORTS)
 	DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(call SYNTH_CMD,$@,$(REPORTS),$(RTL)) > $(LOGS)/synth.log 2>&1 || { tail -30 $(LOGS)/synth.log; exit 1; }
 	@$(call SYNTH_SUMMARY,$(LOGS)/synth.log)
+
+# ----------------------------------------------------------------------------
+# Synthesis of later steppings
+# ----------------------------------------------------------------------------
+
+# Each later stepping's RTL is synthesized from its own design description,
+# at its revision, as the reference of its sign-off equivalence. These runs
+# take 4 threads, which their stamps hold, so the base stamps stay as they
+# are.
+REVISION_THREADS := 4
+
+# Synthesis of one stepping: revision, design description
+define revision_synth
+REV$(1)          := build/rev$(1)
+REV$(1)_RTL      := $$(shell python3 -c "import json; print(' '.join(json.load(open('$(2)'))['files']))")
+REV$(1)_DEFINES  := $$(shell python3 -c "import json; print(' '.join(json.load(open('$(2)'))['defines']))")
+
+ifneq ($$(REV$(1)_DEFINES),HTS_REVISION=$(1))
+$$(error $(2) defines $$(REV$(1)_DEFINES), not HTS_REVISION=$(1))
+endif
+
+$$(eval $$(call stamp_rule,synth,$$(REV$(1)_RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(LIB_SLOW) $(MACRO_LIBS_SLOW) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(REVISION_THREADS) $$(REV$(1)_DEFINES),,$$(REV$(1))/stamp))
+
+synth-rev$(1): $$(REV$(1))/synth.v
+
+$$(REV$(1))/synth.v: $$(REV$(1))/stamp/synth.sha
+	@mkdir -p $$(REV$(1))/logs $$(REV$(1))/reports
+	HTS_REVISION=$(1) THREADS=$(REVISION_THREADS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	    $$(call SYNTH_CMD,$$@,$$(REV$(1))/reports,$$(REV$(1)_RTL)) > $$(REV$(1))/logs/synth.log 2>&1 || { tail -30 $$(REV$(1))/logs/synth.log; exit 1; }
+	@$$(call SYNTH_SUMMARY,$$(REV$(1))/logs/synth.log)
+endef
+
+$(eval $(call revision_synth,2,design_eco.json))
+$(eval $(call revision_synth,3,design_meco.json))
+
+# The revision that the straps of a netlist give to the ID register
+NETLIST ?= $(BUILD)/final.v
+
+revision:
+	@python3 scripts/straps.py $(NETLIST)
 
 # ----------------------------------------------------------------------------
 # Layout
