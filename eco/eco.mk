@@ -118,16 +118,26 @@ test-eco-checks:
 # Equivalence with the base netlist
 # ----------------------------------------------------------------------------
 
+# The ECO netlist must equal the base's routed netlist with its straps set to
+# the production revision, which shows that the revision field is the ECO's
+# only change of function. Sign-off compares it with the RTL at revision 2.
+ECO_REVISION := 0x02
+
 eco-equiv: $(ECO)/final.def
 	@mkdir -p $(EQUIV_WORK)/eco
-	$(call ECO_EQUIV_PREPARE,$(EQUIV_WORK)/eco,$(BUILD)/final.v,$(ECO)/final.v)
+	python3 scripts/straps.py $(BUILD)/final.v --set $(ECO_REVISION) -o $(EQUIV_WORK)/eco/base_straps.v
+	$(call ECO_EQUIV_PREPARE,$(EQUIV_WORK)/eco,$(EQUIV_WORK)/eco/base_straps.v,$(ECO)/final.v)
 	$(call EQUIV_CMD,$(EQUIV_WORK)/eco)
 
-# The check must refuse a copy of the ECO netlist with one gate changed.
+# The check must refuse the base netlist with its own straps, and an ECO
+# netlist with one gate changed.
 test-eco-equiv: $(ECO)/final.def
-	@mkdir -p $(EQUIV_WORK)/eco_damaged
+	@mkdir -p $(EQUIV_WORK)/eco_base $(EQUIV_WORK)/eco_damaged
+	$(call ECO_EQUIV_PREPARE,$(EQUIV_WORK)/eco_base,$(BUILD)/final.v,$(ECO)/final.v)
+	$(call refuses,equivalence,$(call EQUIV_CMD,$(EQUIV_WORK)/eco_base),$(EQUIV_REFUSAL))
+	python3 scripts/straps.py $(BUILD)/final.v --set $(ECO_REVISION) -o $(EQUIV_WORK)/eco_damaged/base_straps.v
 	python3 tests/cases/netlist_damage.py $(ECO)/final.v $(EQUIV_WORK)/eco_damaged/final_damaged.v
-	$(call ECO_EQUIV_PREPARE,$(EQUIV_WORK)/eco_damaged,$(BUILD)/final.v,$(EQUIV_WORK)/eco_damaged/final_damaged.v)
+	$(call ECO_EQUIV_PREPARE,$(EQUIV_WORK)/eco_damaged,$(EQUIV_WORK)/eco_damaged/base_straps.v,$(EQUIV_WORK)/eco_damaged/final_damaged.v)
 	$(call refuses,equivalence,$(call EQUIV_CMD,$(EQUIV_WORK)/eco_damaged),$(EQUIV_REFUSAL))
 
 # ----------------------------------------------------------------------------
