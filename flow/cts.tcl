@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/setup.tcl
+read_sdc constraints/hts_patch_reserve.sdc
 source flow/macros.tcl
 
 set out     $::env(FLOW_OUT)

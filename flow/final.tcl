@@ -44,3 +44,19 @@ report_clock_skew -digits 3                                                  > $
 report_design_area                                                           > $reports/final_area.rpt
 report_cell_usage                                                            > $reports/final_cells.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators         > $reports/final_drv.rpt
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One line a spare cell or tie, with its group and the centre of its place
+set listing [open $reports/spares.csv w]
+puts $listing "group,kind,name,cell,x_um,y_um"
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_(.+)_([a-z0-9]+)_[0-9]+$} [$inst getName] -> group kind]} {
+        set box [$inst getBBox]
+        puts $listing [format "%s,%s,%s,%s,%.2f,%.2f" $group $kind [$inst getName] [[$inst getMaster] getName] \
+            [expr {([$box xMin] + [$box xMax]) / 2e3}] [expr {([$box yMin] + [$box yMax]) / 2e3}]]
+    }
+}
+close $listing

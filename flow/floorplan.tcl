@@ -4,6 +4,7 @@
 
 source flow/setup.tcl
 source flow/macros.tcl
+source flow/spare_plan.tcl
 
 set out     $::env(FLOW_OUT)
 set reports $::env(FLOW_REPORTS)
@@ -14,7 +15,8 @@ set db      [ord::get_db]
 # ----------------------------------------------------------------------------
 
 # The core is 1.4 times as high as wide and sized to the utilization
-# target, counting every flop as its scan twin. Both sides are rounded down
+# target, counting every flop as its scan twin and the spare cells that
+# placement adds. Both sides are rounded down
 # to the row and site grid, so the utilization stays at or above target.
 # The die may not exceed the outline goal.
 set utilization 0.62
@@ -40,7 +42,8 @@ foreach inst [$block getInsts] {
         set scan_delta [expr {$scan_delta + [$twin getWidth] * [$twin getHeight] / 1e6 - $area}]
     }
 }
-set placed_area [expr {$cell_area + $scan_delta + $macro_area}]
+set spare_area [spare_area [dict keys $band_units]]
+set placed_area [expr {$cell_area + $scan_delta + $spare_area + $macro_area}]
 
 set target_height [expr {sqrt($aspect * $placed_area / $utilization)}]
 set core_rows [expr {int(floor($target_height / $row_height + 1e-6))}]
@@ -228,7 +231,23 @@ source flow/scan_swap.tcl
 
 source flow/pdn.tcl
 
-# One tie cell for every tied pin, placed beside it later
+# ----------------------------------------------------------------------------
+# Straps and patch nets
+# ----------------------------------------------------------------------------
+
+# The revision straps keep their buffer and both tie cells, and the nets
+# that the revision 3 patch taps stay unbuffered, through every repair.
+set strap_cells [get_cells u_ahb.u_revision.u_bit*]
+set patch_nets  [get_nets {u_front.cost_sum[*] u_front.overhead_sign}]
+if {[llength $strap_cells] != 24 || [llength $patch_nets] != 16} {
+    error "floorplan: [llength $strap_cells] strap cells and [llength $patch_nets] patch nets, not 24 and 16"
+}
+set_dont_touch $strap_cells
+set_dont_touch [get_nets -of_objects $strap_cells]
+set_dont_touch $patch_nets
+
+# One tie cell for every tied pin, placed beside it later. Ties under
+# dont_touch keep their own load.
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 
@@ -239,6 +258,7 @@ repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 set report [open $reports/floorplan.rpt w]
 puts $report [format "%-28s %12.1f um2" "standard cells, synthesized" $cell_area]
 puts $report [format "%-28s %12.1f um2" "scan flop increase" $scan_delta]
+puts $report [format "%-28s %12.1f um2" "spares and their ties" $spare_area]
 puts $report [format "%-28s %12.1f um2" "macros" $macro_area]
 puts $report [format "%-28s %12.1f um" "height at 62%" $target_height]
 puts $report [format "%-28s %7.2f x %7.2f um" "core" $core_width $core_height]

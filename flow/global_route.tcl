@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/setup.tcl
+read_sdc constraints/hts_patch_reserve.sdc
 
 set out     $::env(FLOW_OUT)
 set reports $::env(FLOW_REPORTS)

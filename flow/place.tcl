@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/setup.tcl
+read_sdc constraints/hts_patch_reserve.sdc
 
 set out     $::env(FLOW_OUT)
 set reports $::env(FLOW_REPORTS)
@@ -130,13 +131,15 @@ set_placement_padding -instances [get_cells [lmap inst $input_flops {$inst getNa
 puts "place: [llength $input_flops] input registers keep room for hold buffers"
 
 # ----------------------------------------------------------------------------
-# First placement and scan chains
+# First placement, spares and scan chains
 # ----------------------------------------------------------------------------
 
 set density 0.65
 
 global_placement -density $density
 
+# Spare flops join the chains, so their groups stand before the stitching.
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
