@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/setup.tcl
+read_sdc constraints/hts_patch_reserve.sdc
 
 set out     $::env(FLOW_OUT)
 set reports $::env(FLOW_REPORTS)
@@ -130,13 +131,15 @@ set_placement_padding -instances [get_cells [lmap inst $input_flops {$inst getNa
 puts "place: [llength $input_flops] input registers keep room for hold buffers"
 
 # ----------------------------------------------------------------------------
-# First placement and scan chains
+# First placement, spares and scan chains
 # ----------------------------------------------------------------------------
 
 set density 0.65
 
 global_placement -density $density
 
+# Spare flops join the chains, so their groups stand before the stitching.
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
@@ -144,19 +147,6 @@ source flow/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -skip_initial_place -density $density
-
-# Revision straps
-# The idle tie cell of a strap drives no net, so global placement leaves it
-# anywhere on the die. Both ties are put on their buffer before legalization,
-# to keep the wire of a later rewiring a few microns long.
-foreach buffer [$block getInsts] {
-    if {![regexp {^(.*u_revision\.u_bit\d+)\.u_cell$} [$buffer getName] -> strap]} {
-        continue
-    }
-    foreach tie {u_tie_high u_tie_low} {
-        [$block findInst $strap.$tie] setLocation {*}[$buffer getLocation]
-    }
-}
 
 estimate_parasitics -placement
 
