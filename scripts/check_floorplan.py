@@ -24,6 +24,19 @@ MACRO_GAP = 3.0
 LEAST_CHANNEL = 110.0
 LEAST_ROW_BAND = 60.0
 
+# Spare cells
+SPARE_NAME = re.compile(r"spare_(.+)_([a-z0-9]+)_(\d+)$")
+TIE_OUTPUTS = {"L_LO": "low", "L_HI": "high"}
+
+# An x1 spare drives about 400 um of wire within the ECO's 1.0 ns transition
+# limit, so every register must have a group within that reach.
+REGISTER_REACH = 400.0
+FRONT_REACH = 150.0
+FRONT_LEAST = {"XOR/XNOR": (("sg13g2_xor2_", "sg13g2_xnor2_"), 8), "AND2/NOR2": (("sg13g2_and2_", "sg13g2_nor2_"), 16)}
+PATCH_NETS = re.compile(r"u_front\.(cost_sum\[\d+\]|overhead_sign)$")
+STRAP_BITS = 8
+STRAP_REACH = 10.0
+
 
 def fail(problems, text):
     problems.append(text)
@@ -34,18 +47,26 @@ def fail(problems, text):
 # ----------------------------------------------------------------------------
 
 def read_lef_sizes(paths):
-    sizes, block = {}, set()
+    sizes, block, inputs = {}, set(), defaultdict(set)
     for path in paths:
-        macro = None
+        macro = pin = None
         for line in open(path):
             words = line.split()
             if words[:1] == ["MACRO"]:
-                macro = words[1]
+                macro, pin = words[1], None
             elif macro and words[:1] == ["SIZE"]:
                 sizes[macro] = (float(words[1]), float(words[3]))
             elif macro and words[:2] == ["CLASS", "BLOCK"]:
                 block.add(macro)
-    return sizes, block
+            elif macro and words[:1] == ["PIN"]:
+                pin = words[1]
+            elif pin and words[:2] == ["DIRECTION", "INPUT"]:
+                inputs[macro].add(pin)
+            elif pin and words[:2] == ["USE", "CLOCK"]:
+                inputs[macro].discard(pin)
+            elif pin and words[:1] == ["END"] and words[1:] == [pin]:
+                pin = None
+    return sizes, block, inputs
 
 
 def read_def(path):
@@ -59,6 +80,10 @@ def read_def(path):
     for name, master, x, y, orient in re.findall(r"^\s+- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \) (\S+)",
                                                 section("COMPONENTS"), re.M):
         components[name] = (master, float(x) / units, float(y) / units, orient)
+    statuses = {}
+    for name, master, rest in re.findall(r"^\s+- (\S+) (\S+)([^;]*);", section("COMPONENTS"), re.M):
+        status = re.search(r"\+ (PLACED|FIXED|FIRM|COVER|UNPLACED)", rest)
+        statuses[name] = (master, status.group(1) if status else "UNPLACED")
     pins = {}
     for block in section("PINS").split(";\n"):
         match = re.search(r"- (\S+) \+ NET", block)
@@ -79,7 +104,7 @@ def read_def(path):
             nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", block.split("\n  +")[0].split(" + ")[0])
     special_layers = {layer for layer, width in re.findall(r"(?:NEW|ROUTED) (\S+) (\d+)", section("SPECIALNETS"))
                       if int(width) > 0}
-    return die, rows, components, pins, blockages, nets, special_layers
+    return die, rows, components, statuses, pins, blockages, nets, special_layers
 
 
 # ----------------------------------------------------------------------------
@@ -354,6 +379,155 @@ def check_scan(problems, components, nets):
         fail(problems, f"{len(flops - on_chain)} scan flops are on no chain")
 
 
+def cell_centre(components, sizes, name):
+    master, x, y, _ = components[name]
+    width, height = sizes.get(master, (0.0, 0.0))
+    return x + width / 2, y + height / 2
+
+
+def mean_place(components, sizes, names):
+    points = [cell_centre(components, sizes, name) for name in names]
+    return sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)
+
+
+def manhattan(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def check_spares(problems, components, statuses, sizes, inputs, nets, plan, spare_plan):
+    columns, _ = plan
+    mix, spare_rows, flop_rows = spare_plan
+    bands = ["west"] + [column[2] for column, following in zip(columns, columns[1:])
+                        if column[1] == "east" and following[1] == "west"]
+
+    # Planned groups and their mix
+    planned = {}
+    for band in bands:
+        for row in range(1, spare_rows + 1):
+            planned[f"{band}_{row}"] = {kind: (master, band_count) for kind, master, band_count, _ in mix
+                                        if band_count and (kind != "flop" or row in flop_rows)}
+    planned["front"] = {kind: (master, front_count) for kind, master, _, front_count in mix if front_count}
+
+    groups = defaultdict(lambda: defaultdict(list))
+    for name, (master, _) in statuses.items():
+        match = SPARE_NAME.match(name.replace("\\", ""))
+        if match:
+            groups[match.group(1)][match.group(2)].append(name)
+    for group in sorted(set(groups) - set(planned)):
+        fail(problems, f"spare group {group} is not in the plan")
+    for group, kinds in planned.items():
+        if group not in groups:
+            fail(problems, f"spare group {group} is missing")
+            continue
+        for kind, (master, count) in kinds.items():
+            found = groups[group].get(kind, [])
+            if len(found) != count:
+                fail(problems, f"spare group {group} holds {len(found)} {kind}, the plan has {count}")
+            wrong = [name for name in found if statuses[name][0] != master]
+            if wrong:
+                fail(problems, f"spare {wrong[0]} is {statuses[wrong[0]][0]}, the plan has {master}")
+        for kind in set(groups[group]) - set(kinds) - {"tielo", "tiehi"}:
+            fail(problems, f"spare group {group} holds {kind}, which its plan does not")
+
+    spares = {name for kinds in groups.values() for names in kinds.values() for name in names}
+    unplaced = sorted(name for name in spares if statuses[name][1] not in ("PLACED", "FIXED", "FIRM"))
+    if unplaced:
+        fail(problems, f"{len(unplaced)} spare cells are not placed, such as {unplaced[0]}")
+
+    # Ties
+    inst_pins, tied = defaultdict(dict), {}
+    for net, terms in nets.items():
+        for inst, pin in terms:
+            inst_pins[inst][pin] = net
+            if pin in TIE_OUTPUTS and statuses.get(inst, ("",))[0].startswith("sg13g2_tie"):
+                tied[net] = TIE_OUTPUTS[pin]
+    open_pins = []
+    for name in sorted(spares):
+        master = statuses[name][0]
+        if SPARE_NAME.match(name.replace("\\", "")).group(2) == "flop":
+            if tied.get(inst_pins[name].get("D")) != "low":
+                fail(problems, f"spare flop {name} has D off a tie-low cell")
+            if tied.get(inst_pins[name].get("RESET_B")) != "high":
+                fail(problems, f"spare flop {name} has RESET_B off a tie-high cell")
+            continue
+        open_pins += [f"{name}/{pin}" for pin in sorted(inputs.get(master, ()))
+                      if inst_pins[name].get(pin) not in tied]
+    if open_pins:
+        fail(problems, f"{len(open_pins)} spare gate inputs are not on a tie cell, such as {open_pins[0]}")
+
+    by_kind = defaultdict(int)
+    for kinds in groups.values():
+        for kind, names in kinds.items():
+            by_kind[kind] += len(names)
+    print(f"spares: {len(spares)} cells in {len(groups)} groups of {len(planned)} planned, "
+          f"{len(spares) - len(unplaced)} placed")
+    print("spares by kind: " + ", ".join(f"{kind} {by_kind[kind]}" for kind, *_ in mix + [("tielo",), ("tiehi",)]))
+
+    # Group places, each the mean of its cells
+    places = {}
+    for group, kinds in groups.items():
+        placed = [name for names in kinds.values() for name in names if name in components]
+        if placed:
+            places[group] = mean_place(components, sizes, placed)
+    for band in bands:
+        rows = [f"{places[f'{band}_{row}'][1]:.0f}" if f"{band}_{row}" in places else "-"
+                for row in range(1, spare_rows + 1)]
+        print(f"spare groups of band {band} at y = {', '.join(rows)} um")
+    registers = [name for name, (master, *_) in components.items()
+                 if re.match(r"sg13g2_s?df", master) and name not in spares]
+    worst = (0.0, None, None)
+    for name in registers:
+        point = cell_centre(components, sizes, name)
+        group = min(places, key=lambda group: manhattan(point, places[group])) if places else None
+        distance = manhattan(point, places[group]) if group else float("inf")
+        if distance > worst[0]:
+            worst = (distance, name, group)
+    distance, name, group = worst
+    print(f"registers: {len(registers)}, the farthest {distance:.1f} um from a spare group "
+          f"({name.replace(chr(92), '') if name else '-'} to {group})")
+    if distance > REGISTER_REACH:
+        fail(problems, f"register {name.replace(chr(92), '')} stands {distance:.1f} um from the nearest spare group, "
+                       f"over {REGISTER_REACH:.0f} um")
+
+    # Front group against the cells that drive and read the patch nets
+    patch = {inst for net, terms in nets.items() if PATCH_NETS.match(net.replace("\\", ""))
+             for inst, _ in terms if inst in components}
+    if not patch:
+        fail(problems, "no placed cell on the nets u_front.cost_sum and u_front.overhead_sign")
+    elif "front" in places:
+        front = manhattan(places["front"], mean_place(components, sizes, patch))
+        print(f"front group: {front:.1f} um from the mean place of the {len(patch)} cells on the patch nets")
+        if front > FRONT_REACH:
+            fail(problems, f"the front spare group stands {front:.1f} um from the front end, over {FRONT_REACH:.0f} um")
+    masters = [statuses[name][0] for names in groups.get("front", {}).values() for name in names]
+    for label, (prefixes, least) in FRONT_LEAST.items():
+        count = sum(master.startswith(prefixes) for master in masters)
+        if count < least:
+            fail(problems, f"the front spare group holds {count} {label}, fewer than {least}")
+    strengths = {master for master in masters if master.startswith("sg13g2_buf_")}
+    if len(strengths) < 2:
+        fail(problems, f"the front spare group holds buffers of {len(strengths)} strengths, not 2")
+
+    # Revision straps
+    reaches = []
+    for bit in range(STRAP_BITS):
+        cell = f"u_ahb.u_revision.u_bit{bit}.u_cell"
+        ties = [f"u_ahb.u_revision.u_bit{bit}.{part}" for part in ("u_tie_high", "u_tie_low")]
+        missing = [name for name in [cell] + ties if name not in components]
+        if missing:
+            fail(problems, f"strap cell {missing[0]} is not placed")
+            continue
+        reach = max(manhattan(cell_centre(components, sizes, cell), cell_centre(components, sizes, tie))
+                    for tie in ties)
+        reaches.append(reach)
+        if reach > STRAP_REACH:
+            fail(problems, f"strap bit {bit} has a tie cell {reach:.1f} um from its buffer, over {STRAP_REACH:.0f} um")
+        if not any((tie, pin) in nets.get(inst_pins[cell].get("A"), []) for tie, pin in zip(ties, ("L_HI", "L_LO"))):
+            fail(problems, f"strap bit {bit} takes its input from neither of its own tie cells")
+    if reaches:
+        print(f"straps: {len(reaches)} bits, ties within {max(reaches):.2f} um of each buffer")
+
+
 def check_settings(problems, settings, limits, special_layers):
     floorplan = open(settings["floorplan"]).read()
     for name, want in (("utilization", UTILIZATION), ("aspect", ASPECT)):
@@ -387,6 +561,18 @@ def read_plan(path):
     return columns, flat_rows
 
 
+def read_spare_plan(path):
+    text = open(path).read()
+    body = re.search(r"set spare_mix \{(.*?)\n\}", text, re.S).group(1)
+    mix = [(kind, master, int(band), int(front))
+           for kind, master, band, front in re.findall(r"^\s*(\w+)\s+(sg13g2_\w+)\s+(\d+)\s+(\d+)", body, re.M)]
+    rows = int(re.search(r"^set spare_rows\s+(\d+)", text, re.M).group(1))
+    flop_rows = [int(row) for row in re.search(r"^set spare_flop_rows\s+\{([\d ]*)\}", text, re.M).group(1).split()]
+    if not mix:
+        raise SystemExit("check_floorplan: no spare mix in " + path)
+    return mix, rows, flop_rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -395,10 +581,11 @@ def main():
     parser.add_argument("--limits", default="signoff/hts.limits.toml")
     args = parser.parse_args()
 
-    sizes, blocks = read_lef_sizes(args.lef)
-    die, rows, components, pins, blockages, nets, special_layers = read_def(args.def_file)
+    sizes, blocks, inputs = read_lef_sizes(args.lef)
+    die, rows, components, statuses, pins, blockages, nets, special_layers = read_def(args.def_file)
     limits = tomllib.load(open(args.limits, "rb"))
     plan = read_plan(f"{args.flow}/macros.tcl")
+    spare_plan = read_spare_plan(f"{args.flow}/spare_plan.tcl")
     settings = {stage: f"{args.flow}/{stage}.tcl" for stage in ("floorplan", "place", "pdn")}
 
     problems = []
@@ -408,6 +595,7 @@ def main():
     check_hold_room(problems, components, sizes, nets, 4.32)
     check_pins(problems, die, pins)
     check_scan(problems, components, nets)
+    check_spares(problems, components, statuses, sizes, inputs, nets, plan, spare_plan)
     check_settings(problems, settings, limits, special_layers)
 
     for problem in problems:
