@@ -341,10 +341,12 @@ check-floorplan: $(BUILD)/place.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --lef $(SC_LEF) $(MACRO_LEFS)
 
 # The check must refuse a copy of the placement with one SRAM turned away
-# from its channel.
+# from its channel, and one with a spare group missing.
 test-check-floorplan: $(BUILD)/place.def
 	python3 tests/cases/floorplan_damage.py $(BUILD)/place.def $(BUILD)/floorplan_damaged.def
 	$(call refuses,check_floorplan,python3 scripts/check_floorplan.py --def $(BUILD)/floorplan_damaged.def --lef $(SC_LEF) $(MACRO_LEFS),facing away from its channel)
+	python3 tests/cases/spare_group_damage.py $(BUILD)/place.def $(BUILD)/spare_group_damaged.def
+	$(call refuses,check_floorplan,python3 scripts/check_floorplan.py --def $(BUILD)/spare_group_damaged.def --lef $(SC_LEF) $(MACRO_LEFS),spare group bank_01_3 is missing)
 
 # Global-route congestion over the macros, after placement and after the
 # clock tree's global route, for the run records
