@@ -8,10 +8,11 @@ HTS Shaper Design Review
 
 The plan of the shaper was reviewed before design work by reviewers who had
 no part in it, each working concrete cases through it. Every finding was
-fixed in the plan before the RTL was written, and the HTS Shaper Design
+fixed in the plan before the work that it concerns, and the HTS Shaper Design
 Specification and the HTS Shaper Interface Specification describe the design
 as fixed. Findings R12 and R13 come from a second review of the same plan,
-and R14 on from the review of the outline change at RTL freeze (section 2).
+R14 to R21 from the review of the outline change at RTL freeze (section 2),
+and R22 to R26 from the review of the plan of release 1.1 (section 4).
 
 1 Findings
 ==========
@@ -165,9 +166,11 @@ R21    The link budgets leave out the  minor     A row for the derate on the    
 ================================
 
 The sign-off command's mutant check plants faults in the RTL and runs the
-bench on each. Two of its 30 mutants survive every bench run, because no
-sequence at the ports can tell them from the design. They are listed below
-with the reason. The design is not changed for them.
+bench on each. Three of its 30 mutants survive every bench run at each of the
+three revisions, because no sequence at the ports can tell them from the
+design. They are listed below with the reason, numbered as drawn from the
+release 1.1 RTL (release 1.0 drew the ``cfg_table`` mutant as M23). The
+design is not changed for them.
 
 =====  ==================================  =============================================
 Line   Mutant                              Why no port sees it
@@ -179,7 +182,12 @@ M3     ``valid_e4`` of bank 3 is never     From the first ``clk`` edge of any re
                                            credit row, and the initialization pass after
                                            every reset rewrites all 256 rows before
                                            ``chg_ready`` rises or any access is taken.
-M23    ``cfg_table`` of the core-side      It is read only while the access request is
+M17    ``tie_low`` of revision strap bit   A tie-low output is a constant zero, so the
+       4 stuck at 0 at the input of its    mutant changes no value. Bit 4 is zero at
+       buffer ``u_cell`` (``hts_strap``)   revisions 0x01, 0x02 and 0x03, so its buffer
+                                           reads that tie, and ``ID`` reads the same
+                                           revision as the design's.
+M24    ``cfg_table`` of the core-side      It is read only while the access request is
        access copy is never reset          high, and the request rises only on the edge
        (``hts_cfg``)                       that loads it, which the reset holds off, so a
                                            value left from before the reset is never used.
@@ -192,3 +200,78 @@ and the missing reset of the ready synchronizer's first stage (every run,
 since ``STATUS.READY`` must read zero in the first two ``hclk`` cycles after
 ``hresetn``, Interface 4.2).
 
+
+4 Release 1.1
+=============
+
+Release 1.1 changes the RTL after its freeze. The reason comes from a read
+of release 1.0 as a production block for the next stepping. It found that no
+functional fix could be made in metal, because neither revision held a spare
+cell. It also found that both steppings read revision 0x01 in ``ID``,
+because synthesis folded the constant field into the read multiplexer, and a
+new value would have needed new base layers. The RTL therefore gains eight
+revision straps that are kept as cells, and the parameter ``REVISION``, which
+sets the field and, from revision 0x03, the signed port overhead of the next
+production stepping (Design 4.8, Interface 4.5). The base layout gains spare
+cells (Design 9.5), and a third revision ``hts_meco`` makes the signed
+overhead from them in metal alone. The same read found that the kit's extra
+DRC rules had never run on a final layout, and release 1.1 runs them once on
+each revision.
+
+The plan of release 1.1 was reviewed in the same way before the work began.
+Its findings are listed below. The sign-off runs of the release run that
+cover them are @@FIGURE: run id@@ at ``hts``, @@FIGURE: run id@@ at
+``hts_eco`` and @@FIGURE: run id@@ at ``hts_meco``.
+
+=====  ==============================  ========  ==============================  ==========================
+ID     Failing case                    Severity  Fix                             Covered by
+=====  ==============================  ========  ==============================  ==========================
+R22    Sign-off builds the RTL, the    serious   Each stepping has its own       bench and gate simulation
+       bench and the gate simulation             design description, whose       in sign-off at ``hts``,
+       from one design description               define ``HTS_REVISION`` sets    ``hts_eco`` and
+       at the parameter's default.               the RTL's default and the       ``hts_meco``, and the
+       The 0x02 netlist then reads               bench's expected ``ID`` and     simulator's bench runs at
+       ``ID`` 0x4854_0204 where the              charge arithmetic. Each         revisions 1, 2 and 3 in CI
+       bench expects 0x4854_0104,                sign-off configuration names
+       the 0x03 netlist fails the                its own (Design 4.8).
+       comparison with the RTL, and
+       an overhead of 200 costs +200
+       bytes in the bench and -56 in
+       revision 0x03.
+R23    Equivalence of the production   serious   Sign-off compares the           sign-off equivalence at
+       ECO with the base's routed                production ECO with the RTL     ``hts_eco``, and
+       netlist fails, because the                synthesized at revision 0x02.   ``make eco-equiv`` with
+       straps change bits 8 and 9 of             The project's own proof shows   ``make test-eco-equiv``,
+       the read data, and the                    it equal to the base's routed   which must refuse the base
+       sign-off comparison has no                netlist with the straps set to  with its own straps and a
+       exclusion.                                0x02, so the revision field     netlist with one NAND2
+                                                 is its only change.             made a NOR2
+R24    Spare scan flops placed after   serious   Spare flops are created before  floorplan check (every
+       global placement with tied                the clock tree and the          scan flop on a chain of
+       inputs are on no chain, a                 stitching, without              its clock, spare D on a
+       dont_touch flop stops the                 dont_touch, clocked by the      tie-low cell), scan shift
+       tree builder, and a flop with             tree and chained, with D on a   simulation on ``hts``,
+       a tied clock pin adds a clock             tie-low cell, so a fix rewires  frozen clock tree in
+       sink when it is used, which               only D and Q (Design 9.5).      sign-off at ``hts_eco``
+       breaks the frozen tree.                                                   and ``hts_meco``
+R25    L + OVERHEAD spans -128 to      serious   The sum is specified without    bench run test=signed
+       16,510 bytes, so a 15-bit                 overflow (Interface 2.1). The   against the model in
+       signed sum wraps at L =                   front end keeps the unsigned    sign-off at ``hts_meco``,
+       16,300 with +127, clamps to               15-bit sum and the overhead's   and ``make test-bench-sim``,
+       zero and makes the frame free             sign apart, and clears the      which requires that run to
+       on all four buckets.                      charge only where the sign is   fail on a 15-bit sum and on
+       Equivalence with that RTL                 set and bits 14:8 are zero      a missing clamp
+       would prove the same wrong                (Design 4.8). The signed run
+       logic.                                    charges 16,256, 16,257 and
+                                                 16,383 bytes with +127 and +1.
+R26    The change built from x1        serious   The front group is sized to     base run record with the
+       spares as a ripple borrow is              the change (8 XOR2 and XNOR2,   E0 to E1 slack at the slow
+       9 gates deep, 2.7 to 4 ns at              24 AND2 and NOR2, buffers of    corner, and sign-off setup,
+       the slow corner in a stage of             both strengths, within 150 um   hold at 60 ps and
+       about 3 ns, and a metal change            of the front end). The borrow   transition at 1.0 ns at
+       can add no buffer or stage.               comes from wide NOR gates, at   ``hts_meco``
+       Evenly spread spares leave                most four gates deep (Design
+       about two XOR2 a group, and               4.8, 9.5).
+       the channel groups are out of
+       reach behind the SRAMs.
+=====  ==============================  ========  ==============================  ==========================
