@@ -14,10 +14,12 @@ slave at 100 MHz. The behaviour at the ports is defined in the HTS Shaper
 Interface Specification, and the derivation of every budget below in the HTS
 Shaper Design Specification.
 
-Two revisions are delivered. The base revision ``hts`` ships on the samples,
-and the production ECO ``hts_eco`` raises the hold uncertainty and tightens
-the transition limit for the industrial-temperature stepping. Both have the
-same RTL, outline, pins and power grid.
+Three revisions are delivered, one for each stepping. The base revision
+``hts`` ships on the samples. The production ECO ``hts_eco`` raises the hold
+uncertainty and tightens the transition limit for the industrial-temperature
+stepping. The metal ECO ``hts_meco`` changes only metal on the production
+layout and makes the port overhead signed. All three have the same outline,
+pins and power grid (section 7).
 
 Every figure in these notes that depends on the layout is written by
 ``make handoff`` from the build into ``doc/handoff/``, and each of those
@@ -31,9 +33,10 @@ specifications.
 1.1 Files
 ---------
 
-``make handoff`` writes the views of each revision into
-``build/handoff/REVISION/`` as listed below, with ``REVISION`` being ``hts``
-or ``hts_eco``.
+``make handoff`` builds the three revisions in turn, the production ECO on a
+copy of the routed base and the metal ECO on a copy of the routed production
+ECO. It writes the views of each into ``build/handoff/REVISION/`` as listed
+below, with ``REVISION`` being ``hts``, ``hts_eco`` or ``hts_meco``.
 
 ==========================  ==================================================
 File                        Contents
@@ -275,34 +278,162 @@ Chains      Clock     Input            Output            Pins
 7           ``hclk``  ``scan_in[7]``   ``scan_out[7]``   north edge
 ==========  ========  ===============  ================  ======================
 
-With ``test_mode`` high the core reset bypasses its synchronizer, so the
-tester controls ``rst_n`` directly. ``test_mode`` and ``scan_en`` must be held
+The nine spare flops of section 7.3 are on chains 0 to 6 with their D
+input tied low, so they shift like any other flop and capture zero. With
+``test_mode`` high the core reset bypasses its synchronizer, so the tester
+controls ``rst_n`` directly. ``test_mode`` and ``scan_en`` must be held
 low in functional operation, and both resets must be applied after scan
 before functional use. The SRAMs have no test access from the ports.
 
 7 Revisions
 ===========
 
-The revisions differ in the limits below. The RTL does not change, and the
-ECO touches at most 3% of the base instances by added buffers and resized or
-moved cells. The clock tree, SRAM placement, pins and grid are frozen, and
-the ECO netlist is proven equivalent to the base netlist.
+7.1 Steppings
+-------------
 
-================================  ==============  ==============
-Item                              ``hts``         ``hts_eco``
-================================  ==============  ==============
-hold uncertainty                  40 ps           60 ps
-core-net transition limit         1.5 ns          1.0 ns
-clock-net transition limit        1.0 ns          1.0 ns
-setup uncertainty                 190 ps          190 ps
-views                             ``hts_*``       ``hts_eco_*``
-================================  ==============  ==============
+Each revision serves one stepping of section 4.5 of the HTS Shaper Interface
+Specification. Software tells them apart by the revision field of ``ID``
+(bits 15:8), which reads as below in the block's build with four queue banks.
+
+==============  ==========  ===============  ===============================
+Revision        Stepping    ``ID``           Built from
+==============  ==========  ===============  ===============================
+``hts``         Samples     0x4854_0104      the RTL
+``hts_eco``     Production  0x4854_0204      a copy of the routed ``hts``
+``hts_meco``    Metal ECO   0x4854_0304      a copy of the routed
+                                             ``hts_eco``
+==============  ==========  ===============  ===============================
+
+The three revisions share one RTL, in which the parameter ``REVISION`` sets
+the revision field and, from revision 0x03, the signed port overhead. Its
+default comes from the define ``HTS_REVISION`` of each revision's design
+description (section 4.8 of the design specification). Only the base revision is
+synthesized from it. The two later revisions are changes of a routed layout,
+and each netlist is proven equivalent to the RTL synthesized at its own
+revision. The production ECO is also proven equal to the base's routed
+netlist with the straps set to 0x02, so the revision field is its only
+change of function. The revisions differ as listed below.
+
+============================  ================  ================  ==================
+Item                          ``hts``           ``hts_eco``       ``hts_meco``
+============================  ================  ================  ==================
+hold uncertainty              40 ps             60 ps             60 ps
+core-net transition limit     1.5 ns            1.0 ns            1.0 ns
+clock-net transition limit    1.0 ns            1.0 ns            1.0 ns
+setup uncertainty             190 ps            190 ps            190 ps
+constraints                   base              production        production
+port overhead                 0 to 255 bytes    0 to 255 bytes    -128 to +127
+                                                                  bytes
+cells                         as synthesized    buffers added,    as ``hts_eco``,
+                              and placed        cells resized or  36 spare gates
+                                                moved             wired in
+revision straps               0x01              bits 0 and 1      bit 0 rewired
+                                                rewired
+masks changed                 full set          base layers and   Metal1 to Metal4
+                                                metal             and Via1 to Via3
+                                                                  at most
+views                         ``hts_*``         ``hts_eco_*``     ``hts_meco_*``
+============================  ================  ================  ==================
+
+The production ECO touches at most 3% of the base instances, and keeps the
+clock tree, SRAM placement, pins and grid of the base. The metal ECO keeps
+every cell of the production layout where it stands, fill cells included,
+and wires its change on Metal1 to Metal4 with their vias. Its base layers
+and every layer from Via4 up, the grid included, are held. The masks that it
+changed are @@FIGURE: masks changed by hts_meco@@.
+
+7.2 Layout and timing figures
+-----------------------------
+
+The pin view of ``hts_meco`` keeps the outline, pins and supply stripes of
+``hts`` and ``hts_eco``. The Liberty cell is ``hts`` in all
+three and only the library names differ, so a chip selects a revision by the
+views and netlist that it reads, and the chip floorplan and grid serve all
+three. The figures of the three layouts are compared below.
 
 .. include:: handoff/revisions.rst
 
 .. include:: handoff/timing_eco.rst
 
-The Liberty cell is ``hts`` in both revisions and only the library names
-differ, so a chip selects a revision by the views and netlist that it reads.
-The chip floorplan and grid serve both. Whether each revision is signed off
-is given in the README and the run records.
+.. include:: handoff/timing_meco.rst
+
+Whether each revision is signed off is given in the README and the run
+records.
+
+7.3 Spare cells
+---------------
+
+The base layout carries spare cells, so that a functional fix can be made in
+metal alone, and the later revisions keep them where they stand. There are
+324 spare gates and flops in 21 groups, with 104 tie cells that hold their
+inputs, and they are named ``spare_<group>_<kind>_<n>``. The groups are
+listed below. Section 9.5 of the design specification gives the full mix of
+each.
+
+=================================  ==============================  =====  =====  =====
+Groups                             Place                           Gates  Flops  Ties
+=================================  ==============================  =====  =====  =====
+``west_1`` to ``west_5``           west band, centre line          65     2      22
+``evc_1`` to ``evc_5``             EVC channel, centre line        65     2      22
+``bank_01_1`` to ``bank_01_5``     channel of banks 0 and 1        65     2      22
+``bank_23_1`` to ``bank_23_5``     channel of banks 2 and 3        65     2      22
+``front``                          beside the front end            55     1      16
+all                                                                315    9      104
+=================================  ==============================  =====  =====  =====
+
+The band groups stand in five rows 394.6 um apart, counted from the south,
+and the groups of rows 2 and 4 hold a scan flop. A band group holds one each
+of NAND2, NOR2, AND2, OR2, XOR2, XNOR2, AOI21, OAI21 and MUX2, with inverters
+and buffers of strengths 1 and 4. The front group is sized to the change of
+revision 0x03, with more AND2, NOR2 and XOR2 and the wide NOR gates of its
+borrow.
+
+In the placement of commit 86743f5 every register stands within 329.1 um of
+a group, against the specification's limit of 400 um. The front group stands
+81.7 um from the cells on the nets that the change cuts, against a limit of
+150 um. Every input of a spare gate is on a tie-low cell, every output is
+open, and the gates are marked dont_touch. The spare flops are clocked by
+``clk`` and chained (section 6).
+
+The change of ``hts_meco`` takes 36 gates of the front group, listed below
+with those of each kind that stay free. The band groups are untouched.
+
+=========  ======  ============
+Kind       Taken   Left free
+=========  ======  ============
+and2       17      3
+xor2       6       0
+nor2       2       2
+nor3       2       0
+and3       2       0
+nand3      2       0
+nor4       1       1
+nor2b      1       1
+xnor2      1       1
+nand2      1       1
+inv1       1       1
+=========  ======  ============
+
+The front group also keeps one each of OR2, AOI21, OAI21, MUX2 and the
+strength 4 inverter, two buffers of each strength and its flop, so 19 gates
+and the flop are left for a later fix.
+
+7.4 Signed port overhead
+------------------------
+
+From revision 0x03 the port overhead of ``TABLE`` 7 is a two's complement
+byte, and a charge costs ``16 * max(L + OVERHEAD[p], 0)`` credit units
+(sections 2.1 and 4.3 of the interface specification). Software writes the
+overhead of port ``p`` in bits 7:0 of ``WDATA_LO`` and then ``CMD`` with
+``TABLE`` 7 and ``ROW`` ``p``, as for any indirect write. It must read the
+revision field of ``ID`` first. At revisions 0x01 and 0x02 it writes 0 to
+255. At revision 0x03 it writes -128 to +127 as a byte, so an overhead that
+takes off 4 bytes is written as 0xFC.
+
+A byte of 0x80 to 0xFF means 128 to 255 bytes at the earlier revisions and
+-128 to -1 at revision 0x03. An overhead above 127 bytes therefore cannot be
+set on the metal ECO, and software that writes one for the earlier
+steppings must not write the same byte at revision 0x03. At revision 0x03 a
+frame whose length and overhead add to zero or less costs nothing. A
+read of ``TABLE`` 7 returns the byte as written in every stepping, and a new
+overhead applies from the next accepted charge.
