@@ -162,8 +162,8 @@ repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
 
 # Each strap buffer takes its input from the tie that gives its bit of the
 # production revision. The idle tie keeps its own net, so no cell or net is
-# added or renamed. The buffers are dont_touch from the base's floorplan on,
-# which the rewiring must lift for a moment.
+# added or renamed. The buffers and their nets are dont_touch from the
+# base's floorplan on, which the rewiring must lift for a moment.
 set revision 0x02
 set straps [open $reports/eco_straps.rpt w]
 puts $straps [format "%-4s %-40s %-12s %-12s" bit buffer from to]
@@ -183,10 +183,15 @@ foreach buffer [$block getInsts] {
     set from [[$input getNet] getName]
     set to [[$output getNet] getName]
     if {$from ne $to} {
-        $buffer setDoNotTouch 0
+        set nets [list [$input getNet] [$output getNet]]
+        foreach object [concat $buffer $nets] {
+            $object setDoNotTouch 0
+        }
         $input disconnect
         $input connect [$output getNet]
-        $buffer setDoNotTouch 1
+        foreach object [concat $buffer $nets] {
+            $object setDoNotTouch 1
+        }
         lappend rewired [$buffer getName]
     }
     puts $straps [format "%-4d %-40s %-12s %-12s" $bit [$buffer getName] $from $to]

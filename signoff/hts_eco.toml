@@ -3,7 +3,7 @@
 # =============================================================================
 
 include = ["signoff/hts_eco.limits.toml", "signoff/decks_$decks.toml"]
-design  = "design.json"
+design  = "design_eco.json"
 
 # The layout folder may be set to the base's (-D layout=build/hts), to
 # judge the base by the ECO's limits.
@@ -11,9 +11,10 @@ design  = "design.json"
 layout = "build/hts_eco"
 decks  = "fast"
 
-# The ECO's netlist is proved equal to the base's routed one.
+# Equivalence has no exclusion, so the ECO's netlist is compared with the
+# RTL synthesized at revision 2 (make synth-rev2).
 [files]
-synth = "build/hts/final.v"
+synth = "build/rev2/synth.v"
 def   = "$layout/final.def"
 gds   = "$layout/final.gds"
 
@@ -34,11 +35,14 @@ sdc  = ["build/hts_eco/constraints/hts_shift.sdc"]
 # -----------------------------------------------------------------------------
 
 # Only sizes and buffers may change. The clock tree, the pins with their
-# order and the outline stay as routed in the base.
+# order and the outline stay as routed in the base. Strap bits 0 and 1 of the
+# revision field are rewired to give 0x02, which the logic check reports at
+# the ID register's read data flops (hrdata bits 8 and 9) that they feed.
 [frozen]
 start  = "build/hts/final.def"
 keep   = ["logic", "clock_tree", "pins", "pin_order", "outline"]
-reason = "production hold and transition ECO on the signed-off base revision"
+except = ["u_ahb.hrdata[8]", "u_ahb.hrdata[9]"]
+reason = "production hold and transition ECO on the base revision, with the revision straps u_ahb.u_revision.u_bit0 and u_bit1 rewired so that the ID register reads revision 0x02"
 
 # -----------------------------------------------------------------------------
 # Macros
