@@ -148,6 +148,9 @@ source flow/scan_stitch.tcl
 
 global_placement -timing_driven -skip_initial_place -density $density
 
+# Spare gates and straps stand where the logic that they serve was placed.
+source flow/spares_front.tcl
+
 estimate_parasitics -placement
 
 # Buffers the high-fanout nets, scan_en and the resets among them.

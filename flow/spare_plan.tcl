@@ -7,31 +7,32 @@
 # ----------------------------------------------------------------------------
 
 # Cells of one group by kind. A band group holds one of each common gate,
-# and its flop only in the flop rows. The front group is sized to the
+# and its flop only in the flop rows. The front group is placed after the
+# scan chains are stitched, so it holds no flop. It is sized to the
 # signed-overhead patch of revision 3, a borrow over cost bits 14 to 8 and
 # a clamp of all 15 bits. It holds about twice each rare kind that the patch
 # needs, as about a fifth of the spares end up with a signal wire over their
 # output pin, which a metal-only change cannot move.
 set spare_mix {
     nand2  sg13g2_nand2_1    1  3
-    nor2   sg13g2_nor2_1     1  4
-    and2   sg13g2_and2_1     1  24
+    nor2   sg13g2_nor2_1     1  5
+    and2   sg13g2_and2_1     1  26
     or2    sg13g2_or2_1      1  1
-    xor2   sg13g2_xor2_1     1  8
+    xor2   sg13g2_xor2_1     1  10
     xnor2  sg13g2_xnor2_1    1  3
     aoi21  sg13g2_a21oi_1    1  1
     oai21  sg13g2_o21ai_1    1  1
     mux2   sg13g2_mux2_1     1  1
     and3   sg13g2_and3_1     0  4
-    nand3  sg13g2_nand3_1    0  4
-    nor3   sg13g2_nor3_1     0  4
+    nand3  sg13g2_nand3_1    0  6
+    nor3   sg13g2_nor3_1     0  5
     nor4   sg13g2_nor4_1     0  3
-    nor2b  sg13g2_nor2b_1    0  3
+    nor2b  sg13g2_nor2b_1    0  6
     inv1   sg13g2_inv_1      1  3
     inv4   sg13g2_inv_4      1  1
     buf1   sg13g2_buf_1      1  2
     buf4   sg13g2_buf_4      1  2
-    flop   sg13g2_sdfrbpq_1  1  1
+    flop   sg13g2_sdfrbpq_1  1  0
 }
 
 # ----------------------------------------------------------------------------
