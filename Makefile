@@ -61,9 +61,9 @@ GDS_ALLOW_EMPTY := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE
 SDC_FUNC  := constraints/hts_func.sdc
 SDC_SHIFT := constraints/hts_shift.sdc
 
-FLOW_COMMON    := flow/setup.tcl $(SDC_FUNC) tools/tools.mk
+FLOW_COMMON    := flow/setup.tcl $(SDC_FUNC) constraints/hts_patch_reserve.sdc tools/tools.mk
 FLOORPLAN_TCL  := flow/floorplan.tcl flow/macros.tcl flow/spare_plan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_TCL      := flow/place.tcl flow/spares.tcl flow/spare_plan.tcl flow/macros.tcl flow/scan_stitch.tcl
+PLACE_TCL      := flow/place.tcl flow/spares.tcl flow/spares_front.tcl flow/spare_plan.tcl flow/macros.tcl flow/scan_stitch.tcl
 CTS_TCL        := flow/cts.tcl flow/macros.tcl $(SDC_SHIFT)
 
 export THREADS PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW MACRO_LEFS MACRO_LIBS_SLOW SDC_FUNC SDC_SHIFT SYNTH_EFFORT
@@ -97,7 +97,7 @@ $(eval $(call stamp_rule,grt,$(BUILD)/cts.odb $(FLOW_COMMON) flow/global_route.t
 $(eval $(call stamp_rule,route,$(BUILD)/grt.odb $(FLOW_COMMON) flow/detail_route.tcl,$(LAYOUT_DONT_USE),$(BUILD)/grt.odb))
 $(eval $(call stamp_rule,final,$(BUILD)/route.odb $(FLOW_COMMON) flow/final.tcl flow/stream_gds.py,$(GDS_FILES),$(BUILD)/route.def))
 
-.PHONY: FORCE all synth synth-rev2 synth-rev3 revision floorplan place cts global-route route final handoff handoff-hts handoff-hts_eco handoff-readback test-handoff-figures views-update figures layout-checks test-layout-checks signoff early picture check-floorplan test-check-floorplan elab ci versions clean
+.PHONY: FORCE all synth synth-rev2 synth-rev3 revision floorplan place cts global-route route final handoff handoff-hts handoff-hts_eco handoff-hts_meco handoff-readback test-handoff-figures views-update figures layout-checks test-layout-checks signoff early patch-slack picture check-floorplan test-check-floorplan elab ci versions clean
 
 all: place
 
@@ -230,6 +230,9 @@ ECO_BUILD     ?= build/hts_eco
 ECO_SDC_FUNC  ?= $(ECO_BUILD)/constraints/hts_func.sdc
 ECO_SDC_SHIFT ?= $(ECO_BUILD)/constraints/hts_shift.sdc
 
+# The metal ECO revision keeps the production constraints.
+MECO_BUILD ?= build/hts_meco
+
 # The layout tool stamps its own name into the first lines of a view. They
 # are replaced by the name of the view and the target that writes it: view,
 # header line
@@ -289,19 +292,23 @@ endef
 
 $(eval $(call revision_views,hts,$(BUILD),$(SDC_FUNC),$(SDC_SHIFT)))
 $(eval $(call revision_views,hts_eco,$(ECO_BUILD),$(ECO_SDC_FUNC),$(ECO_SDC_SHIFT)))
+$(eval $(call revision_views,hts_meco,$(MECO_BUILD),$(ECO_SDC_FUNC),$(ECO_SDC_SHIFT)))
 
-# Both revisions are built first, the ECO on a copy of the routed base.
+# The three revisions are built in turn, the production ECO on a copy of the
+# routed base and the metal ECO on a copy of the routed production ECO.
 FIGURE_TABLES = python3 scripts/handoff_figures.py tables --base $(HANDOFF)/hts/figures.json --out doc/handoff
 
 handoff: handoff-hts
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory handoff-hts_eco
-	$(FIGURE_TABLES) --eco $(HANDOFF)/hts_eco/figures.json
+	$(MAKE) --no-print-directory meco
+	$(MAKE) --no-print-directory handoff-hts_meco
+	$(FIGURE_TABLES) --eco $(HANDOFF)/hts_eco/figures.json --meco $(HANDOFF)/hts_meco/figures.json
 
 # Each Liberty view is read back into the timer inside a wrapper with a flop
 # at every pin.
 handoff-readback: handoff
-	@for revision in hts $$(test -d $(HANDOFF)/hts_eco && echo hts_eco); do \
+	@for revision in hts $$(test -d $(HANDOFF)/hts_eco && echo hts_eco) $$(test -d $(HANDOFF)/hts_meco && echo hts_meco); do \
 	    python3 scripts/handoff_figures.py wrapper --lef $(HANDOFF)/$$revision/$$revision.lef -o $(HANDOFF)/$$revision/wrapper.v || exit 1; \
 	    for corner in $(VIEW_CORNERS); do \
 	        log=$(HANDOFF)/$$revision/logs/readback_$$corner.log; \
@@ -325,7 +332,7 @@ test-handoff-figures: handoff-hts
 
 # The committed LEF and Liberty views are refreshed from the built ones.
 views-update: handoff
-	@for revision in hts $$(test -d $(HANDOFF)/hts_eco && echo hts_eco); do \
+	@for revision in hts $$(test -d $(HANDOFF)/hts_eco && echo hts_eco) $$(test -d $(HANDOFF)/hts_meco && echo hts_meco); do \
 	    mkdir -p views/$$revision && \
 	    cp $(HANDOFF)/$$revision/$$revision.lef $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/$$revision/$${revision}_$(c).lib) views/$$revision/ || exit 1; \
 	done
@@ -404,15 +411,15 @@ test-layout-checks:
 	$(call refuses,utilization,python3 scripts/utilization.py --def tests/cases/utilization_low.def --floorplan tests/cases/utilization_low.rpt --lef $(CELL_LEFS),under the 62.0% target)
 	$(call refuses,hold_cells,python3 scripts/hold_cells.py --def tests/cases/hold_cells_over.def --lef $(CELL_LEFS),of the cell area)
 
-# Both revisions from a clean build to GDS, then the sign-off command and the
-# project's own checks on each. Every step runs, and the target fails if any
-# of them fails.
+# The three revisions from a clean build to GDS, then the sign-off command
+# and the project's own checks on each. Every step runs, and the target fails
+# if any of them fails.
 # A release run gives SIGNOFF_FLAGS=--record, so that its figures become the
 # record that later runs are compared with.
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(HANDOFF)
-	$(MAKE) final handoff
+	rm -rf $(BUILD) $(ECO_BUILD) $(MECO_BUILD) $(HANDOFF) $(REV2) $(REV3)
+	$(MAKE) final handoff synth-rev2 synth-rev3
 	bash scripts/ci_steps.sh \
 	    "signoff=signoff run signoff/hts.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)" \
 	    "figures=$(MAKE) figures" \
@@ -428,7 +435,14 @@ signoff:
 	    "eco_checks=$(MAKE) eco-checks" \
 	    "eco_checks_bad=$(MAKE) test-eco-checks" \
 	    "eco_equiv=$(MAKE) eco-equiv" \
-	    "eco_equiv_bad=$(MAKE) test-eco-equiv"
+	    "eco_equiv_bad=$(MAKE) test-eco-equiv" \
+	    "signoff_meco=signoff run signoff/hts_meco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(MECO_SIGNOFF)" \
+	    "meco_figures=$(MAKE) meco-figures" \
+	    "meco_layout_checks=$(MAKE) meco-layout-checks" \
+	    "meco_checks=$(MAKE) meco-checks" \
+	    "meco_checks_bad=$(MAKE) test-meco-checks" \
+	    "floorplan=$(MAKE) check-floorplan" \
+	    "floorplan_bad=$(MAKE) test-check-floorplan"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -455,7 +469,10 @@ ci:
 	    "equiv=$(MAKE) equiv" \
 	    "equiv_bad=$(MAKE) test-equiv" \
 	    "eco=$(MAKE) eco" \
-	    "eco_equiv=$(MAKE) eco-equiv"
+	    "eco_equiv=$(MAKE) eco-equiv" \
+	    "meco=$(MAKE) meco" \
+	    "meco_checks=$(MAKE) meco-checks" \
+	    "meco_checks_bad=$(MAKE) test-meco-checks"
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -573,3 +590,19 @@ test-equiv: $(BUILD)/final.def
 # ----------------------------------------------------------------------------
 
 include eco/eco.mk
+
+# ----------------------------------------------------------------------------
+# Metal-only ECO
+# ----------------------------------------------------------------------------
+
+include meco/meco.mk
+include meco/checks.mk
+
+# Slack at the slow corner of the paths through the nets that the revision 3
+# patch taps, on the sign-off extraction of the base that the production
+# ECO starts from
+patch-slack: $(ECO_START)/parasitics/$(SPEF_SLOW)
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(BUILD)/final.odb FLOW_REPORTS=$(REPORTS) FLOW_TREE_BUILT=1 \
+	    PATCH_SPEF=$(ECO_START)/parasitics/$(SPEF_SLOW) \
+	    $(call LAYOUT_CMD,flow/patch_paths.tcl,$(LOGS)/patch_paths.log) > /dev/null || { tail -30 $(LOGS)/patch_paths.log; exit 1; }
+	@cat $(REPORTS)/patch_paths_slack.rpt

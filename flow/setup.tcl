@@ -38,6 +38,8 @@ if {[info exists ::env(FLOW_CORNERS)]} {
 if {[info exists ::env(FLOW_NETLIST)]} {
     read_verilog $::env(FLOW_NETLIST)
     link_design hts
+} elseif {[info exists ::env(FLOW_DEF)]} {
+    read_def $::env(FLOW_DEF)
 } else {
     read_db $::env(FLOW_DB)
 }

@@ -6,8 +6,8 @@
 MECO_START_DEF ?= $(ECO)/final.def
 MECO_FINAL_DEF ?= build/hts_meco/final.def
 
-# Every layer from Via4 up, the grid layers among them, is left as it was.
-MECO_HELD         := Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+# The top metals and their vias, which carry the grid, are left as they were.
+MECO_HELD         := TopVia1 TopMetal1 TopVia2 TopMetal2
 MECO_MAX_DISTANCE := 150
 MECO_CASES        := tests/cases
 MECO_BAD          := $(BUILD)/meco_bad
@@ -27,12 +27,12 @@ test-meco-checks:
 	    --lef $(TECH_LEF) --held $(MECO_HELD) > $(MECO_BAD)/masks_good.log
 	python3 scripts/meco_spares.py --start $(MECO_CASES)/meco_start.def --final $(MECO_CASES)/meco_final.def \
 	    --max-distance $(MECO_MAX_DISTANCE) > $(MECO_BAD)/spares_good.log
-	for fault in metal5 fill via token added halfwired; do \
+	for fault in topmetal1 fill via token added halfwired; do \
 	    python3 $(MECO_CASES)/meco_damage.py $$fault $(MECO_CASES)/meco_final.def $(MECO_BAD)/final_$$fault.def || exit 1; \
 	done
 	python3 $(MECO_CASES)/meco_damage.py far $(MECO_CASES)/meco_start.def $(MECO_BAD)/start_far.def
 	python3 $(MECO_CASES)/meco_damage.py far $(MECO_CASES)/meco_final.def $(MECO_BAD)/final_far.def
-	$(call refuses,meco_masks,python3 scripts/meco_masks.py --start $(MECO_CASES)/meco_start.def --final $(MECO_BAD)/final_metal5.def --lef $(TECH_LEF) --held $(MECO_HELD),held layer Metal5 changed)
+	$(call refuses,meco_masks,python3 scripts/meco_masks.py --start $(MECO_CASES)/meco_start.def --final $(MECO_BAD)/final_topmetal1.def --lef $(TECH_LEF) --held $(MECO_HELD),held layer TopMetal1 changed)
 	$(call refuses,meco_masks,python3 scripts/meco_masks.py --start $(MECO_CASES)/meco_start.def --final $(MECO_BAD)/final_fill.def --lef $(TECH_LEF) --held $(MECO_HELD),the base layers changed)
 	$(call refuses,meco_masks,python3 scripts/meco_masks.py --start $(MECO_CASES)/meco_start.def --final $(MECO_BAD)/final_via.def --lef $(TECH_LEF) --held $(MECO_HELD),via Via2_QQ is defined neither)
 	$(call refuses,meco_masks,python3 scripts/meco_masks.py --start $(MECO_CASES)/meco_start.def --final $(MECO_BAD)/final_token.def --lef $(TECH_LEF) --held $(MECO_HELD),unparsed token 'WIDE')

@@ -380,50 +380,52 @@ def timing_rst(figures):
     return text + table(["Ports", "Clock", "Figure", f"ns ({names})"], rows)
 
 
-def revisions_rst(base, eco):
-    text = stamp(base["layout"], eco["layout"]) if eco else stamp(base["layout"])
-    if eco:
-        text += paragraph(f"The figures below compare ``{base['layout']}`` with ``{eco['layout']}``.")
-    else:
-        text += paragraph(f"The figures below are those of ``{base['layout']}``. The ECO revision's column is "
-                          "filled in by ``make handoff`` once its layout is built.")
+def revisions_rst(base, later):
+    text = stamp(base["layout"], *[f["layout"] for f in later])
+    names = [base["layout"]] + [f["layout"] for f in later]
+    text += paragraph("The figures below compare " + ", ".join(f"``{n}``" for n in names[:-1])
+                      + f" and ``{names[-1]}``." if later else
+                      f"The figures below are those of ``{base['layout']}`` alone.")
 
     def same(key):
-        return "same" if eco and eco[key] == base[key] else ("differs" if eco else "--")
+        return ["same" if f[key] == base[key] else "differs" for f in later]
 
-    rows = [["die", f"{um(base['die_um'][2])} x {um(base['die_um'][3])} um", same("die_um")],
-            ["signal pins, sides and places", f"{base['signal_pins']}", same("pin_groups")],
-            ["supply stripes", f"{sum(r['stripes'] for r in base['supplies'])}", same("supplies")]]
+    rows = [["die", f"{um(base['die_um'][2])} x {um(base['die_um'][3])} um", *same("die_um")],
+            ["signal pins, sides and places", f"{base['signal_pins']}", *same("pin_groups")],
+            ["supply stripes", f"{sum(r['stripes'] for r in base['supplies'])}", *same("supplies")]]
     for key, label in (("instances", "instances"), ("delay_cells", "delay cells"), ("buffers", "buffers and inverters"),
                        ("flops", "flops"), ("srams", "SRAMs")):
-        rows.append([label, f"{base['cells'][key]:,}", f"{eco['cells'][key]:,}" if eco else "--"])
+        rows.append([label, *[f"{f['cells'][key]:,}" for f in [base, *later]]])
     for corner in ("slow", "fast"):
         for clock in CLOCKS:
             key = lambda f: f["corners"][corner]["clocks"][clock]["mean_arrival_ns"]
-            rows.append([f"``{clock}`` mean arrival, {corner} (ns)", ns(key(base)), ns(key(eco)) if eco else "--"])
+            rows.append([f"``{clock}`` mean arrival, {corner} (ns)", *[ns(key(f)) for f in [base, *later]]])
     for name in ("scheduler link", "AHB-Lite"):
         key = lambda f: f["corners"]["fast"]["ports"][name]["inputs"]["hold_ns"]
-        rows.append([f"{name} input hold, fast (ns)", ns(key(base)), ns(key(eco)) if eco else "--"])
+        rows.append([f"{name} input hold, fast (ns)", *[ns(key(f)) for f in [base, *later]]])
         key = lambda f: f["corners"]["fast"]["ports"][name]["outputs"]["output_early_ns"]
-        rows.append([f"{name} early clock to output, fast (ns)", ns(key(base)), ns(key(eco)) if eco else "--"])
-    return text + table(["Figure", "hts", "hts_eco"], rows)
+        rows.append([f"{name} early clock to output, fast (ns)", *[ns(key(f)) for f in [base, *later]]])
+    return text + table(["Figure", *[f"{n}" for n in ["hts", *[r for r in ("hts_eco", "hts_meco")][:len(later)]]]], rows)
 
 
 def tables(args):
     base = json.loads(Path(args.base).read_text())
-    eco = json.loads(Path(args.eco).read_text()) if args.eco else None
+    later = [json.loads(Path(path).read_text()) for path in (args.eco, args.meco) if path]
+    if args.meco and not args.eco:
+        raise SystemExit("handoff_figures: --meco needs --eco")
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "pins.rst").write_text(pins_rst(base))
     (out / "supply.rst").write_text(supply_rst(base))
     (out / "timing.rst").write_text(timing_rst(base))
-    if eco:
-        (out / "timing_eco.rst").write_text(timing_rst(eco))
-    else:
-        (out / "timing_eco.rst").write_text(stamp(base["layout"]) + paragraph(
-            "The clock and port figures of ``hts_eco`` are written here by ``make handoff`` once its layout "
-            "is built.").rstrip() + "\n")
-    (out / "revisions.rst").write_text(revisions_rst(base, eco))
+    for name, figures in zip(("timing_eco.rst", "timing_meco.rst"), later + [None, None]):
+        if figures:
+            (out / name).write_text(timing_rst(figures))
+        else:
+            (out / name).write_text(stamp(base["layout"]) + paragraph(
+                f"The clock and port figures of this revision are written here by ``make handoff`` once its "
+                "layout is built.").rstrip() + "\n")
+    (out / "revisions.rst").write_text(revisions_rst(base, later))
 
 
 # ----------------------------------------------------------------------------
@@ -479,6 +481,7 @@ measuring.add_argument("-o", "--output", required=True)
 tabling = commands.add_parser("tables")
 tabling.add_argument("--base", required=True)
 tabling.add_argument("--eco")
+tabling.add_argument("--meco")
 tabling.add_argument("--out", required=True)
 wrapping = commands.add_parser("wrapper")
 wrapping.add_argument("--lef", required=True)

@@ -22,6 +22,10 @@ def replace(pattern, replacement, flags=0):
 if kind == "metal5":
     replace(r"(NEW Metal5 \( \d+ )(\d+)( \) \( \d+ \* \))", lambda match: f"{match.group(1)}{int(match.group(2)) + 840}{match.group(3)}")
 
+# Held layer: a TopMetal1 stripe of the grid moves right by 1 um.
+elif kind == "topmetal1":
+    replace(r"(NEW TopMetal1 3200 \+ SHAPE STRIPE \( )300000( \d+ \) \( )300000", r"\g<1>301000\g<2>301000")
+
 # Base layers: one fill cell moves right by one site.
 elif kind == "fill":
     replace(r"(- FILLER_0_1 sg13g2_fill_2 \+ SOURCE DIST \+ PLACED \( )(\d+)", lambda match: f"{match.group(1)}{int(match.group(2)) + 480}")

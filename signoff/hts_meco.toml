@@ -1,0 +1,123 @@
+# =============================================================================
+# hts_meco.toml  HTS shaper metal ECO sign-off configuration
+# =============================================================================
+
+include = ["signoff/hts_meco.limits.toml", "signoff/decks_$decks.toml"]
+design  = "design_meco.json"
+
+# The layout folder may be set to a copy (-D layout=FOLDER).
+[vars]
+layout = "build/hts_meco"
+decks  = "fast"
+
+# The patched netlist is proved equal to the RTL synthesized at revision 3.
+[files]
+synth = "build/rev3/synth.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["build/hts_eco/constraints/hts_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["build/hts_eco/constraints/hts_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Frozen production layout
+# -----------------------------------------------------------------------------
+
+# A metal-only change: every cell, fill included, stays where it stands, and
+# the patch is wired on Metal2 to Metal5 with their vias, since the cost
+# adder stands on both sides of the EVC SRAM column and only Metal5 crosses
+# it. The top metals, which carry the grid, are held.
+[frozen]
+start  = "build/hts_eco/final.def"
+keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "metal-only signed-overhead change and revision 3 straps on the production layout"
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+# The single-port views come from the PDK, whose Liberty gives A_DOUT a
+# capacitance limit of 0.064 pF; the flow platform's copy has a unit slip
+# there (6.4e-14 pF) that no wire can meet.
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# -----------------------------------------------------------------------------
+# Netlist
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hburst", "hprot", "htrans[0]"]
+reason = "a register slave answers every burst type and protection level alike, and treats SEQ as NONSEQ and BUSY as IDLE"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous core reset, released through the two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the core reset synchronizer, and rst_n is held static while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_cdc.request", "u_cfg.xfer_ack", "u_init.init_done"]
+reason = "request, acknowledge and core-ready levels of the configuration handshake, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_cdc.xfer_write", "u_cfg_cdc.xfer_table", "u_cfg_cdc.xfer_row", "u_cfg_cdc.xfer_wdata"]
+to     = ["u_cfg.cfg_write", "u_cfg.cfg_table", "u_cfg.cfg_row", "u_cfg.cfg_wdata"]
+reason = "access fields held in hclk while the request is high, taken in clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.xfer_rdata"]
+to     = ["u_ahb.rdata_lo", "u_ahb.rdata_hi"]
+reason = "read data held in clk while the acknowledge is high, taken in hclk on the synchronized acknowledge"
+
+# -----------------------------------------------------------------------------
+# Committed views
+# -----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/hts_meco/*.lef"
+built     = "build/handoff/hts_meco/*.lef"
+
+[[rebuilt]]
+committed = "views/hts_meco/*.lib"
+built     = "build/handoff/hts_meco/*.lib"
+
