@@ -358,14 +358,14 @@ congestion-maps: $(BUILD)/grt.odb
 
 picture: doc/layout_placed.png doc/layout.png
 
-# 440 pixels keep the placed picture under 300 kB, and 400 the routed one.
+# 440 pixels keep the placed picture under 300 kB.
 doc/layout_placed.png: $(BUILD)/place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$@ PICTURE_WIDTH=440 \
 	    openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
-doc/layout.png: $(BUILD)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=400 PICTURE_ROUTED=1 \
-	    openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
+doc/layout.png: $(BUILD)/final.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(BUILD)/final.def --lyt $(PLATFORM_DIR)/sg13g2.lyt \
+	    --lef $(TECH_LEF) $(SC_LEF) --macro-lef $(MACRO_LEFS) -o $@
 
 # ----------------------------------------------------------------------------
 # Sign-off
