@@ -778,53 +778,66 @@ on the centre line of the west band and of the three channels, in five rows
 a fifth of the core height apart (394.6 um), the first row centred a tenth
 of the core height above its south edge. The west band's centre line is
 taken east of the 100 um beside the west edge that is kept for the link
-registers. The front group stands beside the front end and is sized to the
-signed-overhead change of revision 3 (section 4.8). Spare cells are named
-``spare_<group>_<kind>_<n>``, the groups being ``west_1`` to ``west_5``,
-``evc_1`` to ``evc_5``, ``bank_01_1`` to ``bank_01_5``, ``bank_23_1`` to
-``bank_23_5`` and ``front``, with rows counted from the south.
+registers. The front group stands beside the front end's cost adder and is
+sized to the signed-overhead change of revision 3 (section 4.8). Spare
+cells are named ``spare_<group>_<kind>_<n>``, the groups being ``west_1`` to
+``west_5``, ``evc_1`` to ``evc_5``, ``bank_01_1`` to ``bank_01_5``,
+``bank_23_1`` to ``bank_23_5`` and ``front``, with rows counted from the
+south.
 
 The mix of one group is given below. A band group holds one of each common
 gate, so that a fix of a few gates finds every kind within reach of any
 register, and the groups of rows 2 and 4 also hold a scan flop for a fix
 that needs a state bit. The front group holds the cells of the revision 3
-change, whose count is in the last column, with some to spare.
+change, whose count is in the last column, with about as many again of each
+rare kind. A spare whose output pin lies under a clock wire cannot be used
+by a metal-only change, and about one spare in four of the front group was
+found so in the first layouts.
 
 ==========  ====================  ==========  ==========  ==========
 Kind        Cell                  Band group  Front       Revision 3
                                               group       change
 ==========  ====================  ==========  ==========  ==========
-nand2       ``sg13g2_nand2_1``    1           2
-nor2        ``sg13g2_nor2_1``     1           4           2
-and2        ``sg13g2_and2_1``     1           20          18
+nand2       ``sg13g2_nand2_1``    1           3
+nor2        ``sg13g2_nor2_1``     1           5           2
+and2        ``sg13g2_and2_1``     1           26          18
 or2         ``sg13g2_or2_1``      1           1
-xor2        ``sg13g2_xor2_1``     1           6           7
-xnor2       ``sg13g2_xnor2_1``    1           2
+xor2        ``sg13g2_xor2_1``     1           10          7
+xnor2       ``sg13g2_xnor2_1``    1           3
 aoi21       ``sg13g2_a21oi_1``    1           1
 oai21       ``sg13g2_o21ai_1``    1           1
 mux2        ``sg13g2_mux2_1``     1           1
-and3        ``sg13g2_and3_1``                 2           2
-nand3       ``sg13g2_nand3_1``                2           2
-nor3        ``sg13g2_nor3_1``                 2           2
-nor4        ``sg13g2_nor4_1``                 2           1
-nor2b       ``sg13g2_nor2b_1``                2           1
-inv1        ``sg13g2_inv_1``      1           2           1
+and3        ``sg13g2_and3_1``                 4           1
+nand3       ``sg13g2_nand3_1``                6           4
+nor3        ``sg13g2_nor3_1``                 5           3
+nor4        ``sg13g2_nor4_1``                 3           1
+nor2b       ``sg13g2_nor2b_1``                6           4
+inv1        ``sg13g2_inv_1``      1           3
 inv4        ``sg13g2_inv_4``      1           1
 buf1        ``sg13g2_buf_1``      1           2
 buf4        ``sg13g2_buf_4``      1           2
-flop        ``sg13g2_sdfrbpq_1``  rows 2, 4   1
-tie-low     ``sg13g2_tielo``      4           15
-tie-high    ``sg13g2_tiehi``      rows 2, 4   1
+flop        ``sg13g2_sdfrbpq_1``  rows 2, 4
+tie-low     ``sg13g2_tielo``      4           23
+tie-high    ``sg13g2_tiehi``      rows 2, 4
 ==========  ====================  ==========  ==========  ==========
 
-The revision 3 change is a borrow over bits 14:8 of ``cost_sum`` and a clamp
-of all 15 bits, 36 gates in all. It needs seven XOR2 and the front group
-holds six, with two XNOR2. The seventh is therefore taken as an XNOR2 with
-one operand inverted (by the group's second inverter where the netlist has
-no inverted net at hand), or from the group of row 4 in the west band,
-166 um from the front group.
+The revision 3 change is a borrow over bits 14:8 of ``cost_sum`` (U0 to U6)
+and a clamp of all 15 bits, 40 gates in all, and it fits the front group
+alone. The borrow into each upper bit is the sign with U0 clear, ANDed with
+a wide NOR of the bits between, and the clamp clears every bit through four
+NAND3 keep terms, so that no path has more than four gates and no spare
+drives more than four gates. The sign's own driver takes four loads more.
 
-The placement of commit 86743f5 gives the figures below. The floorplan check
+The cost adder's low bits (0 to 8) are placed in the west band and its high
+bits (9 to 14) in the EVC channel, on the other side of the EVC SRAM column.
+The high bits come last out of the carry chain and carry the change's
+longest paths, so the front group is placed after timing-driven placement at
+the mean place of the cells on ``cost_sum[14:8]``. Only Metal5 crosses the
+SRAM column, so the change to the low bits needs it. The paths through the
+cost sum are laid out with 2.2 ns of slack at the slow corner held in
+reserve for the change (section 10.7).
+
+The placement of commit f7fd988 gives the figures below. The floorplan check
 holds every group of the plan with its full mix, the distances and the
 front group's least counts.
 
@@ -832,35 +845,35 @@ front group's least counts.
 Figure                                 Limit           Measured
 =====================================  ==============  ====================
 groups                                 21              21
-spare gates and flops                                  324
-tie cells of the spares                                104
-spare area with ties                                   4,601.3 um2
+spare gates and flops                                  351
+tie cells of the spares                                111
+spare area with ties                                   4,871.7 um2
 band groups, centres (y)                               205, 600, 995,
                                                        1,390, 1,782 um
-register to the nearest group          400 um          329.1 um
-front group to the front end           150 um          81.7 um
-front group, XOR2 and XNOR2            at least 8      8
-front group, AND2 and NOR2             at least 16     24
+register to the nearest group          400 um          326.2 um
+front group to the front end           150 um          133.8 um
+front group to the upper cost bits                     15.7 um
+front group, XOR2 and XNOR2            at least 8      13
+front group, AND2 and NOR2             at least 16     31
 front group, buffer strengths          2               2
 strap tie to its buffer                10 um           1.92 um
 =====================================  ==============  ====================
 
 Distances are Manhattan, between cell centres, and a group stands at the
-mean place of its cells. The farthest register is ``u_ports.params[9][26]``,
+mean place of its cells. The farthest register is ``u_ports.params[10][26]``,
 from the group of row 1 in the west band. The register limit of 400 um is
 the wire that an x1 spare can drive within the 1.0 ns transition limit of
 the ECO revision (about 77 fF, estimated at the slow corner). The front end
 is taken as the mean place of the 33 cells that drive or read
 ``u_front.cost_sum`` and ``u_front.overhead_sign``, the nets that the change
-cuts. The front group stands at the point of a band nearest that place, and
-it is 37.4 x 22.7 um. The 324 spares are 1.1% of the 29,353 placed standard
-cells.
+cuts. The 351 spares are 1.2% of the 29,801 placed standard cells.
 
 Every input of a spare gate is tied low, eight pins to a tie-low cell
 because the kit limits fanout to 8, and every output is open. The gates and
 their tie cells are marked dont_touch and are placed as a block per group
 after global placement, each tie ahead of the cells that it feeds, and
-fixed there.
+fixed there. The band groups are placed after the first global placement and
+the front group after the timing-driven one.
 
 The spare flops are created before the clock tree and the scan stitching,
 and they are not marked dont_touch. Each takes ``clk`` and ``scan_en``, so
@@ -870,14 +883,14 @@ cell. A fix that uses one rewires only D and Q, and the clock tree and the
 chains stay as they are.
 
 Every spare and tie cell is counted in the utilization of section 9.1. The
-floorplan adds their 4,601.3 um2 to the placed area before it sizes the
-core, so they take about 0.17% of the core area. The starting utilization
+floorplan adds their 4,871.7 um2 to the placed area before it sizes the
+core, so they take about 0.18% of the core area. The starting utilization
 with them is 62.2%, and the die area stays under its goal.
 
 The revision straps of section 4.8 are placed as one block of 24 cells
-beside the AHB read logic that takes their values, 11.5 x 15.1 um. Each
-strap's buffer stands between its own tie-high and tie-low cell, so that
-moving the input from one tie to the other is a short change in metal.
+beside the AHB read logic that takes their values. Each strap's buffer
+stands between its own tie-high and tie-low cell, so that moving the input
+from one tie to the other is a short change in metal.
 
 10 Timing budgets
 =================
@@ -987,6 +1000,19 @@ clock after that bit's first synchronizer stage has captured it. The fields
 therefore have at least 12.8 ns into ``clk`` and 20 ns into ``hclk``. The
 bound of 6.4 ns leaves the difference as margin for the insertion delays that
 it leaves out.
+
+10.7 Reserve for the revision 3 change
+--------------------------------------
+
+The metal change of revision 3 (section 4.8) puts four spare gates and the
+wires to the front group between ``cost_sum`` and the operand multiplexer,
+in the E0 to E1 stage. At the slow corner it adds about 1.9 ns to the paths
+through the sum, with the wire across the EVC SRAM column. The base layout
+therefore constrains every path through ``u_front.cost_sum`` and
+``u_front.overhead_sign`` to 4.2 ns, 2.2 ns short of the period, during
+placement, the clock tree and global routing. Sign-off times the base with
+the plain period. The layout reserve is not part of the block's constraints
+that integration receives.
 
 11 Power grid and IR drop
 =========================
