@@ -8,12 +8,12 @@ shortest and longest, at an ideal edge on the clock pin.
 ========  ==================  ======================
 Clock     Figure              ns (slow / typ / fast)
 ========  ==================  ======================
-``clk``   mean arrival        1.528 / 0.989 / 0.681
-``clk``   shortest tree path  0.577 / 0.393 / 0.283
-``clk``   longest tree path   1.621 / 1.050 / 0.731
-``hclk``  mean arrival        0.432 / 0.280 / 0.197
-``hclk``  shortest tree path  0.408 / 0.269 / 0.186
-``hclk``  longest tree path   0.437 / 0.283 / 0.200
+``clk``   mean arrival        1.468 / 0.954 / 0.658
+``clk``   shortest tree path  0.581 / 0.394 / 0.283
+``clk``   longest tree path   1.546 / 1.026 / 0.717
+``hclk``  mean arrival        0.433 / 0.281 / 0.197
+``hclk``  shortest tree path  0.408 / 0.267 / 0.185
+``hclk``  longest tree path   0.445 / 0.292 / 0.205
 ========  ==================  ======================
 
 The port figures below hold for the worst bit of each group at an ideal edge
@@ -24,19 +24,19 @@ pin.
 ==============  ========  ======================  ========================
 Ports           Clock     Figure                  ns (slow / typ / fast)
 ==============  ========  ======================  ========================
-scheduler link  ``clk``   setup                   -0.807 / -0.559 / -0.394
-scheduler link  ``clk``   hold                    1.297 / 0.833 / 0.575
-scheduler link  ``clk``   clock to output, late   2.346 / 1.478 / 0.983
-scheduler link  ``clk``   clock to output, early  2.016 / 1.260 / 0.836
-core reset      ``clk``   setup                   -1.036 / -0.657 / -0.440
-AHB-Lite        ``hclk``  setup                   1.830 / 1.131 / 0.711
-AHB-Lite        ``hclk``  hold                    -0.021 / -0.001 / 0.005
-AHB-Lite        ``hclk``  clock to output, late   1.265 / 0.780 / 0.510
-AHB-Lite        ``hclk``  clock to output, early  1.004 / 0.630 / 0.424
-fabric reset    ``hclk``  setup                   1.067 / 0.645 / 0.401
-fabric reset    ``hclk``  hold                    -0.021 / 0.006 / 0.016
-test            ``clk``   setup                   0.148 / 0.088 / 0.043
-test            ``clk``   hold                    1.083 / 0.710 / 0.507
-test            ``clk``   clock to output, late   2.665 / 1.740 / 1.211
-test            ``clk``   clock to output, early  0.964 / 0.608 / 0.415
+scheduler link  ``clk``   setup                   -0.685 / -0.493 / -0.372
+scheduler link  ``clk``   hold                    1.146 / 0.760 / 0.547
+scheduler link  ``clk``   clock to output, late   2.324 / 1.479 / 0.996
+scheduler link  ``clk``   clock to output, early  2.028 / 1.316 / 0.908
+core reset      ``clk``   setup                   -0.886 / -0.610 / -0.444
+AHB-Lite        ``hclk``  setup                   2.308 / 1.348 / 0.808
+AHB-Lite        ``hclk``  hold                    -0.083 / -0.046 / -0.016
+AHB-Lite        ``hclk``  clock to output, late   1.218 / 0.757 / 0.496
+AHB-Lite        ``hclk``  clock to output, early  1.043 / 0.652 / 0.435
+fabric reset    ``hclk``  setup                   1.303 / 0.787 / 0.493
+fabric reset    ``hclk``  hold                    -0.261 / -0.139 / -0.078
+test            ``clk``   setup                   0.136 / 0.057 / 0.027
+test            ``clk``   hold                    1.023 / 0.682 / 0.489
+test            ``clk``   clock to output, late   2.858 / 1.779 / 1.169
+test            ``clk``   clock to output, early  1.053 / 0.659 / 0.439
 ==============  ========  ======================  ========================
