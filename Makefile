@@ -606,3 +606,22 @@ patch-slack: $(ECO_START)/parasitics/$(SPEF_SLOW)
 	    PATCH_SPEF=$(ECO_START)/parasitics/$(SPEF_SLOW) \
 	    $(call LAYOUT_CMD,flow/patch_paths.tcl,$(LOGS)/patch_paths.log) > /dev/null || { tail -30 $(LOGS)/patch_paths.log; exit 1; }
 	@cat $(REPORTS)/patch_paths_slack.rpt
+
+# ----------------------------------------------------------------------------
+# Full DRC
+# ----------------------------------------------------------------------------
+
+# The sign-off decks with the kit's extra rules on the final layout of each
+# revision, each in a folder of its own. A run takes about half an hour, and
+# make -j3 drc-full runs the three side by side.
+DRC_FULL         := build/drc_full
+DRC_FULL_THREADS := 4
+
+.PHONY: drc-full drc-full-hts drc-full-hts_eco drc-full-hts_meco
+
+drc-full: drc-full-hts drc-full-hts_eco drc-full-hts_meco
+
+drc-full-%:
+	@mkdir -p $(DRC_FULL)
+	signoff run signoff/$*.toml -D decks=full --only drc -j $(DRC_FULL_THREADS) --out $(DRC_FULL)/$* > $(DRC_FULL)/$*.log 2>&1; \
+	    status=$$?; tail -4 $(DRC_FULL)/$*.log; exit $$status
