@@ -265,13 +265,17 @@ R25    L + OVERHEAD spans -128 to      serious   The sum is specified without   
        logic.                                    charges 16,256, 16,257 and
                                                  16,383 bytes with +127 and +1.
 R26    The change built from x1        serious   The front group is sized to     base run record with the
-       spares as a ripple borrow is              the change (8 XOR2 and XNOR2,   E0 to E1 slack at the slow
-       9 gates deep, 2.7 to 4 ns at              24 AND2 and NOR2, buffers of    corner, and sign-off setup,
+       spares as a ripple borrow is              the change (13 XOR2 and XNOR2,  E0 to E1 slack at the slow
+       9 gates deep, 2.7 to 4 ns at              31 AND2 and NOR2, buffers of    corner, and sign-off setup,
        the slow corner in a stage of             both strengths, within 150 um   hold at 60 ps and
-       about 3 ns, and a metal change            of the front end). The borrow   transition at 1.0 ns at
-       can add no buffer or stage.               comes from wide NOR gates, at   ``hts_meco``
-       Evenly spread spares leave                most four gates deep (Design
-       about two XOR2 a group, and               4.8, 9.5).
-       the channel groups are out of
-       reach behind the SRAMs.
+       about 3 ns, and a metal change            of the front end) and placed    transition at 1.0 ns at
+       can add no buffer or stage.               by the upper cost bits. The     ``hts_meco``
+       Evenly spread spares leave                borrow comes from wide NOR
+       about two XOR2 a group, and               gates, at most four gates
+       the channel groups are out of             deep, and no spare drives more
+       reach behind the SRAMs.                   than four gates. The base
+                                                 holds 2.2 ns of slack in
+                                                 reserve on the paths through
+                                                 the cost sum (Design 4.8,
+                                                 9.5, 10.7).
 =====  ==============================  ========  ==============================  ==========================

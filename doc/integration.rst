@@ -278,7 +278,7 @@ Chains      Clock     Input            Output            Pins
 7           ``hclk``  ``scan_in[7]``   ``scan_out[7]``   north edge
 ==========  ========  ===============  ================  ======================
 
-The nine spare flops of section 7.3 are on chains 0 to 6 with their D
+The eight spare flops of section 7.3 are on chains 0 to 6 with their D
 input tied low, so they shift like any other flop and capture zero. With
 ``test_mode`` high the core reset bypasses its synchronizer, so the tester
 controls ``rst_n`` directly. ``test_mode`` and ``scan_en`` must be held
@@ -325,22 +325,25 @@ constraints                   base              production        production
 port overhead                 0 to 255 bytes    0 to 255 bytes    -128 to +127
                                                                   bytes
 cells                         as synthesized    buffers added,    as ``hts_eco``,
-                              and placed        cells resized or  36 spare gates
+                              and placed        cells resized or  40 spare gates
                                                 moved             wired in
 revision straps               0x01              bits 0 and 1      bit 0 rewired
                                                 rewired
-masks changed                 full set          base layers and   Metal1 to Metal4
-                                                metal             and Via1 to Via3
-                                                                  at most
+masks changed                 full set          base layers and   Metal1 to Metal5
+                                                metal             and Via1 to Via4
 views                         ``hts_*``         ``hts_eco_*``     ``hts_meco_*``
 ============================  ================  ================  ==================
 
 The production ECO touches at most 3% of the base instances, and keeps the
 clock tree, SRAM placement, pins and grid of the base. The metal ECO keeps
 every cell of the production layout where it stands, fill cells included,
-and wires its change on Metal1 to Metal4 with their vias. Its base layers
-and every layer from Via4 up, the grid included, are held. The masks that it
-changed are @@FIGURE: masks changed by hts_meco@@.
+and wires its change on Metal2 to Metal5 with their vias. Its base layers
+and the top metals with their vias, which carry the grid, are held. The
+masks that it changed are Metal1 to Metal5 and Via1 to Via4, as compared
+shape by shape with the production layout by the metal ECO's own mask
+check. Metal5 and Via4 are among them because the front end's cost adder
+stands on both sides of the EVC SRAM column and only Metal5 crosses it, and
+Metal1 because the router reaches the spares' pins there.
 
 7.2 Layout and timing figures
 -----------------------------
@@ -365,7 +368,7 @@ records.
 
 The base layout carries spare cells, so that a functional fix can be made in
 metal alone, and the later revisions keep them where they stand. There are
-324 spare gates and flops in 21 groups, with 104 tie cells that hold their
+351 spare gates and flops in 21 groups, with 111 tie cells that hold their
 inputs, and they are named ``spare_<group>_<kind>_<n>``. The groups are
 listed below. Section 9.5 of the design specification gives the full mix of
 each.
@@ -377,8 +380,8 @@ Groups                             Place                           Gates  Flops 
 ``evc_1`` to ``evc_5``             EVC channel, centre line        65     2      22
 ``bank_01_1`` to ``bank_01_5``     channel of banks 0 and 1        65     2      22
 ``bank_23_1`` to ``bank_23_5``     channel of banks 2 and 3        65     2      22
-``front``                          beside the front end            55     1      16
-all                                                                315    9      104
+``front``                          by the front end's cost adder   83            23
+all                                                                343    8      111
 =================================  ==============================  =====  =====  =====
 
 The band groups stand in five rows 394.6 um apart, counted from the south,
@@ -386,37 +389,35 @@ and the groups of rows 2 and 4 hold a scan flop. A band group holds one each
 of NAND2, NOR2, AND2, OR2, XOR2, XNOR2, AOI21, OAI21 and MUX2, with inverters
 and buffers of strengths 1 and 4. The front group is sized to the change of
 revision 0x03, with more AND2, NOR2 and XOR2 and the wide NOR gates of its
-borrow.
+borrow, and stands in the EVC channel by the upper bits of the cost adder.
 
-In the placement of commit 86743f5 every register stands within 329.1 um of
+In the placement of commit f7fd988 every register stands within 326.2 um of
 a group, against the specification's limit of 400 um. The front group stands
-81.7 um from the cells on the nets that the change cuts, against a limit of
-150 um. Every input of a spare gate is on a tie-low cell, every output is
-open, and the gates are marked dont_touch. The spare flops are clocked by
-``clk`` and chained (section 6).
+133.8 um from the cells on the nets that the change cuts, against a limit of
+150 um, and 15.7 um from those of the upper cost bits. Every input of a spare
+gate is on a tie-low cell, every output is open, and the gates are marked
+dont_touch. The spare flops are clocked by ``clk`` and chained (section 6).
 
-The change of ``hts_meco`` takes 36 gates of the front group, listed below
-with those of each kind that stay free. The band groups are untouched.
+The change of ``hts_meco`` takes 40 gates of the front group, listed below
+with those of each kind that stay free there. The band groups are untouched.
 
 =========  ======  ============
 Kind       Taken   Left free
 =========  ======  ============
-and2       17      3
-xor2       6       0
-nor2       2       2
-nor3       2       0
-and3       2       0
-nand3      2       0
-nor4       1       1
-nor2b      1       1
-xnor2      1       1
-nand2      1       1
-inv1       1       1
+and2       18      8
+xor2       7       3
+nor2b      4       2
+nand3      4       2
+nor3       3       2
+nor2       2       3
+nor4       1       2
+and3       1       3
 =========  ======  ============
 
-The front group also keeps one each of OR2, AOI21, OAI21, MUX2 and the
-strength 4 inverter, two buffers of each strength and its flop, so 19 gates
-and the flop are left for a later fix.
+The front group also keeps its three XNOR2, three NAND2, three inverters of
+strength 1, one each of OR2, AOI21, OAI21, MUX2 and the strength 4 inverter,
+and two buffers of each strength, so 43 gates are left there for a later
+fix, besides the 260 gates and 8 flops of the band groups.
 
 7.4 Signed port overhead
 ------------------------
