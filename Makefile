@@ -621,7 +621,7 @@ DRC_FULL_THREADS := 4
 
 drc-full: drc-full-hts drc-full-hts_eco drc-full-hts_meco
 
-drc-full-%:
+drc-full-hts drc-full-hts_eco drc-full-hts_meco: drc-full-%:
 	@mkdir -p $(DRC_FULL)
 	signoff run signoff/$*.toml -D decks=full --only drc -j $(DRC_FULL_THREADS) --out $(DRC_FULL)/$* > $(DRC_FULL)/$*.log 2>&1; \
 	    status=$$?; tail -4 $(DRC_FULL)/$*.log; exit $$status
