@@ -44,10 +44,15 @@ report_tns -max                                                              >> 
 set setup_margin 0.30
 set hold_margin  0.10
 
+# Sign-off's slow corner takes the extracted capacitance 12% up, and it
+# read a scan enable branch at 1.58 ns against the 1.5 ns limit where this
+# stage's repair had left it under. Slew repair keeps 10% in hand.
+set slew_margin 10
+
 global_route -start_incremental
 # The test nets are freed for the slew repair, as in the clock tree stage.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
