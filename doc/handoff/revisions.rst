@@ -9,17 +9,17 @@ Figure                                           hts                     hts_eco
 die                                              1,424.64 x 1,988.28 um  same     same
 signal pins, sides and places                    174                     same     same
 supply stripes                                   46                      same     same
-instances                                        31,063                  31,090   31,090
-delay cells                                      38                      41       41
-buffers and inverters                            8,058                   8,082    8,082
+instances                                        31,052                  31,075   31,075
+delay cells                                      38                      42       42
+buffers and inverters                            8,047                   8,066    8,066
 flops                                            4,591                   4,591    4,591
 SRAMs                                            14                      14       14
-``clk`` mean arrival, slow (ns)                  1.468                   1.468    1.476
+``clk`` mean arrival, slow (ns)                  1.461                   1.462    1.467
 ``hclk`` mean arrival, slow (ns)                 0.433                   0.433    0.433
-``clk`` mean arrival, fast (ns)                  0.658                   0.658    0.662
+``clk`` mean arrival, fast (ns)                  0.654                   0.654    0.656
 ``hclk`` mean arrival, fast (ns)                 0.197                   0.197    0.197
-scheduler link input hold, fast (ns)             0.584                   0.547    0.562
-scheduler link early clock to output, fast (ns)  0.908                   0.908    0.921
+scheduler link input hold, fast (ns)             0.578                   0.541    0.553
+scheduler link early clock to output, fast (ns)  0.902                   0.902    0.913
 AHB-Lite input hold, fast (ns)                   -0.016                  -0.016   -0.016
-AHB-Lite early clock to output, fast (ns)        0.435                   0.435    0.435
+AHB-Lite early clock to output, fast (ns)        0.436                   0.436    0.436
 ===============================================  ======================  =======  ========

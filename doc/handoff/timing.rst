@@ -8,9 +8,9 @@ shortest and longest, at an ideal edge on the clock pin.
 ========  ==================  ======================
 Clock     Figure              ns (slow / typ / fast)
 ========  ==================  ======================
-``clk``   mean arrival        1.468 / 0.954 / 0.658
-``clk``   shortest tree path  0.581 / 0.394 / 0.283
-``clk``   longest tree path   1.544 / 1.025 / 0.716
+``clk``   mean arrival        1.461 / 0.949 / 0.654
+``clk``   shortest tree path  0.579 / 0.392 / 0.282
+``clk``   longest tree path   1.534 / 1.017 / 0.711
 ``hclk``  mean arrival        0.433 / 0.281 / 0.197
 ``hclk``  shortest tree path  0.408 / 0.267 / 0.185
 ``hclk``  longest tree path   0.445 / 0.292 / 0.205
@@ -24,19 +24,19 @@ pin.
 ==============  ========  ======================  ========================
 Ports           Clock     Figure                  ns (slow / typ / fast)
 ==============  ========  ======================  ========================
-scheduler link  ``clk``   setup                   -0.720 / -0.518 / -0.382
-scheduler link  ``clk``   hold                    1.242 / 0.820 / 0.584
-scheduler link  ``clk``   clock to output, late   2.324 / 1.479 / 0.996
-scheduler link  ``clk``   clock to output, early  2.027 / 1.315 / 0.908
-core reset      ``clk``   setup                   -1.009 / -0.686 / -0.495
-AHB-Lite        ``hclk``  setup                   2.311 / 1.350 / 0.809
+scheduler link  ``clk``   setup                   -0.712 / -0.511 / -0.377
+scheduler link  ``clk``   hold                    1.231 / 0.812 / 0.578
+scheduler link  ``clk``   clock to output, late   2.310 / 1.469 / 0.989
+scheduler link  ``clk``   clock to output, early  2.018 / 1.309 / 0.902
+core reset      ``clk``   setup                   -1.001 / -0.679 / -0.490
+AHB-Lite        ``hclk``  setup                   2.307 / 1.348 / 0.827
 AHB-Lite        ``hclk``  hold                    -0.083 / -0.046 / -0.016
-AHB-Lite        ``hclk``  clock to output, late   1.219 / 0.757 / 0.496
-AHB-Lite        ``hclk``  clock to output, early  1.043 / 0.652 / 0.435
-fabric reset    ``hclk``  setup                   1.303 / 0.787 / 0.493
-fabric reset    ``hclk``  hold                    -0.261 / -0.139 / -0.078
-test            ``clk``   setup                   0.136 / 0.057 / 0.027
-test            ``clk``   hold                    1.023 / 0.682 / 0.489
-test            ``clk``   clock to output, late   2.860 / 1.779 / 1.169
+AHB-Lite        ``hclk``  clock to output, late   1.211 / 0.753 / 0.494
+AHB-Lite        ``hclk``  clock to output, early  1.043 / 0.653 / 0.436
+fabric reset    ``hclk``  setup                   1.293 / 0.781 / 0.491
+fabric reset    ``hclk``  hold                    -0.261 / -0.139 / -0.077
+test            ``clk``   setup                   0.111 / 0.044 / 0.019
+test            ``clk``   hold                    1.013 / 0.674 / 0.483
+test            ``clk``   clock to output, late   2.933 / 1.821 / 1.188
 test            ``clk``   clock to output, early  1.053 / 0.659 / 0.439
 ==============  ========  ======================  ========================

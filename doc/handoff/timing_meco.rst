@@ -8,9 +8,9 @@ shortest and longest, at an ideal edge on the clock pin.
 ========  ==================  ======================
 Clock     Figure              ns (slow / typ / fast)
 ========  ==================  ======================
-``clk``   mean arrival        1.476 / 0.960 / 0.662
-``clk``   shortest tree path  0.581 / 0.394 / 0.283
-``clk``   longest tree path   1.573 / 1.043 / 0.729
+``clk``   mean arrival        1.467 / 0.952 / 0.656
+``clk``   shortest tree path  0.579 / 0.392 / 0.282
+``clk``   longest tree path   1.551 / 1.029 / 0.720
 ``hclk``  mean arrival        0.433 / 0.281 / 0.197
 ``hclk``  shortest tree path  0.408 / 0.267 / 0.185
 ``hclk``  longest tree path   0.445 / 0.292 / 0.205
@@ -24,19 +24,19 @@ pin.
 ==============  ========  ======================  ========================
 Ports           Clock     Figure                  ns (slow / typ / fast)
 ==============  ========  ======================  ========================
-scheduler link  ``clk``   setup                   -0.711 / -0.510 / -0.384
-scheduler link  ``clk``   hold                    1.175 / 0.778 / 0.562
-scheduler link  ``clk``   clock to output, late   2.351 / 1.496 / 1.009
-scheduler link  ``clk``   clock to output, early  2.055 / 1.333 / 0.921
-core reset      ``clk``   setup                   -0.912 / -0.627 / -0.456
-AHB-Lite        ``hclk``  setup                   2.308 / 1.348 / 0.808
+scheduler link  ``clk``   setup                   -0.694 / -0.499 / -0.377
+scheduler link  ``clk``   hold                    1.151 / 0.768 / 0.553
+scheduler link  ``clk``   clock to output, late   2.336 / 1.486 / 1.001
+scheduler link  ``clk``   clock to output, early  2.041 / 1.324 / 0.913
+core reset      ``clk``   setup                   -0.899 / -0.617 / -0.449
+AHB-Lite        ``hclk``  setup                   2.305 / 1.346 / 0.826
 AHB-Lite        ``hclk``  hold                    -0.083 / -0.046 / -0.016
-AHB-Lite        ``hclk``  clock to output, late   1.218 / 0.757 / 0.496
-AHB-Lite        ``hclk``  clock to output, early  1.043 / 0.652 / 0.435
-fabric reset    ``hclk``  setup                   1.303 / 0.787 / 0.493
-fabric reset    ``hclk``  hold                    -0.261 / -0.139 / -0.078
-test            ``clk``   setup                   0.136 / 0.057 / 0.027
-test            ``clk``   hold                    1.023 / 0.682 / 0.489
-test            ``clk``   clock to output, late   2.858 / 1.779 / 1.192
+AHB-Lite        ``hclk``  clock to output, late   1.211 / 0.753 / 0.494
+AHB-Lite        ``hclk``  clock to output, early  1.043 / 0.653 / 0.436
+fabric reset    ``hclk``  setup                   1.293 / 0.781 / 0.491
+fabric reset    ``hclk``  hold                    -0.261 / -0.139 / -0.077
+test            ``clk``   setup                   0.111 / 0.044 / 0.019
+test            ``clk``   hold                    1.013 / 0.674 / 0.483
+test            ``clk``   clock to output, late   2.933 / 1.823 / 1.188
 test            ``clk``   clock to output, early  1.053 / 0.659 / 0.439
 ==============  ========  ======================  ========================
