@@ -391,10 +391,10 @@ and buffers of strengths 1 and 4. The front group is sized to the change of
 revision 0x03, with more AND2, NOR2 and XOR2 and the wide NOR gates of its
 borrow, and stands in the EVC channel by the upper bits of the cost adder.
 
-In the placement of commit f7fd988 every register stands within 326.2 um of
+In the placement of commit e8e52b5 every register stands within 327.5 um of
 a group, against the specification's limit of 400 um. The front group stands
-133.8 um from the cells on the nets that the change cuts, against a limit of
-150 um, and 15.7 um from those of the upper cost bits. Every input of a spare
+132.9 um from the cells on the nets that the change cuts, against a limit of
+150 um, and 18.9 um from those of the upper cost bits. Every input of a spare
 gate is on a tie-low cell, every output is open, and the gates are marked
 dont_touch. The spare flops are clocked by ``clk`` and chained (section 6).
 

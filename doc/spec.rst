@@ -837,7 +837,7 @@ SRAM column, so the change to the low bits needs it. The paths through the
 cost sum are laid out with 2.2 ns of slack at the slow corner held in
 reserve for the change (section 10.7).
 
-The placement of commit f7fd988 gives the figures below. The floorplan check
+The placement of commit e8e52b5 gives the figures below. The floorplan check
 holds every group of the plan with its full mix, the distances and the
 front group's least counts.
 
@@ -850,9 +850,9 @@ tie cells of the spares                                111
 spare area with ties                                   4,871.7 um2
 band groups, centres (y)                               205, 600, 995,
                                                        1,390, 1,782 um
-register to the nearest group          400 um          326.2 um
-front group to the front end           150 um          133.8 um
-front group to the upper cost bits                     15.7 um
+register to the nearest group          400 um          327.5 um
+front group to the front end           150 um          132.9 um
+front group to the upper cost bits                     18.9 um
 front group, XOR2 and XNOR2            at least 8      13
 front group, AND2 and NOR2             at least 16     31
 front group, buffer strengths          2               2
@@ -860,13 +860,13 @@ strap tie to its buffer                10 um           1.92 um
 =====================================  ==============  ====================
 
 Distances are Manhattan, between cell centres, and a group stands at the
-mean place of its cells. The farthest register is ``u_ports.params[10][26]``,
-from the group of row 1 in the west band. The register limit of 400 um is
+mean place of its cells. The farthest register is ``u_ports.params[11][28]``,
+from the group of row 2 in the west band. The register limit of 400 um is
 the wire that an x1 spare can drive within the 1.0 ns transition limit of
 the ECO revision (about 77 fF, estimated at the slow corner). The front end
 is taken as the mean place of the 33 cells that drive or read
 ``u_front.cost_sum`` and ``u_front.overhead_sign``, the nets that the change
-cuts. The 351 spares are 1.2% of the 29,801 placed standard cells.
+cuts. The 351 spares are 1.3% of the 26,101 placed standard cells.
 
 Every input of a spare gate is tied low, eight pins to a tie-low cell
 because the kit limits fanout to 8, and every output is open. The gates and

@@ -8,12 +8,12 @@ shortest and longest, at an ideal edge on the clock pin.
 ========  ==================  ======================
 Clock     Figure              ns (slow / typ / fast)
 ========  ==================  ======================
-``clk``   mean arrival        1.461 / 0.949 / 0.654
-``clk``   shortest tree path  0.579 / 0.392 / 0.282
-``clk``   longest tree path   1.534 / 1.017 / 0.711
-``hclk``  mean arrival        0.433 / 0.281 / 0.197
-``hclk``  shortest tree path  0.408 / 0.267 / 0.185
-``hclk``  longest tree path   0.445 / 0.292 / 0.205
+``clk``   mean arrival        1.510 / 0.972 / 0.665
+``clk``   shortest tree path  0.573 / 0.386 / 0.277
+``clk``   longest tree path   1.581 / 1.013 / 0.694
+``hclk``  mean arrival        0.436 / 0.283 / 0.198
+``hclk``  shortest tree path  0.414 / 0.273 / 0.191
+``hclk``  longest tree path   0.446 / 0.293 / 0.206
 ========  ==================  ======================
 
 The port figures below hold for the worst bit of each group at an ideal edge
@@ -24,19 +24,19 @@ pin.
 ==============  ========  ======================  ========================
 Ports           Clock     Figure                  ns (slow / typ / fast)
 ==============  ========  ======================  ========================
-scheduler link  ``clk``   setup                   -0.712 / -0.511 / -0.377
-scheduler link  ``clk``   hold                    1.231 / 0.812 / 0.578
-scheduler link  ``clk``   clock to output, late   2.310 / 1.469 / 0.989
-scheduler link  ``clk``   clock to output, early  2.018 / 1.309 / 0.902
-core reset      ``clk``   setup                   -1.001 / -0.679 / -0.490
-AHB-Lite        ``hclk``  setup                   2.307 / 1.348 / 0.827
-AHB-Lite        ``hclk``  hold                    -0.083 / -0.046 / -0.016
-AHB-Lite        ``hclk``  clock to output, late   1.211 / 0.753 / 0.494
-AHB-Lite        ``hclk``  clock to output, early  1.043 / 0.653 / 0.436
-fabric reset    ``hclk``  setup                   1.293 / 0.781 / 0.491
-fabric reset    ``hclk``  hold                    -0.261 / -0.139 / -0.077
-test            ``clk``   setup                   0.111 / 0.044 / 0.019
-test            ``clk``   hold                    1.013 / 0.674 / 0.483
-test            ``clk``   clock to output, late   2.933 / 1.821 / 1.188
-test            ``clk``   clock to output, early  1.053 / 0.659 / 0.439
+scheduler link  ``clk``   setup                   -0.714 / -0.490 / -0.341
+scheduler link  ``clk``   hold                    1.255 / 0.793 / 0.540
+scheduler link  ``clk``   clock to output, late   2.337 / 1.456 / 0.960
+scheduler link  ``clk``   clock to output, early  2.018 / 1.274 / 0.851
+core reset      ``clk``   setup                   -1.036 / -0.665 / -0.452
+AHB-Lite        ``hclk``  setup                   2.250 / 1.304 / 0.777
+AHB-Lite        ``hclk``  hold                    -0.016 / -0.008 / 0.005
+AHB-Lite        ``hclk``  clock to output, late   1.201 / 0.748 / 0.492
+AHB-Lite        ``hclk``  clock to output, early  1.052 / 0.659 / 0.440
+fabric reset    ``hclk``  setup                   0.935 / 0.567 / 0.361
+fabric reset    ``hclk``  hold                    -0.137 / -0.066 / -0.031
+test            ``clk``   setup                   0.031 / 0.014 / -0.006
+test            ``clk``   hold                    1.165 / 0.736 / 0.508
+test            ``clk``   clock to output, late   2.967 / 1.838 / 1.198
+test            ``clk``   clock to output, early  1.054 / 0.660 / 0.438
 ==============  ========  ======================  ========================

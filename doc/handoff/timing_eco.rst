@@ -8,12 +8,12 @@ shortest and longest, at an ideal edge on the clock pin.
 ========  ==================  ======================
 Clock     Figure              ns (slow / typ / fast)
 ========  ==================  ======================
-``clk``   mean arrival        1.462 / 0.949 / 0.654
-``clk``   shortest tree path  0.579 / 0.392 / 0.282
-``clk``   longest tree path   1.534 / 1.017 / 0.711
-``hclk``  mean arrival        0.433 / 0.281 / 0.197
-``hclk``  shortest tree path  0.408 / 0.267 / 0.185
-``hclk``  longest tree path   0.445 / 0.292 / 0.205
+``clk``   mean arrival        1.510 / 0.972 / 0.665
+``clk``   shortest tree path  0.577 / 0.389 / 0.279
+``clk``   longest tree path   1.584 / 1.013 / 0.695
+``hclk``  mean arrival        0.436 / 0.283 / 0.198
+``hclk``  shortest tree path  0.414 / 0.273 / 0.191
+``hclk``  longest tree path   0.446 / 0.293 / 0.206
 ========  ==================  ======================
 
 The port figures below hold for the worst bit of each group at an ideal edge
@@ -24,19 +24,19 @@ pin.
 ==============  ========  ======================  ========================
 Ports           Clock     Figure                  ns (slow / typ / fast)
 ==============  ========  ======================  ========================
-scheduler link  ``clk``   setup                   -0.671 / -0.484 / -0.366
-scheduler link  ``clk``   hold                    1.126 / 0.753 / 0.541
-scheduler link  ``clk``   clock to output, late   2.313 / 1.471 / 0.990
-scheduler link  ``clk``   clock to output, early  2.018 / 1.309 / 0.902
-core reset      ``clk``   setup                   -0.877 / -0.604 / -0.438
-AHB-Lite        ``hclk``  setup                   2.305 / 1.346 / 0.826
-AHB-Lite        ``hclk``  hold                    -0.083 / -0.046 / -0.016
-AHB-Lite        ``hclk``  clock to output, late   1.211 / 0.753 / 0.494
-AHB-Lite        ``hclk``  clock to output, early  1.043 / 0.653 / 0.436
-fabric reset    ``hclk``  setup                   1.293 / 0.781 / 0.491
-fabric reset    ``hclk``  hold                    -0.261 / -0.139 / -0.077
-test            ``clk``   setup                   0.111 / 0.044 / 0.019
-test            ``clk``   hold                    1.013 / 0.674 / 0.483
-test            ``clk``   clock to output, late   2.933 / 1.823 / 1.188
-test            ``clk``   clock to output, early  1.053 / 0.659 / 0.439
+scheduler link  ``clk``   setup                   -0.713 / -0.489 / -0.340
+scheduler link  ``clk``   hold                    1.254 / 0.792 / 0.540
+scheduler link  ``clk``   clock to output, late   2.335 / 1.457 / 0.960
+scheduler link  ``clk``   clock to output, early  2.017 / 1.273 / 0.851
+core reset      ``clk``   setup                   -1.035 / -0.665 / -0.452
+AHB-Lite        ``hclk``  setup                   2.248 / 1.302 / 0.775
+AHB-Lite        ``hclk``  hold                    -0.016 / -0.008 / 0.005
+AHB-Lite        ``hclk``  clock to output, late   1.200 / 0.748 / 0.493
+AHB-Lite        ``hclk``  clock to output, early  1.052 / 0.659 / 0.440
+fabric reset    ``hclk``  setup                   0.935 / 0.567 / 0.361
+fabric reset    ``hclk``  hold                    -0.137 / -0.066 / -0.031
+test            ``clk``   setup                   0.031 / 0.014 / -0.006
+test            ``clk``   hold                    1.176 / 0.742 / 0.508
+test            ``clk``   clock to output, late   2.976 / 1.846 / 1.203
+test            ``clk``   clock to output, early  1.054 / 0.660 / 0.438
 ==============  ========  ======================  ========================
