@@ -97,7 +97,7 @@ $(eval $(call stamp_rule,grt,$(BUILD)/cts.odb $(FLOW_COMMON) flow/global_route.t
 $(eval $(call stamp_rule,route,$(BUILD)/grt.odb $(FLOW_COMMON) flow/detail_route.tcl,$(LAYOUT_DONT_USE),$(BUILD)/grt.odb))
 $(eval $(call stamp_rule,final,$(BUILD)/route.odb $(FLOW_COMMON) flow/final.tcl flow/stream_gds.py,$(GDS_FILES),$(BUILD)/route.def))
 
-.PHONY: FORCE all synth synth-rev2 synth-rev3 revision floorplan place cts global-route route final handoff handoff-hts handoff-hts_eco handoff-hts_meco handoff-readback test-handoff-figures views-update figures layout-checks test-layout-checks signoff early patch-slack picture check-floorplan test-check-floorplan elab ci versions clean
+.PHONY: FORCE all synth synth-rev2 synth-rev3 revision floorplan place cts global-route route final handoff handoff-hts handoff-hts_eco handoff-hts_meco handoff-readback test-handoff-figures views-update figures layout-checks test-layout-checks signoff early patch-slack worst-slew picture check-floorplan test-check-floorplan elab ci versions clean
 
 all: place
 
@@ -625,3 +625,17 @@ drc-full-hts drc-full-hts_eco drc-full-hts_meco: drc-full-%:
 	@mkdir -p $(DRC_FULL)
 	signoff run signoff/$*.toml -D decks=full --only drc -j $(DRC_FULL_THREADS) --out $(DRC_FULL)/$* > $(DRC_FULL)/$*.log 2>&1; \
 	    status=$$?; tail -4 $(DRC_FULL)/$*.log; exit $$status
+
+# Worst transition on the standard cells' nets of a revision at the slow
+# corner, on its sign-off run's extraction: revision folder, constraints
+SLEW_REVISION ?= $(BUILD)
+SLEW_SDC      ?= $(SDC_FUNC)
+SLEW_SPEF     ?= $(SLEW_REVISION)/signoff/parasitics/slow_1p08V_125C.spef
+
+worst-slew:
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(SLEW_REVISION)/final.odb FLOW_CORNERS=slow FLOW_TREE_BUILT=1 \
+	    SDC_FUNC=$(SLEW_SDC) SLEW_SPEF=$(SLEW_SPEF) \
+	    SLEW_REPORT=$(SLEW_REVISION)/reports/worst_slew.rpt \
+	    $(call LAYOUT_CMD,flow/worst_slew.tcl,$(SLEW_REVISION)/logs/worst_slew.log) > /dev/null \
+	    || { tail -30 $(SLEW_REVISION)/logs/worst_slew.log; exit 1; }
+	@cat $(SLEW_REVISION)/reports/worst_slew.rpt
