@@ -220,8 +220,8 @@ each revision.
 
 The plan of release 1.1 was reviewed in the same way before the work began.
 Its findings are listed below. The sign-off runs of the release run that
-cover them are @@FIGURE: run id@@ at ``hts``, @@FIGURE: run id@@ at
-``hts_eco`` and @@FIGURE: run id@@ at ``hts_meco``.
+cover them are r21 at ``hts``, e8 at ``hts_eco`` and m5 at ``hts_meco``
+(release run of commit 8fa8f9d).
 
 =====  ==============================  ========  ==============================  ==========================
 ID     Failing case                    Severity  Fix                             Covered by

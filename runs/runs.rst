@@ -51,6 +51,19 @@ e4   ECO sign-off OPEN  +0.63 [3]  0.00      +0.046    --               0      1
 e5   ECO sign-off PASS  +0.60 [3]  0.00      +0.019    --               0      1,822,297    eco.rst
 r13  release, PASS      +0.60 [3]  0.00      +0.03     0 (1,194)        0      1,822,202    signoff_r13.rst
 e6   release, PASS      +0.60 [3]  0.00      +0.019    --               0      1,822,297    signoff_r13.rst
+s3   synthesis          +0.02 [1]  --        --        --               --     1,658,616    signoff_r21.rst
+r14  GDS, spares        +0.52      0.00      +0.07     --               0      --           signoff_r21.rst
+r15  detailed routing   --         --        --        --               353    --           signoff_r21.rst
+r16  GDS, spares        +0.63      0.00      +0.09     --               0      --           signoff_r21.rst
+r17  GDS, reserve       +0.48      0.00      +0.09     --               0      --           signoff_r21.rst
+r18  release, FAIL      +0.43 [3]  0.00      +0.004    --               0      --           signoff_r21.rst
+e7   release, PASS      --         --        --        --               0      --           signoff_r21.rst
+m4   release, PASS      +0.16 [3]  0.00      +0.012    --               0      --           meco.rst
+r19  GDS, slew margin   +0.54      0.00      +0.09     --               0      --           signoff_r21.rst
+r20  GDS, ties merged   +0.43      0.00      +0.09     --               0      --           signoff_r21.rst
+r21  release, PASS      +0.38 [3]  0.00      +0.054    --               0      1,805,555    signoff_r21.rst
+e8   release, PASS      +0.38 [3]  0.00      +0.034    --               0      1,805,580    signoff_r21.rst
+m5   release, PASS      +0.18 [3]  0.00      +0.029    --               0      1,805,580    signoff_r21.rst
 ===  =================  =========  ========  ========  ===============  =====  ===========  ===============================
 
 [2] Judged only by sign-off's electrical, slack and clocks checks.
@@ -95,3 +108,20 @@ e3, open only on the base's die-area goal. Their hold column is sign-off's worst
 hold slack of every mode and corner, given to three places because the ECO
 moves it by a few picoseconds. The ECO routes only the nets that it
 changed, so it has no overflow figure of its own.
+
+Release 1.1 adds the revision straps, the spare cells and the metal ECO
+``hts_meco``. Run s3 is the synthesis of the RTL with the straps (18,233
+cells). Runs r14 to r20 are the base with spares, each taken to GDS and
+through the production and metal ECO stages: r14 with the front group in
+the west band, r15 with Metal2 routing obstructions over every spare output
+(dropped), r16 with the front group by the upper cost bits, and r17 with
+the patch reserve of 2.2 ns. Run r18 is the whole sign-off run of the
+release attempt on commit 645a215, which failed on a scan-enable slew of
+1.58 ns against 1.5 ns and on the project's utilization check (65.3%), while
+its e7 and m4 passed (31 checks each). The build folder of that attempt was
+removed for the next one before the figures of e7 were copied, so its row
+gives the verdict alone; the figures of m4 are those of the partial sign-off
+run on the same layout (``meco.rst``). Runs r19 (slew repair with 10% in hand) and r20 (ties
+merged) mend those two. Runs r21, e8 and m5 are the release run of commit
+8fa8f9d. The metal ECO's own runs m1 to m5 are in ``meco.rst``. The slack
+columns of these rows are the flow's own unless marked [3].
