@@ -639,3 +639,55 @@ worst-slew:
 	    $(call LAYOUT_CMD,flow/worst_slew.tcl,$(SLEW_REVISION)/logs/worst_slew.log) > /dev/null \
 	    || { tail -30 $(SLEW_REVISION)/logs/worst_slew.log; exit 1; }
 	@cat $(SLEW_REVISION)/reports/worst_slew.rpt
+
+# ----------------------------------------------------------------------------
+# Clock gate enables
+# ----------------------------------------------------------------------------
+
+# Setup of every gate's enable at the slow corner and hold at the fast corner
+# with the production ECO's 60 ps, on a revision's sign-off extraction
+GATE_REVISION         ?= $(BUILD)
+GATE_SDC              ?= $(SDC_FUNC)
+GATE_HOLD_UNCERTAINTY ?= 0.06
+
+.PHONY: gate-enables test-gate-enables
+
+gate-enables:
+	@mkdir -p $(GATE_REVISION)/reports $(GATE_REVISION)/logs
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(GATE_REVISION)/final.odb FLOW_CORNERS=slow FLOW_TREE_BUILT=1 \
+	    SDC_FUNC=$(GATE_SDC) GATE_SPEF=$(GATE_REVISION)/signoff/parasitics/slow_1p08V_125C.spef GATE_CHECK=setup \
+	    GATE_REPORT=$(GATE_REVISION)/reports/gate_enables_setup.rpt \
+	    $(call LAYOUT_CMD,flow/gate_enables.tcl,$(GATE_REVISION)/logs/gate_enables_setup.log) > /dev/null \
+	    || { tail -5 $(GATE_REVISION)/logs/gate_enables_setup.log; exit 1; }
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(GATE_REVISION)/final.odb FLOW_CORNERS=fast FLOW_TREE_BUILT=1 \
+	    SDC_FUNC=$(GATE_SDC) GATE_SPEF=$(GATE_REVISION)/signoff/parasitics/fast_1p32V_m40C.spef GATE_CHECK=hold \
+	    GATE_HOLD_UNCERTAINTY=$(GATE_HOLD_UNCERTAINTY) GATE_REPORT=$(GATE_REVISION)/reports/gate_enables_hold.rpt \
+	    $(call LAYOUT_CMD,flow/gate_enables.tcl,$(GATE_REVISION)/logs/gate_enables_hold.log) > /dev/null \
+	    || { tail -5 $(GATE_REVISION)/logs/gate_enables_hold.log; exit 1; }
+	@head -3 $(GATE_REVISION)/reports/gate_enables_setup.rpt
+	@head -3 $(GATE_REVISION)/reports/gate_enables_hold.rpt
+
+# An uncertainty far beyond any clock's makes every enable miss hold.
+test-gate-enables:
+	$(call refuses,gate_enables,$(MAKE) gate-enables GATE_HOLD_UNCERTAINTY=3.0,misses hold by)
+
+# ----------------------------------------------------------------------------
+# Power estimate at placement
+# ----------------------------------------------------------------------------
+
+# Workload power of the clock-tree or global-route database at the typical
+# corner, with the activity of a routed run of the same RTL
+POWER_STAGE       ?= cts
+POWER_PARASITICS  ?= placement
+POWER_ACTIVITY    ?= $(BUILD)/signoff/activity/activity.tcl
+POWER_SPEF        ?= $(BUILD)/signoff/parasitics/typ_1p20V_25C.spef
+
+.PHONY: power-estimate
+
+power-estimate:
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(BUILD)/$(POWER_STAGE).odb FLOW_CORNERS=typ FLOW_TREE_BUILT=1 \
+	    POWER_PARASITICS=$(POWER_PARASITICS) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	    POWER_REPORT=$(REPORTS)/power_$(POWER_STAGE).rpt \
+	    $(call LAYOUT_CMD,flow/power_estimate.tcl,$(LOGS)/power_estimate.log) > /dev/null \
+	    || { tail -20 $(LOGS)/power_estimate.log; exit 1; }
+	@cat $(REPORTS)/power_$(POWER_STAGE).rpt
