@@ -13,16 +13,20 @@ module hts_sram_1p_256x48 (
 );
 
   logic memory_enable;
+  logic write_enable;
   logic read_enable;
 
-  // Disabled during scan shift
+  // Disabled during scan shift. The read and write enables follow the
+  // memory enable, because an idle macro with either one left high still
+  // draws power on every clock.
   assign memory_enable = enable & ~scan_en;
-  assign read_enable = ~write;
+  assign write_enable = memory_enable & write;
+  assign read_enable = memory_enable & ~write;
 
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (memory_enable),
-    .A_WEN       (write),
+    .A_WEN       (write_enable),
     .A_REN       (read_enable),
     .A_ADDR      (address),
     .A_DIN       (write_data),

@@ -20,7 +20,9 @@ module hts_sram_2p_256x32 (
   logic read_memory_enable;
   logic write_memory_enable;
 
-  // Disabled during scan shift
+  // Disabled during scan shift. The read and write enables follow the
+  // memory enables, because an idle macro with either one left high still
+  // draws power on every clock.
   assign read_memory_enable = read_enable & ~scan_en;
   assign write_memory_enable = write_enable & ~scan_en;
 
@@ -28,7 +30,7 @@ module hts_sram_2p_256x32 (
     .A_CLK       (clk),
     .A_MEN       (read_memory_enable),
     .A_WEN       (1'b0),
-    .A_REN       (1'b1),
+    .A_REN       (read_memory_enable),
     .A_ADDR      (read_address),
     .A_DIN       (32'd0),
     .A_DLY       (1'b1),
@@ -44,7 +46,7 @@ module hts_sram_2p_256x32 (
     .A_BIST_BM   (32'd0),
     .B_CLK       (clk),
     .B_MEN       (write_memory_enable),
-    .B_WEN       (1'b1),
+    .B_WEN       (write_memory_enable),
     .B_REN       (1'b0),
     .B_ADDR      (write_address),
     .B_DIN       (write_data),
