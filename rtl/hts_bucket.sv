@@ -21,7 +21,10 @@ module hts_bucket
 
   // E4 result, written through port B at E5
   output logic [31:0] result,
-  output logic        eligible
+  output logic        eligible,
+
+  // E4 refill whose result equals its base, so its write can be dropped
+  output logic        unchanged
 );
 
   logic [3:0]  select;
@@ -31,6 +34,7 @@ module hts_bucket
   logic [31:0] result_e6;
   logic [31:0] base;
   logic [32:0] update;
+  logic        refill_same;
 
   // ==========================================================================
   // Same-row loop
@@ -48,6 +52,11 @@ module hts_bucket
 
   assign update = bucket_update(op, base, operand, rate, limit);
 
+  // Decided from the saturation beside the adder, never from the read data,
+  // which holds unknown values until the initialization pass has written
+  // the row.
+  assign refill_same = (op == BUCKET_REFILL) & refill_unchanged(base, rate, limit);
+
   // ==========================================================================
   // Registers
   // ==========================================================================
@@ -57,6 +66,7 @@ module hts_bucket
     read_data <= sram_data;
     result <= update[31:0];
     eligible <= update[32];
+    unchanged <= refill_same;
     result_e5 <= result;
     result_e6 <= result_e5;
   end

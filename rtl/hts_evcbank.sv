@@ -212,6 +212,12 @@ module hts_evcbank
 
   logic [31:0] credit_pin;
   logic [31:0] credit_result;
+  logic        credit_unchanged;
+  logic        credit_write;
+
+  // A refill that leaves its row as it was is not written. Its result is
+  // still forwarded, and it equals the stored value.
+  assign credit_write = valid_e4 & ~credit_unchanged;
 
   hts_sram_2p_256x32 u_credit (
     .clk           (clk),
@@ -219,7 +225,7 @@ module hts_evcbank
     .read_enable   (valid_e1),
     .read_address  (row_e1),
     .read_data     (credit_pin),
-    .write_enable  (valid_e4),
+    .write_enable  (credit_write),
     .write_address (row_e4),
     .write_data    (credit_result)
   );
@@ -234,7 +240,8 @@ module hts_evcbank
     .match     (match_e2),
     .sram_data (credit_pin),
     .result    (credit_result),
-    .eligible  (eligible)
+    .eligible  (eligible),
+    .unchanged (credit_unchanged)
   );
 
   // ==========================================================================

@@ -62,9 +62,34 @@ package hts_pkg;
   // Credit update
   // ==========================================================================
 
+  // A refill saturates at the limit when base > limit - rate, which runs
+  // beside the adder.
+  function automatic logic refill_over(
+    input logic [31:0] base,
+    input logic [23:0] rate,
+    input logic [31:0] limit
+  );
+    logic signed [32:0] headroom;
+
+    headroom = $signed({1'b0, limit}) - $signed({9'd0, rate});
+    return $signed({base[31], base}) > headroom;
+  endfunction
+
+  // A refill returns its base exactly when the rate is zero below the
+  // limit, or when the base already sits at the limit.
+  function automatic logic refill_unchanged(
+    input logic [31:0] base,
+    input logic [23:0] rate,
+    input logic [31:0] limit
+  );
+    logic over;
+
+    over = refill_over(base, rate, limit);
+    return (~over & (rate == 24'd0)) | (over & (base == limit));
+  endfunction
+
   // Returns the eligibility in bit 32 and the new credit in bits 31:0. Sums
-  // are formed in 33 bits, so neither saturation can wrap. The refill limit
-  // is tested as base > limit - rate, which runs beside the adder.
+  // are formed in 33 bits, so neither saturation can wrap.
   function automatic logic [32:0] bucket_update(
     input bucket_op_t  op,
     input logic [31:0] base,
@@ -75,7 +100,6 @@ package hts_pkg;
     logic signed [32:0] wide_base;
     logic signed [32:0] addend;
     logic signed [32:0] sum;
-    logic signed [32:0] headroom;
     logic               floor;
     logic               over;
     logic               sum_positive;
@@ -83,7 +107,6 @@ package hts_pkg;
     logic               eligible;
 
     wide_base = $signed({base[31], base});
-    headroom = $signed({1'b0, limit}) - $signed({9'd0, rate});
     if (op == BUCKET_CHARGE) begin
       addend = -$signed({14'd0, operand[AMOUNT_WIDTH-1:0]});
     end else begin
@@ -92,7 +115,7 @@ package hts_pkg;
     sum = wide_base + addend;
 
     floor = sum[32] & ~sum[31];
-    over = wide_base > headroom;
+    over = refill_over(base, rate, limit);
     sum_positive = ~sum[32] & (sum[31:0] != 32'd0);
 
     case (op)

@@ -239,9 +239,18 @@ module hts_qbank
   logic [31:0] committed_pin;
   logic [31:0] committed_result;
   logic        committed_eligible;
+  logic        committed_unchanged;
+  logic        committed_write;
   logic [31:0] peak_pin;
   logic [31:0] peak_result;
   logic        peak_eligible;
+  logic        peak_unchanged;
+  logic        peak_write;
+
+  // A refill that leaves its row as it was is not written. Its result is
+  // still forwarded, and it equals the stored value.
+  assign committed_write = valid_e4 & ~committed_unchanged;
+  assign peak_write = valid_e4 & ~peak_unchanged;
 
   hts_sram_2p_256x32 u_committed_credit (
     .clk           (clk),
@@ -249,7 +258,7 @@ module hts_qbank
     .read_enable   (valid_e1),
     .read_address  (row_e1),
     .read_data     (committed_pin),
-    .write_enable  (valid_e4),
+    .write_enable  (committed_write),
     .write_address (row_e4),
     .write_data    (committed_result)
   );
@@ -260,7 +269,7 @@ module hts_qbank
     .read_enable   (valid_e1),
     .read_address  (row_e1),
     .read_data     (peak_pin),
-    .write_enable  (valid_e4),
+    .write_enable  (peak_write),
     .write_address (row_e4),
     .write_data    (peak_result)
   );
@@ -275,7 +284,8 @@ module hts_qbank
     .match     (match_e2),
     .sram_data (committed_pin),
     .result    (committed_result),
-    .eligible  (committed_eligible)
+    .eligible  (committed_eligible),
+    .unchanged (committed_unchanged)
   );
 
   hts_bucket u_peak (
@@ -287,7 +297,8 @@ module hts_qbank
     .match     (match_e2),
     .sram_data (peak_pin),
     .result    (peak_result),
-    .eligible  (peak_eligible)
+    .eligible  (peak_eligible),
+    .unchanged (peak_unchanged)
   );
 
   assign eligible = committed_eligible & peak_eligible;
