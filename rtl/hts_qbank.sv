@@ -62,7 +62,7 @@ module hts_qbank
   end
 
   // ==========================================================================
-  // Valid bits and clock gate
+  // Valid bits
   // ==========================================================================
 
   logic valid_e1;
@@ -70,8 +70,6 @@ module hts_qbank
   logic valid_e3;
   logic valid_e4;
   logic valid_e5;
-  logic bank_enable;
-  logic bank_clk;
 
   always_ff @(posedge clk or negedge rst_n_sync) begin
     if (!rst_n_sync) begin
@@ -89,15 +87,74 @@ module hts_qbank
     end
   end
 
-  // Every datapath register below loads on each gated edge, and the valid
-  // bits decide what is used.
-  assign bank_enable = in_valid | valid_e1 | valid_e2 | valid_e3 | valid_e4 | valid_e5;
+  // ==========================================================================
+  // Stage clock gates
+  // ==========================================================================
 
-  hts_clock_gate u_clock_gate (
+  // Each stage's registers load only when an operation enters the stage.
+  // Stage E1 takes the shared operation bus and so loads under its own
+  // enable. Every later stage copies the stage before it, which has not
+  // loaded since the last copy while the gate is closed.
+  logic e1_enable;
+  logic e2_enable;
+  logic e3_enable;
+  logic e4_enable;
+  logic e5_enable;
+  logic e6_enable;
+  logic e1_clk;
+  logic e2_clk;
+  logic e3_clk;
+  logic e4_clk;
+  logic e5_clk;
+  logic e6_clk;
+
+  assign e1_enable = in_valid;
+  assign e2_enable = valid_e1;
+  assign e3_enable = valid_e2;
+  assign e4_enable = valid_e3;
+  assign e5_enable = valid_e4;
+  assign e6_enable = valid_e5;
+
+  hts_clock_gate u_clock_gate_e1 (
     .clk         (clk),
-    .enable      (bank_enable),
+    .enable      (e1_enable),
     .test_enable (scan_en),
-    .gated_clk   (bank_clk)
+    .gated_clk   (e1_clk)
+  );
+
+  hts_clock_gate u_clock_gate_e2 (
+    .clk         (clk),
+    .enable      (e2_enable),
+    .test_enable (scan_en),
+    .gated_clk   (e2_clk)
+  );
+
+  hts_clock_gate u_clock_gate_e3 (
+    .clk         (clk),
+    .enable      (e3_enable),
+    .test_enable (scan_en),
+    .gated_clk   (e3_clk)
+  );
+
+  hts_clock_gate u_clock_gate_e4 (
+    .clk         (clk),
+    .enable      (e4_enable),
+    .test_enable (scan_en),
+    .gated_clk   (e4_clk)
+  );
+
+  hts_clock_gate u_clock_gate_e5 (
+    .clk         (clk),
+    .enable      (e5_enable),
+    .test_enable (scan_en),
+    .gated_clk   (e5_clk)
+  );
+
+  hts_clock_gate u_clock_gate_e6 (
+    .clk         (clk),
+    .enable      (e6_enable),
+    .test_enable (scan_en),
+    .gated_clk   (e6_clk)
   );
 
   // ==========================================================================
@@ -146,17 +203,23 @@ module hts_qbank
   logic [31:0] operand_e2;
   logic [31:0] operand_e3;
 
-  always_ff @(posedge bank_clk) begin
-    kind_e1 <= in_kind;
-    write_e1 <= op_write;
-    table_e1 <= op_table[1:0];
-    row_e1 <= op_queue[7:0];
-    operand_e1 <= op_operand;
+  always_ff @(posedge e1_clk) begin
+    if (in_valid) begin
+      kind_e1 <= in_kind;
+      write_e1 <= op_write;
+      table_e1 <= op_table[1:0];
+      row_e1 <= op_queue[7:0];
+      operand_e1 <= op_operand;
+    end
+  end
+
+  always_ff @(posedge e2_clk) begin
     kind_e2 <= kind_e1;
     write_e2 <= write_e1;
     table_e2 <= table_e1;
     row_e2 <= row_e1;
     operand_e2 <= operand_e1;
+    params_e2 <= params_pin;
   end
 
   // Bucket operations, decoded ahead of the loop
@@ -216,7 +279,7 @@ module hts_qbank
   assign match_e2[1] = valid_e4 & (row_e4 == row_e2);
   assign match_e2[2] = valid_e5 & (row_e5 == row_e2);
 
-  always_ff @(posedge bank_clk) begin
+  always_ff @(posedge e3_clk) begin
     committed_op_e3 <= committed_op_e2;
     peak_op_e3 <= peak_op_e2;
     read_committed_e3 <= read_committed_e2;
@@ -224,11 +287,16 @@ module hts_qbank
     read_params_e3 <= read_params_e2;
     row_e3 <= row_e2;
     operand_e3 <= operand_e2;
-    params_e2 <= params_pin;
     params_e3 <= params_e2;
+  end
+
+  always_ff @(posedge e4_clk) begin
     read_committed_e4 <= read_committed_e3;
     read_peak_e4 <= read_peak_e3;
     row_e4 <= row_e3;
+  end
+
+  always_ff @(posedge e5_clk) begin
     row_e5 <= row_e4;
   end
 
@@ -276,7 +344,13 @@ module hts_qbank
 
   // Queue rate and burst are 16 bits, the burst in units of 256 credits
   hts_bucket u_committed (
-    .clk       (bank_clk),
+    .clk       (clk),
+    .e3_clk    (e3_clk),
+    .e4_clk    (e4_clk),
+    .e5_clk    (e5_clk),
+    .e6_clk    (e6_clk),
+    .valid_e2  (valid_e2),
+    .valid_e3  (valid_e3),
     .op        (committed_op_e3),
     .operand   (operand_e3),
     .rate      ({8'd0, params_e3[15:0]}),
@@ -289,7 +363,13 @@ module hts_qbank
   );
 
   hts_bucket u_peak (
-    .clk       (bank_clk),
+    .clk       (clk),
+    .e3_clk    (e3_clk),
+    .e4_clk    (e4_clk),
+    .e5_clk    (e5_clk),
+    .e6_clk    (e6_clk),
+    .valid_e2  (valid_e2),
+    .valid_e3  (valid_e3),
     .op        (peak_op_e3),
     .operand   (operand_e3),
     .rate      ({8'd0, params_e3[47:32]}),
