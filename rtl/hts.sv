@@ -209,6 +209,7 @@ module hts #(
   ) u_front (
     .clk          (clk),
     .rst_n_sync   (rst_n_sync),
+    .scan_en      (scan_en),
     .chg_valid    (chg_valid),
     .chg_queue    (chg_queue),
     .chg_evc      (chg_evc),

@@ -10,6 +10,7 @@ module hts_front
 ) (
   input  logic        clk,
   input  logic        rst_n_sync,
+  input  logic        scan_en,
 
   // Scheduler link
   input  logic        chg_valid,
@@ -92,17 +93,46 @@ module hts_front
     end
   end
 
-  // Loaded on every edge, so the link inputs reach their flops without a
-  // mux. The valid bits above qualify them.
-  always_ff @(posedge clk) begin
-    link_queue <= chg_queue;
-    link_evc <= chg_evc;
-    link_port <= chg_port;
-    link_len <= chg_len;
-    config_write <= cfg_write;
-    config_table <= cfg_table;
-    config_row <= cfg_row;
-    config_wdata <= cfg_wdata;
+  // The link fields load at acceptance and the access fields when the
+  // slot takes the access, each behind a clock gate of its own.
+  logic link_enable;
+  logic link_clk;
+  logic config_enable;
+  logic config_clk;
+
+  assign link_enable = chg_valid & chg_ready;
+  assign config_enable = cfg_req & cfg_take;
+
+  hts_clock_gate u_clock_gate_link (
+    .clk         (clk),
+    .enable      (link_enable),
+    .test_enable (scan_en),
+    .gated_clk   (link_clk)
+  );
+
+  hts_clock_gate u_clock_gate_config (
+    .clk         (clk),
+    .enable      (config_enable),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge link_clk) begin
+    if (link_enable) begin
+      link_queue <= chg_queue;
+      link_evc <= chg_evc;
+      link_port <= chg_port;
+      link_len <= chg_len;
+    end
+  end
+
+  always_ff @(posedge config_clk) begin
+    if (config_enable) begin
+      config_write <= cfg_write;
+      config_table <= cfg_table;
+      config_row <= cfg_row;
+      config_wdata <= cfg_wdata;
+    end
   end
 
   // ==========================================================================
@@ -111,10 +141,25 @@ module hts_front
 
   // Written at E1 of the access, so the next accepted charge already adds
   // the new value. The initialization pass clears them with the tables.
+  // The access comes in a slot with chg_ready low, so the gate opens on the
+  // write itself and never on acceptance.
   logic [7:0] overheads [16];
+  logic       overhead_write;
+  logic       overhead_enable;
+  logic       overhead_clk;
 
-  always_ff @(posedge clk) begin
-    if (config_valid && config_write && config_table == TABLE_PORT_OVERHEAD) begin
+  assign overhead_write = config_valid & config_write & (config_table == TABLE_PORT_OVERHEAD);
+  assign overhead_enable = overhead_write | ~init_done;
+
+  hts_clock_gate u_clock_gate_overhead (
+    .clk         (clk),
+    .enable      (overhead_enable),
+    .test_enable (scan_en),
+    .gated_clk   (overhead_clk)
+  );
+
+  always_ff @(posedge overhead_clk) begin
+    if (overhead_write) begin
       overheads[config_row[3:0]] <= config_wdata[7:0];
     end else if (!init_done) begin
       overheads[sweep_row[3:0]] <= 8'd0;
