@@ -64,15 +64,13 @@ module hts_ports
   assign in_operand = take_overhead ? {24'd0, op_overhead} : op_operand;
 
   // ==========================================================================
-  // Control and clock gate
+  // Control
   // ==========================================================================
 
   logic valid_e1;
   logic read_e1;
   logic read_e2;
   logic read_e3;
-  logic port_enable;
-  logic port_clk;
 
   always_ff @(posedge clk or negedge rst_n_sync) begin
     if (!rst_n_sync) begin
@@ -86,15 +84,6 @@ module hts_ports
     end
   end
 
-  assign port_enable = in_valid | valid_e1;
-
-  hts_clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (port_enable),
-    .test_enable (scan_en),
-    .gated_clk   (port_clk)
-  );
-
   // ==========================================================================
   // Operation register E1
   // ==========================================================================
@@ -104,14 +93,27 @@ module hts_ports
   logic [1:0]  table_e1;
   logic [3:0]  port_e1;
   logic [31:0] operand_e1;
+  logic        e1_enable;
+  logic        e1_clk;
 
-  always_ff @(posedge port_clk) begin
-    op_e1 <= in_op;
-    params_write_e1 <= in_params_write;
-    read_e1 <= in_read;
-    table_e1 <= op_table[1:0];
-    port_e1 <= op_port;
-    operand_e1 <= in_operand;
+  assign e1_enable = in_valid;
+
+  hts_clock_gate u_clock_gate_e1 (
+    .clk         (clk),
+    .enable      (e1_enable),
+    .test_enable (scan_en),
+    .gated_clk   (e1_clk)
+  );
+
+  always_ff @(posedge e1_clk) begin
+    if (in_valid) begin
+      op_e1 <= in_op;
+      params_write_e1 <= in_params_write;
+      read_e1 <= in_read;
+      table_e1 <= op_table[1:0];
+      port_e1 <= op_port;
+      operand_e1 <= in_operand;
+    end
   end
 
   // ==========================================================================
@@ -125,7 +127,6 @@ module hts_ports
   logic [31:0] credit;
   logic [31:0] port_params;
   logic [32:0] update;
-  logic [31:0] readback;
 
   assign credit = credits[port_e1];
   assign port_params = params[port_e1];
@@ -133,14 +134,68 @@ module hts_ports
   // Port rate is 16 bits, the burst 16 bits in units of 256 credits
   assign update = bucket_update(op_e1, credit, operand_e1, {8'd0, port_params[15:0]}, {8'd0, port_params[31:16], 8'd0});
 
-  always_ff @(posedge port_clk) begin
-    if (valid_e1) begin
-      credits[port_e1] <= update[31:0];
+  // Each port's credit and parameters have clock gates of their own, open
+  // only in the cycles in which that port's registers load.
+  for (genvar port = 0; port < 16; port++) begin : g_port
+    logic        credit_enable;
+    logic        credit_clk;
+    logic        params_enable;
+    logic        params_clk;
+    logic [31:0] credit_value;
+    logic [31:0] params_value;
+
+    assign credit_enable = valid_e1 & (port_e1 == 4'(port));
+    assign params_enable = valid_e1 & params_write_e1 & (port_e1 == 4'(port));
+
+    hts_clock_gate u_clock_gate_credit (
+      .clk         (clk),
+      .enable      (credit_enable),
+      .test_enable (scan_en),
+      .gated_clk   (credit_clk)
+    );
+
+    hts_clock_gate u_clock_gate_params (
+      .clk         (clk),
+      .enable      (params_enable),
+      .test_enable (scan_en),
+      .gated_clk   (params_clk)
+    );
+
+    always_ff @(posedge credit_clk) begin
+      if (credit_enable) begin
+        credit_value <= update[31:0];
+      end
     end
-    if (valid_e1 && params_write_e1) begin
-      params[port_e1] <= (op_e1 == BUCKET_CLEAR) ? 32'd0 : operand_e1;
+
+    always_ff @(posedge params_clk) begin
+      if (params_enable) begin
+        params_value <= (op_e1 == BUCKET_CLEAR) ? 32'd0 : operand_e1;
+      end
     end
-    if (valid_e1 && read_e1) begin
+
+    assign credits[port] = credit_value;
+    assign params[port] = params_value;
+  end
+
+  // ==========================================================================
+  // Table read-back E2
+  // ==========================================================================
+
+  logic [31:0] readback;
+  logic        readback_enable;
+  logic        readback_clk;
+
+  assign readback_enable = valid_e1 & read_e1;
+
+  hts_clock_gate u_clock_gate_readback (
+    .clk         (clk),
+    .enable      (readback_enable),
+    .test_enable (scan_en),
+    .gated_clk   (readback_clk)
+  );
+
+  always_ff @(posedge readback_clk) begin
+    if (readback_enable) begin
       case (table_e1)
         TABLE_PORT_CREDIT[1:0]: begin
           readback <= credit;
