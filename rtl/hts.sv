@@ -320,6 +320,7 @@ module hts #(
   ) u_status (
     .clk              (clk),
     .rst_n_sync       (rst_n_sync),
+    .scan_en          (scan_en),
     .op_charge        (op_charge),
     .op_refill        (op_refill),
     .op_cfg           (op_cfg),

@@ -7,6 +7,7 @@ module hts_status #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n_sync,
+  input  logic                       scan_en,
 
   // Operation in E0
   input  logic                       op_charge,
@@ -75,17 +76,75 @@ module hts_status #(
     end
   end
 
+  // Each stage loads only when a word enters it. Stage E1 takes the
+  // operation bus under its own enable, and every later stage copies the
+  // stage before it.
+  logic in_valid;
+  logic e1_enable;
+  logic e2_enable;
+  logic e3_enable;
+  logic e4_enable;
+  logic e1_clk;
+  logic e2_clk;
+  logic e3_clk;
+  logic e4_clk;
+
+  assign in_valid = op_charge | op_refill;
+  assign e1_enable = in_valid;
+  assign e2_enable = valid_e1;
+  assign e3_enable = valid_e2;
+  assign e4_enable = valid_e3;
+
+  hts_clock_gate u_clock_gate_e1 (
+    .clk         (clk),
+    .enable      (e1_enable),
+    .test_enable (scan_en),
+    .gated_clk   (e1_clk)
+  );
+
+  hts_clock_gate u_clock_gate_e2 (
+    .clk         (clk),
+    .enable      (e2_enable),
+    .test_enable (scan_en),
+    .gated_clk   (e2_clk)
+  );
+
+  hts_clock_gate u_clock_gate_e3 (
+    .clk         (clk),
+    .enable      (e3_enable),
+    .test_enable (scan_en),
+    .gated_clk   (e3_clk)
+  );
+
+  hts_clock_gate u_clock_gate_e4 (
+    .clk         (clk),
+    .enable      (e4_enable),
+    .test_enable (scan_en),
+    .gated_clk   (e4_clk)
+  );
+
   // For a refill the queue field carries the row.
-  always_ff @(posedge clk) begin
-    sweep_e1 <= op_refill;
-    queue_e1 <= op_queue;
-    evc_e1 <= op_evc;
+  always_ff @(posedge e1_clk) begin
+    if (in_valid) begin
+      sweep_e1 <= op_refill;
+      queue_e1 <= op_queue;
+      evc_e1 <= op_evc;
+    end
+  end
+
+  always_ff @(posedge e2_clk) begin
     sweep_e2 <= sweep_e1;
     queue_e2 <= queue_e1;
     evc_e2 <= evc_e1;
+  end
+
+  always_ff @(posedge e3_clk) begin
     sweep_e3 <= sweep_e2;
     queue_e3 <= queue_e2;
     evc_e3 <= evc_e2;
+  end
+
+  always_ff @(posedge e4_clk) begin
     sweep_e4 <= sweep_e3;
     queue_e4 <= queue_e3;
     evc_e4 <= evc_e3;
@@ -109,10 +168,27 @@ module hts_status #(
     bank_eligible[NUM_BANKS-1:0] = queue_eligible;
   end
 
-  always_ff @(posedge clk) begin
+  logic e5_enable;
+  logic e5_clk;
+
+  assign e5_enable = valid_e4;
+
+  hts_clock_gate u_clock_gate_e5 (
+    .clk         (clk),
+    .enable      (e5_enable),
+    .test_enable (scan_en),
+    .gated_clk   (e5_clk)
+  );
+
+  always_ff @(posedge e5_clk) begin
     sweep_e5 <= sweep_e4;
     queue_e5 <= queue_e4;
     evc_e5 <= evc_e4;
+  end
+
+  // The eligibility bits come from registers that load on other units'
+  // enables, so they stay on the free-running clock.
+  always_ff @(posedge clk) begin
     queue_eligible_e5 <= bank_eligible;
     evc_eligible_e5 <= evc_eligible;
     port_eligible_e5 <= port_eligible;
@@ -129,20 +205,38 @@ module hts_status #(
   assign sweep_word = {1'b1, 5'd0, queue_e5[7:0], queue_eligible_e5, evc_eligible_e5, queue_e5[3:0], port_eligible_e5};
 
   // The word is forced to zero between words, so the output never carries
-  // the unused contents of the merge register.
+  // the unused contents of the merge register. It is zero whenever
+  // sts_valid is low, so its gate needs to open only for a word and for the
+  // cycle that clears it.
+  logic word_enable;
+  logic word_clk;
+
+  assign word_enable = valid_e5 | sts_valid;
+
+  hts_clock_gate u_clock_gate_word (
+    .clk         (clk),
+    .enable      (word_enable),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n_sync) begin
     if (!rst_n_sync) begin
       sts_valid <= 1'b0;
-      sts_word <= 24'd0;
     end else begin
       sts_valid <= valid_e5;
-      if (!valid_e5) begin
-        sts_word <= 24'd0;
-      end else if (sweep_e5) begin
-        sts_word <= sweep_word;
-      end else begin
-        sts_word <= charge_word;
-      end
+    end
+  end
+
+  always_ff @(posedge word_clk or negedge rst_n_sync) begin
+    if (!rst_n_sync) begin
+      sts_word <= 24'd0;
+    end else if (!valid_e5) begin
+      sts_word <= 24'd0;
+    end else if (sweep_e5) begin
+      sts_word <= sweep_word;
+    end else begin
+      sts_word <= charge_word;
     end
   end
 
@@ -185,8 +279,20 @@ module hts_status #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (config_e3 || read_valid) begin
+  logic rdata_enable;
+  logic rdata_clk;
+
+  assign rdata_enable = config_e3 | read_valid;
+
+  hts_clock_gate u_clock_gate_rdata (
+    .clk         (clk),
+    .enable      (rdata_enable),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    if (rdata_enable) begin
       cfg_rdata <= read_data;
     end
   end
