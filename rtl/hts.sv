@@ -96,6 +96,7 @@ module hts #(
   ) u_ahb (
     .hclk       (hclk),
     .hresetn    (hresetn),
+    .scan_en    (scan_en),
     .hsel       (hsel),
     .haddr      (haddr),
     .htrans     (htrans),
@@ -124,6 +125,7 @@ module hts #(
     .hresetn    (hresetn),
     .clk        (clk),
     .rst_n_sync (rst_n_sync),
+    .scan_en    (scan_en),
     .cmd_start  (cmd_start),
     .cmd_write  (cmd_write),
     .cmd_table  (cmd_table),
@@ -144,6 +146,7 @@ module hts #(
   hts_cfg u_cfg (
     .clk        (clk),
     .rst_n_sync (rst_n_sync),
+    .scan_en    (scan_en),
     .xfer_req   (xfer_req),
     .xfer_write (xfer_write),
     .xfer_table (xfer_table),

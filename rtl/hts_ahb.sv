@@ -8,6 +8,7 @@ module hts_ahb #(
 ) (
   input  logic        hclk,
   input  logic        hresetn,
+  input  logic        scan_en,
 
   // AHB-Lite slave
   input  logic        hsel,
@@ -141,7 +142,19 @@ module hts_ahb #(
     endcase
   end
 
-  always_ff @(posedge hclk or negedge hresetn) begin
+  logic hrdata_enable;
+  logic hrdata_clk;
+
+  assign hrdata_enable = read_accept;
+
+  hts_clock_gate u_clock_gate_hrdata (
+    .clk         (hclk),
+    .enable      (hrdata_enable),
+    .test_enable (scan_en),
+    .gated_clk   (hrdata_clk)
+  );
+
+  always_ff @(posedge hrdata_clk or negedge hresetn) begin
     if (!hresetn) begin
       hrdata <= 32'd0;
     end else if (read_accept) begin
@@ -192,19 +205,64 @@ module hts_ahb #(
     end
   end
 
-  // Register writes
-  always_ff @(posedge hclk or negedge hresetn) begin
+  // Register writes, each register behind a gate that opens on its own
+  // write
+  logic command_enable;
+  logic wdata_lo_enable;
+  logic wdata_hi_enable;
+  logic command_clk;
+  logic wdata_lo_clk;
+  logic wdata_hi_clk;
+
+  assign command_enable = write_pending & (write_index == INDEX_CMD);
+  assign wdata_lo_enable = write_pending & (write_index == INDEX_WDATA_LO);
+  assign wdata_hi_enable = write_pending & (write_index == INDEX_WDATA_HI);
+
+  hts_clock_gate u_clock_gate_command (
+    .clk         (hclk),
+    .enable      (command_enable),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  hts_clock_gate u_clock_gate_wdata_lo (
+    .clk         (hclk),
+    .enable      (wdata_lo_enable),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_lo_clk)
+  );
+
+  hts_clock_gate u_clock_gate_wdata_hi (
+    .clk         (hclk),
+    .enable      (wdata_hi_enable),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_hi_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge hresetn) begin
     if (!hresetn) begin
       command_write <= 1'b0;
       command_table <= 3'd0;
       command_row <= 10'd0;
-      wdata_lo <= 32'd0;
-      wdata_hi <= 32'd0;
     end else begin
       command_write <= command_write_next;
       command_table <= command_table_next;
       command_row <= command_row_next;
+    end
+  end
+
+  always_ff @(posedge wdata_lo_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      wdata_lo <= 32'd0;
+    end else begin
       wdata_lo <= wdata_lo_next;
+    end
+  end
+
+  always_ff @(posedge wdata_hi_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      wdata_hi <= 32'd0;
+    end else begin
       wdata_hi <= wdata_hi_next;
     end
   end
@@ -217,11 +275,23 @@ module hts_ahb #(
   assign cmd_wdata = {wdata_hi, wdata_lo};
 
   // Read data capture
-  always_ff @(posedge hclk or negedge hresetn) begin
+  logic rdata_enable;
+  logic rdata_clk;
+
+  assign rdata_enable = cmd_done & ~command_write;
+
+  hts_clock_gate u_clock_gate_rdata (
+    .clk         (hclk),
+    .enable      (rdata_enable),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge hresetn) begin
     if (!hresetn) begin
       rdata_lo <= 32'd0;
       rdata_hi <= 32'd0;
-    end else if (cmd_done & ~command_write) begin
+    end else if (rdata_enable) begin
       rdata_lo <= xfer_rdata[31:0];
       rdata_hi <= xfer_rdata[63:32];
     end

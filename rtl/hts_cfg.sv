@@ -5,6 +5,7 @@
 module hts_cfg (
   input  logic        clk,
   input  logic        rst_n_sync,
+  input  logic        scan_en,
 
   // Crossing
   input  logic        xfer_req,
@@ -65,7 +66,19 @@ module hts_cfg (
   // Access fields
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n_sync) begin
+  logic access_enable;
+  logic access_clk;
+
+  assign access_enable = start;
+
+  hts_clock_gate u_clock_gate_access (
+    .clk         (clk),
+    .enable      (access_enable),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n_sync) begin
     if (!rst_n_sync) begin
       cfg_write <= 1'b0;
       cfg_table <= 3'd0;
@@ -81,8 +94,20 @@ module hts_cfg (
 
   // Read data is held through a core reset, because the fabric may be
   // capturing it when the reset arrives.
-  always_ff @(posedge clk) begin
-    if (finish & ~cfg_write) begin
+  logic rdata_enable;
+  logic rdata_clk;
+
+  assign rdata_enable = finish & ~cfg_write;
+
+  hts_clock_gate u_clock_gate_rdata (
+    .clk         (clk),
+    .enable      (rdata_enable),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    if (rdata_enable) begin
       xfer_rdata <= cfg_rdata;
     end
   end

@@ -7,6 +7,7 @@ module hts_cfg_cdc (
   input  logic        hresetn,
   input  logic        clk,
   input  logic        rst_n_sync,
+  input  logic        scan_en,
 
   // Fabric side
   input  logic        cmd_start,
@@ -63,7 +64,19 @@ module hts_cfg_cdc (
 
   // The copy has no reset, so that a fabric reset while the core samples it
   // cannot mix old and cleared fields into one access.
-  always_ff @(posedge hclk) begin
+  logic access_enable;
+  logic access_clk;
+
+  assign access_enable = cmd_start;
+
+  hts_clock_gate u_clock_gate_access (
+    .clk         (hclk),
+    .enable      (access_enable),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (cmd_start) begin
       xfer_write <= cmd_write;
       xfer_table <= cmd_table;
