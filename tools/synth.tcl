@@ -49,7 +49,7 @@ read_rtl -top hts {*}$defines {*}$sources
 read_sdc -read_dir $::env(SIGNOFF_DIR) $::env(SDC_FUNC)
 
 # The clock gates are instantiated cells, and an idle one must stay.
-set_dont_touch [get_cells -hierarchical *u_clock_gate.u_cell]
+set_dont_touch [get_cells -hierarchical *u_clock_gate*.u_cell]
 
 # The revision straps keep their buffer and both tie cells, so that a later
 # stepping can set each bit in metal.
