@@ -63,6 +63,53 @@ names  = ["hburst", "hprot", "htrans[0]"]
 reason = "a register slave answers every burst type and protection level alike, and treats SEQ as NONSEQ and BUSY as IDLE"
 
 # -----------------------------------------------------------------------------
+# Coverage
+# -----------------------------------------------------------------------------
+
+# Registers behind a clock gate whose enable is their own load condition
+# never see a clock edge with that condition false outside scan shift, so
+# the arm that keeps their value is not reached by the bench.
+[[coverage.exclude]]
+module = "hts_qbank"
+text   = ["if (in_valid) begin"]
+reason = "the clock gate of these registers opens exactly when this condition holds, so the arm that keeps their value runs only in scan shift"
+
+[[coverage.exclude]]
+module = "hts_evcbank"
+text   = ["if (in_valid) begin"]
+reason = "the clock gate of these registers opens exactly when this condition holds, so the arm that keeps their value runs only in scan shift"
+
+[[coverage.exclude]]
+module = "hts_ports"
+text   = ["if (in_valid) begin", "if (credit_enable) begin", "if (params_enable) begin", "if (readback_enable) begin"]
+reason = "the clock gate of these registers opens exactly when this condition holds, so the arm that keeps their value runs only in scan shift"
+
+[[coverage.exclude]]
+module = "hts_front"
+text   = ["if (link_enable) begin", "if (config_enable) begin", "end else if (!init_done) begin"]
+reason = "the clock gate of these registers opens exactly when this condition holds, so the arm that keeps their value runs only in scan shift"
+
+[[coverage.exclude]]
+module = "hts_status"
+text   = ["if (in_valid) begin", "if (rdata_enable) begin"]
+reason = "the clock gate of these registers opens exactly when this condition holds, so the arm that keeps their value runs only in scan shift"
+
+[[coverage.exclude]]
+module = "hts_cfg"
+text   = ["end else if (start) begin", "if (rdata_enable) begin"]
+reason = "the clock gate of these registers opens exactly when this condition holds, so the arm that keeps their value runs only in scan shift"
+
+[[coverage.exclude]]
+module = "hts_cfg_cdc"
+text   = ["if (cmd_start) begin"]
+reason = "the clock gate of these registers opens exactly when this condition holds, so the arm that keeps their value runs only in scan shift"
+
+[[coverage.exclude]]
+module = "hts_ahb"
+text   = ["end else if (read_accept) begin", "end else if (rdata_enable) begin"]
+reason = "the clock gate of these registers opens exactly when this condition holds, so the arm that keeps their value runs only in scan shift"
+
+# -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
 
