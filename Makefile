@@ -597,6 +597,7 @@ include eco/eco.mk
 
 include meco/meco.mk
 include meco/checks.mk
+include formal/formal.mk
 
 # Slack at the slow corner of the paths through the nets that the revision 3
 # patch taps, on the sign-off extraction of the base that the production
