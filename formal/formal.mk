@@ -1,12 +1,16 @@
 # ============================================================================
-# formal.mk  Proofs of the clock gating
+# formal.mk  Proofs of the clock gating and of dropped credit writes
 # ============================================================================
 
 FORMAL := build/formal
 
-PROOFS := qbank evcbank
+# Gating proofs have a file each; the dropped-write proof is one file with a
+# task for each bank.
+GATING_PROOFS := qbank evcbank
+DROP_PROOFS   := drop_qbank drop_evcbank
+PROOFS        := $(GATING_PROOFS) $(DROP_PROOFS)
 
-PROOF_FILE = $(1).sby
+PROOF_FILE = $(if $(filter drop_%,$(1)),drop.sby $(patsubst drop_%,%,$(1)),$(1).sby)
 
 .PHONY: proofs $(addprefix proof-,$(PROOFS))
 
