@@ -2,7 +2,8 @@
 # formal.mk  Proofs of the clock gating and of dropped credit writes
 # ============================================================================
 
-FORMAL := build/formal
+FORMAL       := build/formal
+FORMAL_CASES := build/formal_cases
 
 # Gating proofs have a file each; the dropped-write proof is one file with a
 # task for each bank.
@@ -12,7 +13,7 @@ PROOFS        := $(GATING_PROOFS) $(DROP_PROOFS)
 
 PROOF_FILE = $(if $(filter drop_%,$(1)),drop.sby $(patsubst drop_%,%,$(1)),$(1).sby)
 
-.PHONY: proofs $(addprefix proof-,$(PROOFS))
+.PHONY: proofs test-proofs $(addprefix proof-,$(PROOFS))
 
 # Every proof must end in PASS. A failure, a time-out or an induction that
 # does not close at its depth fails the target. make -j4 proofs runs four
@@ -26,3 +27,19 @@ $(addprefix proof-,$(PROOFS)): proof-%:
 	    read result code seconds < $(CURDIR)/$(FORMAL)/$*/status 2> /dev/null || result=ERROR; \
 	    printf '%-14s %-7s %5s s\n' $* "$$result" "$$seconds"; \
 	    if [ $$status -ne 0 ]; then grep -hE "failed assertion|Assert failed|ERROR" $(CURDIR)/$(FORMAL)/$*/logfile.txt | sort -u | head -5; exit 1; fi
+
+# Each proof must fail on a copy of the RTL with one of these patches.
+# Copy of the RTL and the proofs with a patch applied, then one proof:
+# case, proof
+define proof_case
+( rm -rf $(FORMAL_CASES)/$(1) && mkdir -p $(FORMAL_CASES)/$(1) \
+  && cp -r rtl formal $(FORMAL_CASES)/$(1)/ \
+  && patch -s -p1 -d $(FORMAL_CASES)/$(1) -i $(CURDIR)/tests/cases/$(1).patch \
+  && cd $(FORMAL_CASES)/$(1)/formal && sby -f $(call PROOF_FILE,$(2)) -d ../run )
+endef
+
+test-proofs:
+	@mkdir -p $(BUILD)
+	$(call refuses,qbank,$(call proof_case,gate_e2_late,qbank),failed assertion gating_qbank\.[a-z_]*_e2 )
+	$(call refuses,drop_qbank,$(call proof_case,drop_any_operation,drop_qbank),failed assertion drop_qbank\.[a-z]*_dropped )
+	$(call refuses,drop_evcbank,$(call proof_case,drop_any_operation,drop_evcbank),failed assertion drop_evcbank\.credit_dropped )
