@@ -7,7 +7,7 @@ FORMAL_CASES := build/formal_cases
 
 # Gating proofs have a file each; the dropped-write proof is one file with a
 # task for each bank.
-GATING_PROOFS := qbank evcbank
+GATING_PROOFS := qbank evcbank ports front status cfg cfg_cdc ahb
 DROP_PROOFS   := drop_qbank drop_evcbank
 PROOFS        := $(GATING_PROOFS) $(DROP_PROOFS)
 
@@ -16,8 +16,9 @@ PROOF_FILE = $(if $(filter drop_%,$(1)),drop.sby $(patsubst drop_%,%,$(1)),$(1).
 .PHONY: proofs test-proofs $(addprefix proof-,$(PROOFS))
 
 # Every proof must end in PASS. A failure, a time-out or an induction that
-# does not close at its depth fails the target. make -j4 proofs runs four
-# side by side.
+# does not close at its depth fails the target, and a failure prints the
+# group, the cycle and the registers of its counterexample. make -j4 proofs
+# runs four side by side.
 proofs: $(addprefix proof-,$(PROOFS))
 
 $(addprefix proof-,$(PROOFS)): proof-%:
@@ -26,11 +27,14 @@ $(addprefix proof-,$(PROOFS)): proof-%:
 	    status=$$?; \
 	    read result code seconds < $(CURDIR)/$(FORMAL)/$*/status 2> /dev/null || result=ERROR; \
 	    printf '%-14s %-7s %5s s\n' $* "$$result" "$$seconds"; \
-	    if [ $$status -ne 0 ]; then grep -hE "failed assertion|Assert failed|ERROR" $(CURDIR)/$(FORMAL)/$*/logfile.txt | sort -u | head -5; exit 1; fi
+	    if [ $$status -ne 0 ]; then \
+	        python3 counterexample.py $(CURDIR)/$(FORMAL)/$* 2> /dev/null \
+	            || grep -hE "ERROR|UNKNOWN|TIMEOUT" $(CURDIR)/$(FORMAL)/$*/logfile.txt | sort -u | head -5; \
+	        exit 1; \
+	    fi
 
-# Each proof must fail on a copy of the RTL with one of these patches.
-# Copy of the RTL and the proofs with a patch applied, then one proof:
-# case, proof
+# Copy of the RTL and the proofs with one patch of tests/cases applied,
+# and one proof run on it: case, proof
 define proof_case
 ( rm -rf $(FORMAL_CASES)/$(1) && mkdir -p $(FORMAL_CASES)/$(1) \
   && cp -r rtl formal $(FORMAL_CASES)/$(1)/ \
@@ -38,6 +42,7 @@ define proof_case
   && cd $(FORMAL_CASES)/$(1)/formal && sby -f $(call PROOF_FILE,$(2)) -d ../run )
 endef
 
+# Each proof must fail on a wrong gate enable or a lost write.
 test-proofs:
 	@mkdir -p $(BUILD)
 	$(call refuses,qbank,$(call proof_case,gate_e2_late,qbank),failed assertion gating_qbank\.[a-z_]*_e2 )

@@ -8,8 +8,8 @@
 # (after dffunmap), so that a flop's D input is its ungated next state. A
 # group is every flop whose clock is one gate's gated_clk. For each group an
 # assertion is added that, whenever the gate's enable is low, D equals Q on
-# every bit. Flops with an asynchronous reset are compared only while that
-# reset is released.
+# every bit. Flops with an asynchronous reset or load are compared only
+# while it is released.
 #
 # The harness names the rest by wire:
 #   valid_<group>  stage valid flag of a copy group
@@ -25,7 +25,7 @@ import sys
 
 GATE = "hts_clock_gate"
 PLAIN_FLOPS = {"$dff", "$ff"}
-RESET_FLOPS = {"$adff"}
+RESET_PORTS = {"$adff": ("ARST", "ARST_POLARITY"), "$aldff": ("ALOAD", "ALOAD_POLARITY")}
 
 
 class Netlist:
@@ -66,6 +66,20 @@ class Netlist:
         self.cell(name, "$assert", {}, {"A": condition, "EN": enable}, {}, hidden=False)
 
 
+def register_name(netlist, cell_name, q):
+    match = re.match(r"^\$(?:driver\$|memory\\)(.+?)(?:\$\d+)?$", cell_name)
+    candidates = [match[1]] if match and match[1] in netlist.nets else []
+    candidates += sorted((name for name, net in netlist.nets.items()
+                          if not net["hide_name"] and set(q) <= set(net["bits"])), key=lambda name: len(netlist.nets[name]["bits"]))
+    if not candidates:
+        return cell_name
+    bits = netlist.nets[candidates[0]]["bits"]
+    if len(bits) == len(q):
+        return candidates[0]
+    low = bits.index(q[0])
+    return f"{candidates[0]}[{low + len(q) - 1}:{low}]" if len(q) > 1 else f"{candidates[0]}[{low}]"
+
+
 def compare(netlist, name, pairs):
     d = [bit for pair in pairs for bit in pair[0]]
     q = [bit for pair in pairs for bit in pair[1]]
@@ -80,6 +94,10 @@ def group_name(gate):
     return ".".join(path[:-1] + [leaf])
 
 
+def natural(text):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
+
+
 def identifier(group):
     return re.sub(r"\W", "_", group)
 
@@ -90,6 +108,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--top", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--groups", required=True)
     args = parser.parse_args()
 
     design = json.load(open(args.netlist))
@@ -118,10 +137,12 @@ def main():
             continue
         gate = gated_clocks[clock]
         connections = cell["connections"]
+        gate.setdefault("names", {})[tuple(connections["Q"])] = register_name(netlist, name, connections["Q"])
         if cell["type"] in PLAIN_FLOPS:
             gate["plain"].append((connections["D"], connections["Q"]))
-        elif cell["type"] in RESET_FLOPS:
-            key = (connections["ARST"][0], int(cell["parameters"]["ARST_POLARITY"], 2))
+        elif cell["type"] in RESET_PORTS:
+            port, polarity = RESET_PORTS[cell["type"]]
+            key = (connections[port][0], int(cell["parameters"][polarity], 2))
             gate["reset"].setdefault(key, []).append((connections["D"], connections["Q"]))
         else:
             sys.exit(f"gating: {name} ({cell['type']}) on a gated clock has no check")
@@ -140,8 +161,9 @@ def main():
 
     # Checks
     report = []
+    trace_map = {}
     one = ["1"]
-    for name, gate in sorted(gates.items(), key=lambda item: item[1]["group"]):
+    for name, gate in sorted(gates.items(), key=lambda item: natural(item[1]["group"])):
         group = gate["group"]
         flops = len(gate["plain"]) + sum(len(pairs) for pairs in gate["reset"].values())
         if flops == 0:
@@ -154,6 +176,15 @@ def main():
             changed = compare(netlist, f"gating.{group}.changed_reset{index}", pairs)
             released = [reset] if polarity == 0 else netlist.unary(f"gating.{group}.released{index}", "$not", [reset])
             changes.append(netlist.binary(f"gating.{group}.counted{index}", "$and", changed, released))
+
+        pairs = gate["plain"] + [pair for pairs in gate["reset"].values() for pair in pairs]
+        netlist.nets[f"gating.{group}.next"] = {"hide_name": 0, "bits": [bit for d, _ in pairs for bit in d], "attributes": {}}
+        netlist.nets[f"gating.{group}.present"] = {"hide_name": 0, "bits": [bit for _, q in pairs for bit in q], "attributes": {}}
+        netlist.nets[f"gating.{group}.enable"] = {"hide_name": 0, "bits": gate["enable"], "attributes": {}}
+        trace_map[identifier(group)] = {
+            "group": group,
+            "registers": [[gate["names"][tuple(q)], len(q)] for _, q in pairs],
+        }
 
         changed = changes[0]
         for index, other in enumerate(changes[1:], start=1):
@@ -183,6 +214,7 @@ def main():
         file.write(f"{'group':<24} {'form':<5} {'flops':>6} {'bits':>6}\n")
         file.write("\n".join(report) + "\n")
 
+    json.dump(trace_map, open(args.groups, "w"), indent=1)
     json.dump(design, open(args.output, "w"), indent=1)
 
 

@@ -27,7 +27,7 @@ yosys opt_clean
 yosys dffunmap
 yosys write_json unit.json
 
-exec python3 gating.py unit.json checked.json --top $top --report groups.txt
+exec python3 gating.py unit.json checked.json --top $top --report groups.txt --groups groups.json
 
 yosys design -reset
 yosys read_json checked.json

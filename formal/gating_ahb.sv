@@ -1,0 +1,54 @@
+// ============================================================================
+// gating_ahb.sv  Gating proof harness of the AHB-Lite slave
+// ============================================================================
+
+module gating_ahb (
+  input  logic        hclk,
+  input  logic        hresetn,
+  input  logic        scan_en,
+  input  logic        hsel,
+  input  logic [7:0]  haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [2:0]  hburst,
+  input  logic [3:0]  hprot,
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic        hreadyout,
+  output logic        hresp,
+  output logic [31:0] hrdata,
+  output logic        cmd_start,
+  output logic        cmd_write,
+  output logic [2:0]  cmd_table,
+  output logic [9:0]  cmd_row,
+  output logic [63:0] cmd_wdata,
+  input  logic        cmd_busy,
+  input  logic        cmd_done,
+  input  logic        cmd_ready,
+  input  logic [63:0] xfer_rdata
+);
+
+  hts_ahb dut (
+    .*
+  );
+
+  // Reset in the first cycle, free after it
+  logic started = 1'b0;
+
+  always_ff @(posedge hclk) begin
+    started <= 1'b1;
+  end
+
+  always_comb begin
+    if (!started) begin
+      assume (!hresetn);
+    end
+  end
+
+  // Functional mode
+  always_comb begin
+    assume (!scan_en);
+  end
+
+endmodule
