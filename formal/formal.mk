@@ -46,5 +46,12 @@ endef
 test-proofs:
 	@mkdir -p $(BUILD)
 	$(call refuses,qbank,$(call proof_case,gate_e2_late,qbank),failed assertion gating_qbank\.[a-z_]*_e2 )
+	$(call refuses,evcbank,$(call proof_case,gate_evc_e4_late,evcbank),failed assertion gating_evcbank\.[a-z_]*_e4 )
+	$(call refuses,ports,$(call proof_case,gate_port_credit_wrong,ports),failed assertion gating_ports\.hold_g_port_[0-9]*__credit )
+	$(call refuses,front,$(call proof_case,gate_overhead_acceptance,front),failed assertion gating_front\.hold_overhead )
+	$(call refuses,status,$(call proof_case,gate_status_word_no_clear,status),failed assertion gating_status\.hold_word )
+	$(call refuses,cfg,$(call proof_case,gate_cfg_access_late,cfg),failed assertion gating_cfg\.hold_access )
+	$(call refuses,cfg_cdc,$(call proof_case,gate_cdc_access_late,cfg_cdc),failed assertion gating_cfg_cdc\.hold_access )
+	$(call refuses,ahb,$(call proof_case,gate_wdata_wrong_index,ahb),failed assertion gating_ahb\.hold_wdata_lo )
 	$(call refuses,drop_qbank,$(call proof_case,drop_any_operation,drop_qbank),failed assertion drop_qbank\.[a-z]*_dropped )
 	$(call refuses,drop_evcbank,$(call proof_case,drop_any_operation,drop_evcbank),failed assertion drop_evcbank\.credit_dropped )
