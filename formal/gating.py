@@ -137,6 +137,8 @@ def main():
             continue
         gate = gated_clocks[clock]
         connections = cell["connections"]
+        if int(cell["parameters"].get("CLK_POLARITY", "1"), 2) != 1:
+            sys.exit(f"gating: {name} takes the falling edge of a gated clock")
         gate.setdefault("names", {})[tuple(connections["Q"])] = register_name(netlist, name, connections["Q"])
         if cell["type"] in PLAIN_FLOPS:
             gate["plain"].append((connections["D"], connections["Q"]))
