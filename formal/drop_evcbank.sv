@@ -62,7 +62,8 @@ module drop_evcbank (
 
   // Dropped writes
   // A valid operation in E4 may leave its row unwritten only if it is a
-  // refill and the tracked row of the credit macro model already holds its result.
+  // refill and the tracked row of the credit macro model already holds
+  // its result.
   logic [7:0]  credit_row;
   logic [31:0] credit_stored;
   logic        credit_written;

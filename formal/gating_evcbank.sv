@@ -50,11 +50,12 @@ module gating_evcbank (
   end
 
   // Copy groups
-  // Each copy group's check is armed by its first load after a reset. The
-  // wires below mark every cycle in which a stage's content is used: its
-  // valid flag, and for the results a forward select taken by a valid
-  // operation in E3. E6 has no valid flag and is read only through the
-  // select.
+  // Data registers have no reset, so each copy group's check is armed by
+  // its first load after a reset. The wires below mark every cycle in which
+  // a stage's content is used: its valid flag, and for the results a
+  // forward select taken by a valid operation in E3. E6 has no valid flag
+  // and is read only through the select. The proof script checks that none
+  // of them is set before the group's first load.
   (* keep *) logic arm_reset_n;
   (* keep *) logic valid_e2;
   (* keep *) logic valid_e3;

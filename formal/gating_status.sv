@@ -58,8 +58,10 @@ module gating_status (
   end
 
   // Copy groups
-  // Each copy group's check is armed by its first load after a reset, and
-  // its valid flag marks the cycles in which its content is used.
+  // Data registers have no reset, so each copy group's check is armed by
+  // its first load after a reset. Its valid flag marks the cycles in which
+  // its content is used, and the proof script checks that it is never set
+  // before the group's first load.
   (* keep *) logic arm_reset_n;
   (* keep *) logic valid_e2;
   (* keep *) logic valid_e3;
