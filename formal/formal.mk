@@ -1,0 +1,57 @@
+# ============================================================================
+# formal.mk  Proofs of the clock gating and of dropped credit writes
+# ============================================================================
+
+FORMAL       := build/formal
+FORMAL_CASES := build/formal_cases
+
+# Gating proofs have a file each; the dropped-write proof is one file with a
+# task for each bank.
+GATING_PROOFS := qbank evcbank ports front status cfg cfg_cdc ahb
+DROP_PROOFS   := drop_qbank drop_evcbank
+PROOFS        := $(GATING_PROOFS) $(DROP_PROOFS)
+
+PROOF_FILE = $(if $(filter drop_%,$(1)),drop.sby $(patsubst drop_%,%,$(1)),$(1).sby)
+
+.PHONY: proofs test-proofs $(addprefix proof-,$(PROOFS))
+
+# Every proof must end in PASS. A failure, a time-out or an induction that
+# does not close at its depth fails the target, and a failure prints the
+# group, the cycle and the registers of its counterexample. make -j4 proofs
+# runs four side by side.
+proofs: $(addprefix proof-,$(PROOFS))
+
+$(addprefix proof-,$(PROOFS)): proof-%:
+	@mkdir -p $(FORMAL)
+	@cd formal && sby -f $(call PROOF_FILE,$*) -d $(CURDIR)/$(FORMAL)/$* > /dev/null; \
+	    status=$$?; \
+	    read result code seconds < $(CURDIR)/$(FORMAL)/$*/status 2> /dev/null || result=ERROR; \
+	    printf '%-14s %-7s %5s s\n' $* "$$result" "$$seconds"; \
+	    if [ $$status -ne 0 ]; then \
+	        python3 counterexample.py $(CURDIR)/$(FORMAL)/$* 2> /dev/null \
+	            || grep -hE "ERROR|UNKNOWN|TIMEOUT" $(CURDIR)/$(FORMAL)/$*/logfile.txt | sort -u | head -5; \
+	        exit 1; \
+	    fi
+
+# Copy of the RTL and the proofs with one patch of tests/cases applied,
+# and one proof run on it: case, proof
+define proof_case
+( rm -rf $(FORMAL_CASES)/$(1) && mkdir -p $(FORMAL_CASES)/$(1) \
+  && cp -r rtl formal $(FORMAL_CASES)/$(1)/ \
+  && patch -s -p1 -d $(FORMAL_CASES)/$(1) -i $(CURDIR)/tests/cases/$(1).patch \
+  && cd $(FORMAL_CASES)/$(1)/formal && sby -f $(call PROOF_FILE,$(2)) -d ../run )
+endef
+
+# Each proof must fail on a wrong gate enable or a lost write.
+test-proofs:
+	@mkdir -p $(BUILD)
+	$(call refuses,qbank,$(call proof_case,gate_e2_late,qbank),failed assertion gating_qbank\.[a-z_]*_e2 )
+	$(call refuses,evcbank,$(call proof_case,gate_evc_e4_late,evcbank),failed assertion gating_evcbank\.[a-z_]*_e4 )
+	$(call refuses,ports,$(call proof_case,gate_port_credit_wrong,ports),failed assertion gating_ports\.hold_g_port_[0-9]*__credit )
+	$(call refuses,front,$(call proof_case,gate_overhead_acceptance,front),failed assertion gating_front\.hold_overhead )
+	$(call refuses,status,$(call proof_case,gate_status_word_no_clear,status),failed assertion gating_status\.hold_word )
+	$(call refuses,cfg,$(call proof_case,gate_cfg_access_late,cfg),failed assertion gating_cfg\.hold_access )
+	$(call refuses,cfg_cdc,$(call proof_case,gate_cdc_access_late,cfg_cdc),failed assertion gating_cfg_cdc\.hold_access )
+	$(call refuses,ahb,$(call proof_case,gate_wdata_wrong_index,ahb),failed assertion gating_ahb\.hold_wdata_lo )
+	$(call refuses,drop_qbank,$(call proof_case,drop_any_operation,drop_qbank),failed assertion drop_qbank\.[a-z]*_dropped )
+	$(call refuses,drop_evcbank,$(call proof_case,drop_any_operation,drop_evcbank),failed assertion drop_evcbank\.credit_dropped )
