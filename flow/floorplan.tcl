@@ -16,10 +16,12 @@ set db      [ord::get_db]
 
 # The core is 1.4 times as high as wide and sized to the utilization
 # target, counting every flop as its scan twin and the spare cells that
-# placement adds. Both sides are rounded down
-# to the row and site grid, so the utilization stays at or above target.
-# The die may not exceed the outline goal.
+# placement adds. Both sides are rounded down to the row and site grid, so
+# the utilization stays at or above target. Where that outline would exceed
+# the die goal, the core takes the most rows whose die stays within it, as
+# long as the utilization still reads 62% (under 62.5%).
 set utilization 0.62
+set utilization_limit 0.625
 set aspect      1.4
 set die_limit   2.85e6
 set site_width  0.48
@@ -47,14 +49,19 @@ set placed_area [expr {$cell_area + $scan_delta + $spare_area + $macro_area}]
 
 set target_height [expr {sqrt($aspect * $placed_area / $utilization)}]
 set core_rows [expr {int(floor($target_height / $row_height + 1e-6))}]
-set core_height [expr {$core_rows * $row_height}]
-set core_sites [expr {int(floor($core_height / $aspect / $site_width + 1e-6))}]
-set core_width [expr {$core_sites * $site_width}]
-
-set die_width  [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-if {$die_width * $die_height > $die_limit} {
-    error "floorplan: die of [format %.0f [expr {$die_width * $die_height}]] um2 is over the [format %.0f $die_limit] um2 goal"
+while {1} {
+    set core_height [expr {$core_rows * $row_height}]
+    set core_sites [expr {int(floor($core_height / $aspect / $site_width + 1e-6))}]
+    set core_width [expr {$core_sites * $site_width}]
+    set die_width  [expr {$core_width + 2 * $margin_x}]
+    set die_height [expr {$core_height + 2 * $margin_y}]
+    if {$die_width * $die_height <= $die_limit} {
+        break
+    }
+    incr core_rows -1
+}
+if {$placed_area / ($core_width * $core_height) >= $utilization_limit} {
+    error "floorplan: [format %.1f [expr {100 * $placed_area / ($core_width * $core_height)}]]% utilization within the [format %.0f $die_limit] um2 die goal"
 }
 
 initialize_floorplan -site CoreSite \
