@@ -44,17 +44,24 @@ report_tns -max                                                              >> 
 set setup_margin 0.30
 set hold_margin  0.10
 
-# Sign-off's slow corner takes the extracted capacitance 12% up, and it
-# read a scan enable branch at 1.58 ns against the 1.5 ns limit where this
-# stage's repair had left it under. Slew repair keeps 10% in hand.
-set slew_margin 10
+# Sign-off's slow corner takes the extracted capacitance 12% up. It read a
+# 1.4 mm scan enable branch at 1.524 ns against the 1.5 ns limit where this
+# stage's estimate gave 1.083 ns (1.41 times), and a 310 um SRAM read-data
+# wire at 69.1 fF against its 64 fF limit where the repair had kept it under
+# 57.6 fF, so slew repair keeps 30% in hand and capacitance 20%.
+set slew_margin 30
+set cap_margin  20
 
 global_route -start_incremental
 # The test nets are freed for the slew repair, as in the clock tree stage.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+
+# Setup repair places its buffers by timing alone, and one such buffer took
+# an SRAM read-data pin to 70 fF, so the limits are repaired once more.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

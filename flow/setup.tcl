@@ -56,6 +56,10 @@ read_sdc $::env(SDC_FUNC)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Estimates follow the kit's extraction rules, with which sign-off extracts,
+# because the layer figures alone read long routed wires 27 to 41% light.
+set_extraction_rules_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
 set_dont_use $::env(DONT_USE_CELLS)
 
 # ----------------------------------------------------------------------------
