@@ -98,9 +98,11 @@ set block [ord::get_db_block]
 
 # The link leaves 1.5 ns inside the block at each end, so its registers and
 # the status register stand in a region along the west edge beside the
-# pins, 20 um past the pins at both ends.
+# pins, 20 um past the pins at both ends. The link data register loads only
+# on acceptance, through a hold multiplexer of two gates, and the acceptance
+# flag lies four gates behind its input.
 set link_ports {chg_* sts_*}
-set link_flops [concat [input_registers $block $link_ports 0] [output_registers $block $link_ports]]
+set link_flops [concat [input_registers $block {chg_*} 4] [output_registers $block $link_ports]]
 set pin_ys {}
 foreach bterm [$block getBTerms] {
     if {1 in [lmap pattern $link_ports {string match $pattern [$bterm getName]}]} {
@@ -124,9 +126,9 @@ puts "place: [llength $link_flops] link and status registers stand at the west e
 # the AHB-Lite slave, so every register that such an input reaches through
 # buffers and at most one gate keeps room for one sg13g2_dlygate4sd3_1 on
 # each side.
-set hold_inputs {chg_* hsel haddr* htrans* hwrite hsize* hready hwdata*}
+set hold_inputs {hsel haddr* htrans* hwrite hsize* hready hwdata*}
 set hold_sites  9
-set input_flops [input_registers $block $hold_inputs 1]
+set input_flops [lsort -unique [concat [input_registers $block {chg_*} 4] [input_registers $block $hold_inputs 1]]]
 set_placement_padding -instances [get_cells [lmap inst $input_flops {$inst getName}]] -left $hold_sites -right $hold_sites
 puts "place: [llength $input_flops] input registers keep room for hold buffers"
 
@@ -150,6 +152,8 @@ global_placement -timing_driven -skip_initial_place -density $density
 
 # Spare gates and straps stand where the logic that they serve was placed.
 source flow/spares_front.tcl
+source flow/gates_place.tcl
+source flow/capture_place.tcl
 
 estimate_parasitics -placement
 

@@ -239,16 +239,31 @@ def check_hold_room(problems, components, sizes, nets, room):
             rows[round(y, 3)].append((x, x + sizes[master][0], name))
     for row in rows.values():
         row.sort()
+    # The link data register loads only on acceptance, so each input reaches
+    # it through buffers and the two gates of its hold multiplexer.
+    outputs = defaultdict(list)
+    for net, terms in nets.items():
+        for inst, pin in terms:
+            if pin in ("X", "Y"):
+                outputs[inst].append(net)
     registers = set()
     for port, net in port_nets.items():
-        todo = [net] if port.startswith("chg_") else []
+        todo = [(net, 0)] if port.startswith("chg_") else []
+        seen = set()
         while todo:
-            for inst, pin in loads[todo.pop()]:
+            net, gates = todo.pop()
+            if (net, gates) in seen:
+                continue
+            seen.add((net, gates))
+            for inst, pin in loads[net]:
                 master = components.get(inst, ("",))[0]
-                if master.startswith("sg13g2_buf") and pin == "A":
-                    todo.extend(n for n, terms in nets.items() if (inst, "X") in terms)
-                elif master.startswith("sg13g2_sdf") and pin == "D":
-                    registers.add(inst)
+                if master.startswith("sg13g2_sdf"):
+                    if pin == "D":
+                        registers.add(inst)
+                    continue
+                step = 0 if master.startswith("sg13g2_buf") else 1
+                if master and gates + step <= 2:
+                    todo.extend((output, gates + step) for output in outputs[inst])
     tight = 0
     for name in registers:
         master, x, y, _ = components[name]
