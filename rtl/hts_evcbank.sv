@@ -202,7 +202,6 @@ module hts_evcbank
       write_e1 <= op_write;
       params_table_e1 <= (op_table == TABLE_EVC_PARAMS);
       row_e1 <= op_evc;
-      operand_e1 <= op_operand;
     end
   end
 
@@ -211,8 +210,20 @@ module hts_evcbank
     write_e2 <= write_e1;
     params_table_e2 <= params_table_e1;
     row_e2 <= row_e1;
-    operand_e2 <= operand_e1;
     params_e2 <= params_pin;
+  end
+
+  // The charge amount skips the E1 hold multiplexer, which lengthened its
+  // E0 to E1 paths by 0.4 ns into the reserve of the revision 3 change, so
+  // its E1 register loads at every edge and E2 takes it under the E2 gate.
+  always_ff @(posedge clk) begin
+    operand_e1 <= op_operand;
+  end
+
+  always_ff @(posedge e2_clk) begin
+    if (valid_e1) begin
+      operand_e2 <= operand_e1;
+    end
   end
 
   // Bucket operation, decoded ahead of the loop

@@ -93,22 +93,15 @@ module hts_front
     end
   end
 
-  // The link fields load at acceptance and the access fields when the
-  // slot takes the access, each behind a clock gate of its own.
-  logic link_enable;
-  logic link_clk;
+  // The link fields load at every edge, as a gate and hold multiplexer
+  // there took 0.4 ns of the E0 to E1 reserve that the revision 3 change
+  // needs, the gate's delay in the launch clock of the charge amount and
+  // the multiplexer in the 2.24 ns link input budget. The access fields
+  // load when the slot takes the access, behind a clock gate of their own.
   logic config_enable;
   logic config_clk;
 
-  assign link_enable = chg_valid & chg_ready;
   assign config_enable = cfg_req & cfg_take;
-
-  hts_clock_gate u_clock_gate_link (
-    .clk         (clk),
-    .enable      (link_enable),
-    .test_enable (scan_en),
-    .gated_clk   (link_clk)
-  );
 
   hts_clock_gate u_clock_gate_config (
     .clk         (clk),
@@ -117,13 +110,11 @@ module hts_front
     .gated_clk   (config_clk)
   );
 
-  always_ff @(posedge link_clk) begin
-    if (link_enable) begin
-      link_queue <= chg_queue;
-      link_evc <= chg_evc;
-      link_port <= chg_port;
-      link_len <= chg_len;
-    end
+  always_ff @(posedge clk) begin
+    link_queue <= chg_queue;
+    link_evc <= chg_evc;
+    link_port <= chg_port;
+    link_len <= chg_len;
   end
 
   always_ff @(posedge config_clk) begin

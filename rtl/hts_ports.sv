@@ -112,8 +112,14 @@ module hts_ports
       read_e1 <= in_read;
       table_e1 <= op_table[1:0];
       port_e1 <= op_port;
-      operand_e1 <= in_operand;
     end
+  end
+
+  // The charge amount skips the E1 hold multiplexer, which lengthened its
+  // E0 to E1 paths by 0.4 ns into the reserve of the revision 3 change, so
+  // its register loads at every edge. Only a valid E1 operation reads it.
+  always_ff @(posedge clk) begin
+    operand_e1 <= in_operand;
   end
 
   // ==========================================================================

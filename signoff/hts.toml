@@ -71,12 +71,12 @@ reason = "a register slave answers every burst type and protection level alike, 
 # the arm that keeps their value is not reached by the bench.
 [[coverage.exclude]]
 module = "hts_qbank"
-text   = ["if (in_valid) begin"]
+text   = ["if (in_valid) begin", "if (valid_e1) begin"]
 reason = "the clock gate of these registers opens exactly when this condition holds, so the arm that keeps their value runs only in scan shift"
 
 [[coverage.exclude]]
 module = "hts_evcbank"
-text   = ["if (in_valid) begin"]
+text   = ["if (in_valid) begin", "if (valid_e1) begin"]
 reason = "the clock gate of these registers opens exactly when this condition holds, so the arm that keeps their value runs only in scan shift"
 
 [[coverage.exclude]]
@@ -86,7 +86,7 @@ reason = "the clock gate of these registers opens exactly when this condition ho
 
 [[coverage.exclude]]
 module = "hts_front"
-text   = ["if (link_enable) begin", "if (config_enable) begin", "end else if (!init_done) begin"]
+text   = ["if (config_enable) begin", "end else if (!init_done) begin"]
 reason = "the clock gate of these registers opens exactly when this condition holds, so the arm that keeps their value runs only in scan shift"
 
 [[coverage.exclude]]
