@@ -241,6 +241,37 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------------
+# Later clock for the charge amount
+# ----------------------------------------------------------------------------
+
+# The charge amount runs in one stage from the link register through the
+# overhead add to the E1 operand register of every bank, and the revision 3
+# change lengthens that stage by about 2 ns. Those registers take their
+# clock one buffer later than their leaf, which their copy into E2 has the
+# time for.
+set skew_nets {}
+foreach pin [get_pins -hierarchical *operand_e1*/CLK] {
+    dict lappend skew_nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+if {![dict size $skew_nets]} {
+    error "cts: no E1 operand register found"
+}
+set skew_count 0
+dict for {net pins} $skew_nets {
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pins \
+        -buffer_name operand_skew$skew_count -net_name operand_skew$skew_count
+    incr skew_count
+}
+foreach net [$block getNets] {
+    if {[string match operand_skew* [$net getName]]} {
+        $net setSigType CLOCK
+    }
+}
+set_dont_touch [get_cells operand_skew*]
+puts "cts: $skew_count buffers delay the clock of [llength [get_pins -hierarchical *operand_e1*/CLK]] E1 operand registers"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Port budgets behind the tree
 # ----------------------------------------------------------------------------
 

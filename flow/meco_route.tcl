@@ -171,9 +171,12 @@ set_routing_layers -signal Metal2-Metal5
 
 global_route -verbose
 
+# A metal change adds no cell, so antenna violations are cured with metal
+# bridges alone; the router had put a diode on a scan enable branch.
 detailed_route \
     -bottom_routing_layer Metal2 \
     -top_routing_layer    Metal5 \
+    -bridge_antennas \
     -output_drc           $reports/meco_drt_violations.rpt \
     -verbose              1
 
