@@ -442,7 +442,14 @@ signoff:
 	    "meco_checks=$(MAKE) meco-checks" \
 	    "meco_checks_bad=$(MAKE) test-meco-checks" \
 	    "floorplan=$(MAKE) check-floorplan" \
-	    "floorplan_bad=$(MAKE) test-check-floorplan"
+	    "floorplan_bad=$(MAKE) test-check-floorplan" \
+	    "proofs=$(MAKE) -j4 proofs" \
+	    "proofs_bad=$(MAKE) test-proofs" \
+	    "gate_enables=$(MAKE) gate-enables" \
+	    "gate_enables_bad=$(MAKE) test-gate-enables" \
+	    "gate_enables_eco=$(MAKE) gate-enables GATE_REVISION=$(ECO_BUILD) GATE_SDC=$(ECO_SDC_FUNC)" \
+	    "gate_enables_meco=$(MAKE) gate-enables GATE_REVISION=$(MECO_BUILD) GATE_SDC=$(ECO_SDC_FUNC)" \
+	    "patch_slack=$(MAKE) patch-slack"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -459,6 +466,8 @@ ci:
 	    "model_check=bash scripts/model_check.sh $(CI_SIGNOFF)/bench/obj/bench $(BUILD)/model_check" \
 	    "bench_sim=$(MAKE) bench-sim-all" \
 	    "bench_sim_bad=$(MAKE) test-bench-sim" \
+	    "proofs=$(MAKE) -j4 proofs" \
+	    "proofs_bad=$(MAKE) test-proofs" \
 	    "flow=$(MAKE) final" \
 	    "early=$(MAKE) early" \
 	    "floorplan=$(MAKE) check-floorplan" \

@@ -42,7 +42,9 @@ define proof_case
   && cd $(FORMAL_CASES)/$(1)/formal && sby -f $(call PROOF_FILE,$(2)) -d ../run )
 endef
 
-# Each proof must fail on a wrong gate enable or a lost write.
+# Each proof must fail on a wrong gate enable or a lost write. The last case
+# is the sign-off mutant that the locked bench misses: a refill at rate 2
+# below its burst taken as unchanged.
 test-proofs:
 	@mkdir -p $(BUILD)
 	$(call refuses,qbank,$(call proof_case,gate_e2_late,qbank),failed assertion gating_qbank\.[a-z_]*_e2 )
@@ -55,3 +57,4 @@ test-proofs:
 	$(call refuses,ahb,$(call proof_case,gate_wdata_wrong_index,ahb),failed assertion gating_ahb\.hold_wdata_lo )
 	$(call refuses,drop_qbank,$(call proof_case,drop_any_operation,drop_qbank),failed assertion drop_qbank\.[a-z]*_dropped )
 	$(call refuses,drop_evcbank,$(call proof_case,drop_any_operation,drop_evcbank),failed assertion drop_evcbank\.credit_dropped )
+	$(call refuses,drop_qbank,$(call proof_case,drop_rate_bit_ignored,drop_qbank),failed assertion drop_qbank\.[a-z]*_dropped )
