@@ -10,8 +10,10 @@ STAMP   := $(BUILD)/stamp
 LOGS    := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 
-# Thread count of every synthesis and layout run, pinned so that runs repeat
-THREADS := 8
+# Thread count of every synthesis and layout run, pinned so that runs repeat.
+# Sign-off's own jobs do not change its results.
+THREADS      := 4
+SIGNOFF_JOBS := 8
 
 # ----------------------------------------------------------------------------
 # Kit views
@@ -421,7 +423,7 @@ signoff:
 	rm -rf $(BUILD) $(ECO_BUILD) $(MECO_BUILD) $(HANDOFF) $(REV2) $(REV3)
 	$(MAKE) final handoff synth-rev2 synth-rev3
 	bash scripts/ci_steps.sh \
-	    "signoff=signoff run signoff/hts.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)" \
+	    "signoff=signoff run signoff/hts.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)" \
 	    "figures=$(MAKE) figures" \
 	    "layout_checks=$(MAKE) layout-checks" \
 	    "layout_checks_bad=$(MAKE) test-layout-checks" \
@@ -430,13 +432,13 @@ signoff:
 	    "equiv=$(MAKE) equiv" \
 	    "handoff_readback=$(MAKE) handoff-readback" \
 	    "handoff_figures_bad=$(MAKE) test-handoff-figures" \
-	    "signoff_eco=signoff run signoff/hts_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)" \
+	    "signoff_eco=signoff run signoff/hts_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)" \
 	    "eco_figures=$(MAKE) eco-figures" \
 	    "eco_checks=$(MAKE) eco-checks" \
 	    "eco_checks_bad=$(MAKE) test-eco-checks" \
 	    "eco_equiv=$(MAKE) eco-equiv" \
 	    "eco_equiv_bad=$(MAKE) test-eco-equiv" \
-	    "signoff_meco=signoff run signoff/hts_meco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(MECO_SIGNOFF)" \
+	    "signoff_meco=signoff run signoff/hts_meco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(MECO_SIGNOFF)" \
 	    "meco_figures=$(MAKE) meco-figures" \
 	    "meco_layout_checks=$(MAKE) meco-layout-checks" \
 	    "meco_checks=$(MAKE) meco-checks" \

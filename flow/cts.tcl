@@ -247,10 +247,14 @@ foreach net [$block getNets] {
 # The charge amount runs in one stage from the link register through the
 # overhead add to the E1 operand register of every bank, and the revision 3
 # change lengthens that stage by about 2 ns. Those registers take their
-# clock one buffer later than their leaf, which their copy into E2 has the
-# time for.
+# clock two buffers later than their leaf, which their copy into E2 has the
+# time for. A single weak buffer left their clock edges at 254 ps, over the
+# 150 ps that sign-off allows at the typical corner, so each stage is a
+# sg13g2_buf_4. The ports' E2 eligibility flag takes the same later clock:
+# its one-cycle update starts at the E1 registers behind their gate, about
+# 0.3 ns after the free clock, and missed setup by 0.046 ns (run try17).
 set skew_nets {}
-foreach pin [get_pins -hierarchical *operand_e1*/CLK] {
+foreach pin [get_pins -hierarchical {*operand_e1*/CLK u_ports.eligible_e2*/CLK}] {
     dict lappend skew_nets [get_full_name [get_nets -of_objects $pin]] $pin
 }
 if {![dict size $skew_nets]} {
@@ -258,8 +262,10 @@ if {![dict size $skew_nets]} {
 }
 set skew_count 0
 dict for {net pins} $skew_nets {
-    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pins \
-        -buffer_name operand_skew$skew_count -net_name operand_skew$skew_count
+    foreach stage {0 1} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+            -buffer_name operand_skew${skew_count}_$stage -net_name operand_skew${skew_count}_$stage
+    }
     incr skew_count
 }
 foreach net [$block getNets] {
@@ -268,7 +274,7 @@ foreach net [$block getNets] {
     }
 }
 set_dont_touch [get_cells operand_skew*]
-puts "cts: $skew_count buffers delay the clock of [llength [get_pins -hierarchical *operand_e1*/CLK]] E1 operand registers"
+puts "cts: $skew_count pairs of buffers delay the clock of [llength [get_pins -hierarchical {*operand_e1*/CLK u_ports.eligible_e2*/CLK}]] registers"
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -11,7 +11,10 @@ set block   [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 
 # Slew repair keeps 5% of the 1.0 ns limit in hand for the estimated wires
-# of new and moved cells. Hold repair aims 20 ps past the 60 ps uncertainty.
+# of new and moved cells; the base is repaired to the 1.0 ns limit already,
+# so few nets need it. Larger margins here put more buffers into a full
+# layout and lengthened their wires (up to 1.71 ns with 35%). Hold repair
+# aims 20 ps past the 60 ps uncertainty.
 set slew_margin 5
 set hold_margin 0.02
 

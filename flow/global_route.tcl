@@ -53,6 +53,13 @@ set slew_margin 30
 set cap_margin  20
 
 global_route -start_incremental
+
+# Data nets are repaired to the production ECO's 1.0 ns limit, not the base's
+# 1.5 ns. The ECO's own repair priced buffers by placement and sign-off read
+# some of its rerouted nets at 1.07 to 1.23 ns, so the base leaves it few
+# nets to repair.
+set_max_transition 1.0 [current_design]
+
 # The test nets are freed for the slew repair, as in the clock tree stage.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
