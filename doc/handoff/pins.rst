@@ -1,7 +1,7 @@
 .. Written by make handoff (scripts/handoff_figures.py) from build/hts.
 
-The layout in ``build/hts`` is 1,424.64 um wide and 1,988.28 um tall (2.833
-mm2), and its LEF view gives 1,424.64 by 1,988.28 um. It has 174 signal pins,
+The layout in ``build/hts`` is 1,427.04 um wide and 1,992.06 um tall (2.843
+mm2), and its LEF view gives 1,427.04 by 1,992.06 um. It has 174 signal pins,
 placed as listed below. Positions are pin centres along the edge, from the
 west end of the north and south edges and from the south end of the west and
 east edges.
@@ -9,16 +9,16 @@ east edges.
 ==================  ======  =====  ======  =====  =========  ========
 Pins                Dir     Side   Layer   Count  From (um)  To (um)
 ==================  ======  =====  ======  =====  =========  ========
-``sts_word[23:0]``  output  west   Metal3  24     824.25     969.15
-``sts_valid``       output  west   Metal3  1      975.45     975.45
-``chg_ready``       output  west   Metal3  1      981.75     981.75
-``clk``             input   west   Metal3  1      994.35     994.35
-``rst_n``           input   west   Metal3  1      1,006.95   1,006.95
-``chg_len[13:0]``   input   west   Metal3  14     1,019.55   1,101.45
-``chg_port[3:0]``   input   west   Metal3  4      1,107.75   1,126.65
-``chg_evc[7:0]``    input   west   Metal3  8      1,132.95   1,177.05
-``chg_queue[9:0]``  input   west   Metal3  10     1,183.35   1,240.05
-``chg_valid``       input   west   Metal3  1      1,246.35   1,246.35
+``sts_word[23:0]``  output  west   Metal3  24     825.93     970.83
+``sts_valid``       output  west   Metal3  1      977.13     977.13
+``chg_ready``       output  west   Metal3  1      983.43     983.43
+``clk``             input   west   Metal3  1      996.03     996.03
+``rst_n``           input   west   Metal3  1      1,008.63   1,008.63
+``chg_len[13:0]``   input   west   Metal3  14     1,021.23   1,103.13
+``chg_port[3:0]``   input   west   Metal3  4      1,109.43   1,128.33
+``chg_evc[7:0]``    input   west   Metal3  8      1,134.63   1,178.73
+``chg_queue[9:0]``  input   west   Metal3  10     1,185.03   1,241.73
+``chg_valid``       input   west   Metal3  1      1,248.03   1,248.03
 ``hresetn``         input   north  Metal4  1      47.76      47.76
 ``hsel``            input   north  Metal4  1      52.56      52.56
 ``htrans[1:0]``     input   north  Metal4  2      57.36      62.16

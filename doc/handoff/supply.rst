@@ -7,8 +7,8 @@ edge.
 =======  =========  =========  =======  ==========  ==========  ==========  =========  ===========
 Net      Layer      Direction  Stripes  Width (um)  Pitch (um)  First (um)  Last (um)  Length (um)
 =======  =========  =========  =======  ==========  ==========  ==========  =========  ===========
-``VDD``  TopMetal1  vertical   23       3.20        60.48       62.76       1,393.32   1,973.60
-``VSS``  TopMetal1  vertical   23       3.20        60.48       32.68       1,363.24   1,974.42
+``VDD``  TopMetal1  vertical   23       3.20        60.48       62.76       1,393.32   1,977.79
+``VSS``  TopMetal1  vertical   23       3.20        60.48       32.68       1,363.24   1,977.79
 =======  =========  =========  =======  ==========  ==========  ==========  =========  ===========
 
 The obstructions of the LEF view cover Metal1, Metal2, Metal3, Metal4, Metal5

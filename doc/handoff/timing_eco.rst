@@ -8,12 +8,12 @@ shortest and longest, at an ideal edge on the clock pin.
 ========  ==================  ======================
 Clock     Figure              ns (slow / typ / fast)
 ========  ==================  ======================
-``clk``   mean arrival        1.510 / 0.972 / 0.665
-``clk``   shortest tree path  0.577 / 0.389 / 0.279
-``clk``   longest tree path   1.584 / 1.013 / 0.695
-``hclk``  mean arrival        0.436 / 0.283 / 0.198
-``hclk``  shortest tree path  0.414 / 0.273 / 0.191
-``hclk``  longest tree path   0.446 / 0.293 / 0.206
+``clk``   mean arrival        1.553 / 1.013 / 0.699
+``clk``   shortest tree path  0.576 / 0.387 / 0.276
+``clk``   longest tree path   1.893 / 1.222 / 0.841
+``hclk``  mean arrival        0.744 / 0.480 / 0.328
+``hclk``  shortest tree path  0.680 / 0.438 / 0.297
+``hclk``  longest tree path   0.788 / 0.508 / 0.346
 ========  ==================  ======================
 
 The port figures below hold for the worst bit of each group at an ideal edge
@@ -24,19 +24,19 @@ pin.
 ==============  ========  ======================  ========================
 Ports           Clock     Figure                  ns (slow / typ / fast)
 ==============  ========  ======================  ========================
-scheduler link  ``clk``   setup                   -0.713 / -0.489 / -0.340
-scheduler link  ``clk``   hold                    1.254 / 0.792 / 0.540
-scheduler link  ``clk``   clock to output, late   2.335 / 1.457 / 0.960
-scheduler link  ``clk``   clock to output, early  2.017 / 1.273 / 0.851
-core reset      ``clk``   setup                   -1.035 / -0.665 / -0.452
-AHB-Lite        ``hclk``  setup                   2.248 / 1.302 / 0.775
-AHB-Lite        ``hclk``  hold                    -0.016 / -0.008 / 0.005
-AHB-Lite        ``hclk``  clock to output, late   1.200 / 0.748 / 0.493
-AHB-Lite        ``hclk``  clock to output, early  1.052 / 0.659 / 0.440
-fabric reset    ``hclk``  setup                   0.935 / 0.567 / 0.361
-fabric reset    ``hclk``  hold                    -0.137 / -0.066 / -0.031
-test            ``clk``   setup                   0.031 / 0.014 / -0.006
-test            ``clk``   hold                    1.176 / 0.742 / 0.508
-test            ``clk``   clock to output, late   2.976 / 1.846 / 1.203
-test            ``clk``   clock to output, early  1.054 / 0.660 / 0.438
+scheduler link  ``clk``   setup                   -0.804 / -0.557 / -0.399
+scheduler link  ``clk``   hold                    1.272 / 0.831 / 0.585
+scheduler link  ``clk``   clock to output, late   2.378 / 1.506 / 1.009
+scheduler link  ``clk``   clock to output, early  2.067 / 1.327 / 0.902
+core reset      ``clk``   setup                   -0.925 / -0.626 / -0.442
+AHB-Lite        ``hclk``  setup                   1.840 / 1.101 / 0.686
+AHB-Lite        ``hclk``  hold                    0.274 / 0.190 / 0.126
+AHB-Lite        ``hclk``  clock to output, late   1.527 / 0.952 / 0.626
+AHB-Lite        ``hclk``  clock to output, early  1.315 / 0.824 / 0.547
+fabric reset    ``hclk``  setup                   0.662 / 0.387 / 0.234
+fabric reset    ``hclk``  hold                    0.249 / 0.176 / 0.127
+test            ``clk``   setup                   -0.063 / -0.063 / -0.063
+test            ``clk``   hold                    1.040 / 0.691 / 0.497
+test            ``clk``   clock to output, late   3.130 / 2.005 / 1.373
+test            ``clk``   clock to output, early  1.319 / 0.836 / 0.562
 ==============  ========  ======================  ========================
