@@ -166,40 +166,54 @@ R21    The link budgets leave out the  minor     A row for the derate on the    
 ================================
 
 The sign-off command's mutant check plants faults in the RTL and runs the
-bench on each. Three of its 30 mutants survive every bench run at each of the
-three revisions, because no sequence at the ports can tell them from the
-design. They are listed below with the reason, numbered as drawn from the
-release 1.1 RTL (release 1.0 drew the ``cfg_table`` mutant as M23). The
-design is not changed for them.
+bench on each. Of its 30 mutants drawn from the release 1.2 RTL, three
+survive every bench run, numbered as drawn (release 1.1 drew the first two
+as M17 and M3). The design is not changed for them.
 
 =====  ==================================  =============================================
-Line   Mutant                              Why no port sees it
+No.    Mutant                              Why no bench run sees it
 =====  ==================================  =============================================
-M3     ``valid_e4`` of bank 3 is never     From the first ``clk`` edge of any reset it
-       reset (``hts_qbank``)               loads ``valid_e3``, which the reset holds at
-                                           zero, so it equals the design's from then on.
-                                           Before that edge it can only write one bank 3
-                                           credit row, and the initialization pass after
-                                           every reset rewrites all 256 rows before
-                                           ``chg_ready`` rises or any access is taken.
-M17    ``tie_low`` of revision strap bit   A tie-low output is a constant zero, so the
+7      Rate bit 1 of bank 2's peak bucket  The locked bench refills no row at a rate of
+       left out of the zero-rate test of   2 or 3 below its burst, where the write would
+       a refill (``hts_pkg``), so such a   be lost. The dropped-write proof refuses the
+       refill is taken as unchanged        same fault in every bank (``make
+                                           test-proofs``, case drop_rate_bit_ignored).
+16     ``tie_low`` of revision strap bit   A tie-low output is a constant zero, so the
        4 stuck at 0 at the input of its    mutant changes no value. Bit 4 is zero at
-       buffer ``u_cell`` (``hts_strap``)   revisions 0x01, 0x02 and 0x03, so its buffer
-                                           reads that tie, and ``ID`` reads the same
-                                           revision as the design's.
-M24    ``cfg_table`` of the core-side      It is read only while the access request is
-       access copy is never reset          high, and the request rises only on the edge
-       (``hts_cfg``)                       that loads it, which the reset holds off, so a
-                                           value left from before the reset is never used.
+       buffer ``u_cell`` (``hts_strap``)   revisions 0x01, 0x02 and 0x03.
+19     ``valid_e4`` of bank 3 is never     From the first ``clk`` edge of any reset it
+       reset (``hts_qbank``)               loads ``valid_e3``, which the reset holds at
+                                           zero. Before that edge it can only write one
+                                           bank 3 credit row, and the initialization
+                                           pass after every reset rewrites all 256 rows
+                                           before ``chg_ready`` rises.
 =====  ==================================  =============================================
 
-Two further survivors of the first full pass now have killing runs: the
-inverted term of the fabric pending flag (bench run test=handshake, which
-polls ``STATUS.BUSY`` in every cycle and writes the next ``CMD`` at once),
-and the missing reset of the ready synchronizer's first stage (every run,
-since ``STATUS.READY`` must read zero in the first two ``hclk`` cycles after
-``hresetn``, Interface 4.2).
+The check proved four further mutants equivalent in function, which
+therefore need no test. Two of them only open a gate, or make a hold
+multiplexer load where its gate is closed.
 
+=====  ==================================  =============================================
+No.    Mutant                              Reason
+=====  ==================================  =============================================
+0      test enable of a status gate        ``scan_en`` is low in function, so the gate
+       inverted                            stays open and its registers load in every
+                                           cycle; they are read only while their valid
+                                           is set.
+30     ``valid_e2`` stuck at 1 in the      The own-result term of the one-hot select
+       second term of a bucket's forward   already wins whenever ``valid_e2`` is low.
+       select
+103    ``in_valid`` stuck at 1 as the      The E1 gate of bank 3 opens only when
+       load condition of bank 3's E1       ``in_valid`` is high, so the condition is
+       registers                           never seen low at an edge outside shift.
+111    ``valid_e4`` stuck at 1 in the      A stale flag can only load the status merge's
+       committed read flag of bank 0       read-data register early. The core-side
+                                           access takes that register at the end of a
+                                           read, when it holds that read's data.
+=====  ==================================  =============================================
+
+Two mutants were set aside by the check, one on an SRAM read enable and
+one on the crossing's load condition.
 
 4 Release 1.1
 =============
@@ -278,4 +292,58 @@ R26    The change built from x1        serious   The front group is sized to    
                                                  reserve on the paths through
                                                  the cost sum (Design 4.8,
                                                  9.5, 10.7).
+=====  ==============================  ========  ==============================  ==========================
+
+
+5 Release 1.2
+=============
+
+Release 1.2 changes the RTL after its freeze. The reason comes from the
+power report of the release 1.1 sign-off run (r21): 134.9 mW of workload
+power, of which 76.9 mW is SRAM access energy and about 28 mW the clock pins
+of flops that hold their value behind six gates that are open in almost
+every cycle. About 23.5 mW of the SRAM energy is refill writes, and in the
+workload nearly every refill writes back the value that its row holds
+(Design 13.1, 13.2). The RTL therefore gains a clock gate for each group of
+data registers that loads together, drops the refill writes that change
+nothing, and holds the SRAM enables low when a macro is idle (Design 13.3,
+13.4). The bench is locked for this release and is not changed.
+
+The plan of release 1.2 was reviewed in the same way before the work began.
+Its findings are listed below.
+
+=====  ==============================  ========  ==============================  ==========================
+ID     Failing case                    Severity  Fix                             Covered by
+=====  ==============================  ========  ==============================  ==========================
+R27    Gating the front end's link     serious   The overhead registers are      bench run test=buckets
+       and cost registers by the                 gated by their write strobe     (an overhead write, then a
+       acceptance loses an overhead              and the initialization pass.    charge on that port in the
+       write, because such a write               The link register loads at      next slot), and the gating
+       arrives in a slot in which                every edge, as its gate took    proof of the front end's
+       ``chg_ready`` is low, and a               E0 to E1 time from the          groups, which fails with
+       cost register that loads one              revision 3 change (Design       the overhead gate on the
+       edge after the acceptance                 10.7). The front end has no     acceptance
+       never loads.                              cost register, since the cost
+                                                 is formed in E0 from the link
+                                                 register.
+R28    Each queue bank stage loads in  moderate  The estimate is made per unit   workload power of each run
+       about 62.5% of the cycles and             (Design 13.3), the refill       with its split by kind and
+       the EVC bank and status in              writes that change nothing      unit (Design 13.5, run
+       nearly all, so gating the                 are dropped, and the subtrees   records)
+       flops' clock pins recovers                under closed gates are
+       about 15 mW at most, against              measured on the layout. The
+       the 13.5 mW needed.                       10% target stands.
+R29    A valid flag gated by the       moderate  Valid flags and other control   gating proof of every group,
+       valid of the data entering                flops stay on the free clock,   bench runs (locked bench)
+       its stage cannot clear: a                 and data registers are gated
+       charge taken at edge n with               by the registered valid of
+       nothing sent at n+2 is issued             the operation entering their
+       again and charged twice.                  stage.
+R30    Dropping a write by comparing   moderate  Only refill writes are          four-state reset check,
+       the new data with the read                dropped, decided from the       core reset bench runs, and
+       data fails after a core reset             refill's own saturation         the proof that a dropped
+       in simulation, because the                result. Initialization,         write leaves the row's
+       SRAM models hold X until the              configuration and charge        value equal to the result
+       initialization pass writes                writes are always made.
+       their rows.
 =====  ==============================  ========  ==============================  ==========================

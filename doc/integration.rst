@@ -153,8 +153,28 @@ pins. The drops of the chip's grid and of the block's own grid add, so the
 limit is shared between them. The block takes 0.5% (6 mV) from its
 TopMetal1 pins down to the rails, and leaves 2.0% (24 mV) to the chip's
 grid down to those pins. Its measured drop, fed over every TopMetal1 pin
-with the sign-off workload's activity, is 0.14% on the worse rail
-(``VSS``, run r12) and the same in the ECO revision (run e5).
+with the sign-off workload's activity, is 0.16% on the worse rail in
+release 1.2 (runs r22 and e9).
+
+3.3 Workload power
+------------------
+
+The workload power of the base is 69.9 mW at the typical corner (sign-off's
+power check, run r22), against 134.9 mW in release 1.1. It comes from the
+bench's sustained workload, which charges in every charge slot and
+configures 40 queues and 24 EVCs, so most refills find a zero rate and
+drop their write. Where every refill changes its row's credit, as with all
+rows configured and below their burst, the credit SRAMs draw up to
+23.5 mW more.
+
+The power check takes the duties of each SRAM's enable pins as independent.
+Since release 1.2 the read and write enables follow the memory enable, so
+it counts a read in about half the cycles that have one, and its SRAM
+figure is low by about 24.4 mW. From the enables' own duties the SRAM
+clock energy is 54.3 mW rather than 29.9 mW (``scripts/sram_power.py``),
+and the workload power about 94.3 mW. A chip power budget should take
+the second figure. The chip sees no clock gate at the block's pins: the 81
+gates are inside, and ``scan_en`` opens all of them.
 
 4 Clocks and port timing
 ========================

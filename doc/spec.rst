@@ -534,12 +534,14 @@ because it is frozen in the ECO.
 8.2 Clock gates
 ---------------
 
-Each queue bank, the EVC bank and the port group has one clock gate
-(``sg13g2_slgcp_1`` behind ``hts_clock_gate``), so there are ``NUM_BANKS``
-plus 2 gates. A gate is enabled in the cycles in which its registers load,
-and its test enable (``SCE``) is driven by ``scan_en``, which opens each gate
-during shift. The front end, the sweep, the status merge and the
-configuration logic are not gated.
+Each group of data registers that loads together has its own clock gate
+(``sg13g2_slgcp_1`` behind ``hts_clock_gate``), 81 in all, enabled in
+exactly the cycles in which the group loads. Valid flags and other control
+flops stay on the free-running clock, because a flag that is gated by its
+own incoming valid cannot clear. The test enable (``SCE``) of every gate is
+driven by ``scan_en``, which opens each gate during shift. The groups, their
+enables and the share of the workload in which each gate is closed are
+listed in section 13.4.
 
 8.3 SRAM clock tap
 ------------------
@@ -642,6 +644,28 @@ starting utilization                    ``A`` over the core                 62.1
 The die-area goal is 2,850,000 um2 and the ceiling of the requirements is
 7 mm2. ``NUM_BANKS`` stays 4, because the logic is far below the estimate of
 the requirements (section 1.2).
+
+Release 1.2 adds the clock gates, the hold multiplexers of the head groups
+and the write-drop logic (section 13.4), 12,549 um2 of cells at its first
+synthesis. A core rounded down to 62% would then give a die of
+2,853,892 um2, over the goal, so where the goal binds the core takes the
+most rows whose die stays within it, as long as the utilization stays
+under 62.5%. The figures of release 1.2 are listed below.
+
+======================================  ==================================  ============
+Figure                                  Derivation                          Value
+======================================  ==================================  ============
+standard cells, synthesized             netlist of release 1.2              360,897 um2
+scan flop increase                      every flop as its scan twin         66,654 um2
+spare cells and their ties              section 9.5                         4,872 um2
+macros                                  section 3.2                         1,309,972 um2
+placed area ``A``                       sum                                 1,742,394 um2
+core height                             523 rows, the most within the goal  1,976.94 um
+core width                              height / 1.4, 2,941 sites           1,411.68 um
+die                                     core and margins                    1,427.04 x 1,992.06 um
+die area                                                                    2,842,749 um2
+starting utilization                    ``A`` over the core                 62.4%
+======================================  ==================================  ============
 
 9.2 SRAM arrangement
 --------------------
@@ -1014,6 +1038,15 @@ placement, the clock tree and global routing. Sign-off times the base with
 the plain period. The layout reserve is not part of the block's constraints
 that integration receives.
 
+The change clears every cost bit while bits 14:8 of the sum are zero, so
+each of bits 7:0 then leaves as late as the top of the sum, about 1.2 ns
+after bit 0 at the slow corner. The paths through bits 7:0 are therefore
+held to 3.0 ns. The E1 operand registers of the banks, the EVC bank and the
+ports load at every edge, without a gate or hold multiplexer in the stage,
+and take their clock two ``sg13g2_buf_4`` after their leaf of the tree. The
+ports' E2 eligibility flag takes the same later clock, because its
+one-cycle update starts at E1 registers behind their gate.
+
 11 Power grid and IR drop
 =========================
 
@@ -1138,3 +1171,241 @@ under 1.5% of instances, half of the ECO's budget. The clock tree is already
 built to 1.0 ns, and no clock net can appear in the first count. The
 forecast and the counts that the ECO then needed stand in the run records of
 both revisions.
+
+13 Power
+========
+
+13.1 Workload power of release 1.1
+----------------------------------
+
+The workload power is the figure of the sign-off power check: the bench's
+sustained workload run on the routed base netlist at 156.25 MHz, with
+extracted parasitics, at the typical corner. Release 1.1 (run r21) gave
+134.9 mW. The split by cell kind is sign-off's own, and the split by unit
+adds up the instance table of the same run (``scripts/power_split.py``).
+
+===============  =======  =====  ==============================================
+Kind             mW       Share  Note
+===============  =======  =====  ==============================================
+SRAMs (14)       76.9     57%    6.1 per queue credit macro, 9.4 for the EVC
+                                 credit, 4.0 per queue parameter macro, 3.0
+                                 for the EVC parameters
+flops (4,591)    38.0     28%    about 28 mW of it on the clock pins, paid in
+                                 every cycle whether the flop loads or not
+clock network    10.8     8%     tree buffers and six gates, open in every
+                                 cycle of the workload
+other logic      9.3      7%
+===============  =======  =====  ==============================================
+
+The units take the power below in that run.
+
+=====================  =========  ========  ========  =======
+Unit                   Total mW   SRAM mW   Flops mW  Flops
+=====================  =========  ========  ========  =======
+each queue bank        21.4-21.6  16.1      5.3-5.5   556
+EVC bank               16.3       12.4      3.8       384
+port buckets           7.0                  7.0       1,105
+status merge           1.9                  1.9       200
+front end              1.7                  1.7       246
+core-side access       0.9                  0.9       146
+AHB-Lite slave         0.7                  0.7       180
+crossing               0.3                  0.3       86
+clock tree             10.8
+logic outside units    9.3
+=====================  =========  ========  ========  =======
+
+13.2 SRAM access energy
+-----------------------
+
+An SRAM's energy follows its accesses. The kit's typical Liberty gives the
+energies below for each clock edge of a port, by the state of its memory
+enable (MEN) and its read and write enables (REN, WEN).
+
+=====================  =======  =======  ======================  =============
+Macro                  Read pJ  Write    MEN low, REN or WEN     All enables
+                                pJ       high, pJ                low, pJ
+=====================  =======  =======  ======================  =============
+two-port 256x32        26.0     33.4     0.30 (REN), 0.50 (WEN)  0
+single-port 256x64     49.6     63.4     0.31 to 1.94            0
+single-port 256x48     37.8     48.4     0.31 to 1.54            0
+=====================  =======  =======  ======================  =============
+
+The slot structure fixes the access rates. The sweep refills one row of
+every table in every other cycle, 78.125 M refills per second, and each
+refill reads the row's parameters and credits and writes its credits. The
+workload charges in every charge slot, 78.125 M charges per second, each of
+which reads and writes one row of the EVC credit macro and of the two credit
+macros of one queue bank. The estimate below follows.
+
+=========================  ===========================  ================  =========
+Macro                      Accesses per second          Estimate          Run r21
+=========================  ===========================  ================  =========
+queue credit (8)           97.7 M reads and writes      5.8 mW each       6.1 mW
+EVC credit                 156.3 M reads and writes     9.3 mW            9.4 mW
+queue parameters (4)       78.1 M reads                 3.9 mW each       4.0 mW
+EVC parameters             78.1 M reads                 3.0 mW            3.0 mW
+=========================  ===========================  ================  =========
+
+The sweep's credit writes alone take about 23.5 mW (9 x 78.1 M/s x
+33.4 pJ). The workload configures 40 of the 1,024 queues and 24 of the 256
+EVCs, and every other row keeps a zero rate, so its refill writes back the
+value that it read.
+
+13.3 Power recovery
+-------------------
+
+Release 1.2 recovers power by the changes below. The estimates were made
+before the changes, from the figures above.
+
+=============================================  ==============  =============================
+Change                                         Estimate        Depends on
+=============================================  ==============  =============================
+refill writes that change nothing, dropped     about 22 mW     96% of queue rows and 91% of
+                                                               EVC rows at a zero rate
+clock gates per port                           about 6.6 mW    one port charged or refilled
+                                                               at a time
+clock gates per bank stage                     about 5.2 mW    stages idle in 37.5% of cycles
+configuration and AHB-side registers           under 3 mW      write strobes
+SRAM read and write enables held low when      about 1 mW      idle cycles
+idle
+clock subtrees under closed gates              measured        gate placement
+=============================================  ==============  =============================
+
+A refill's credit write is dropped when its result equals the credit that it
+started from. The bucket's saturation logic shows this without a look at the
+SRAM's read data: either the rate is zero and the credit stays at or below
+the burst, or the credit already equals the burst. The flag is registered
+with the result and clears the write enable at E4. Initialization,
+configuration and charge writes are always made, and the result is still
+forwarded to the next operations on the row, so the same-row loop sees the
+same values. Because the SRAM models hold unknown data before the
+initialization pass, a decision taken by comparing the result with the read
+data would leave those rows unknown in simulation.
+
+13.4 Clock gating
+-----------------
+
+Each group of data registers that loads together is clocked through its own
+gate, whose enable is exactly the condition under which the group loads.
+The groups take one of two forms. A copy group loads the same operation's
+previous-stage registers, or an SRAM's read-data pins, and is enabled by
+the registered valid of the operation entering its stage, so while its gate
+is closed its source has not changed since the last copy. A head group
+loads from a source that can change while it does not load (the shared
+operation bus, the configuration fields, write data) and holds an explicit
+load condition in front of each register, the same condition that enables
+its gate. Valid flags, the forward selects, the dropped-write flags and the
+other control flops stay on the free-running clock, and so do the E1
+operand registers and the link register (section 10.7).
+
+The groups are listed below. Flops count the registers of one gate. The
+closed share is the part of the workload's cycles in which the gate is
+closed, from the activity of the power check on the layout of the release
+run.
+
+=========================  =========================  ===============================  =====  =====  ======
+Unit                       Group (gate)               Enable                           Gates  Flops  Closed
+=========================  =========================  ===============================  =====  =====  ======
+queue bank (each)          E1 (``u_clock_gate_e1``)   operation for the bank at E0     1      13     37%
+                           E2 (``u_clock_gate_e2``)   ``valid_e1``                     1      109    37%
+                           E3 (``u_clock_gate_e3``)   ``valid_e2``                     1      177    37%
+                           E4 (``u_clock_gate_e4``)   ``valid_e3``                     1      76     37%
+                           E5 (``u_clock_gate_e5``)   ``valid_e4``                     1      72     37%
+                           E6 (``u_clock_gate_e6``)   ``valid_e5``                     1      64     37%
+EVC bank                   E1 to E6                   as a queue bank                  6      12-125 1%
+ports                      credit, per port           ``valid_e1`` and the port's      16     32     94%
+                                                      number at E1
+                           rate and burst, per port   parameter write or              16     32     99.9%
+                                                      initialization of the port
+                           E1 operation               ``in_valid``                     1      11     1%
+                           read-back                  table read at E1                 1      32     99.9%
+front end                  access fields              configuration take               1      78     98.9%
+                           overheads                  overhead write or                1      128    99.0%
+                                                      initialization pass
+status merge               E1 to E5 words             charge or refill at E0, then     5      19     2%
+                                                      ``valid_e1`` to ``valid_e4``
+                           status word                ``valid_e5`` or ``sts_valid``    1      24     1%
+                           read data                  table read or read valid         1      64     98.8%
+core-side access           access fields              access start                     1      78     98.9%
+                           read data                  access end of a read             1      64     99.9%
+crossing (``hclk``)        access copy                command start                    1      78     98.9%
+AHB-Lite slave (``hclk``)  ``CMD``                    write of ``CMD``                 1      14     98.9%
+                           ``WDATA`` low, high        write of the register            2      32     99.1%
+                           ``RDATA``                  end of a read command            1      64     99.9%
+                           ``hrdata``                 read transfer accepted           1      32     89.8%
+=========================  =========================  ===============================  =====  =====  ======
+
+The 81 gates clock 4,237 of the 4,592 registers, and 57.8% of their
+register cycles are closed in the workload. The queue banks' stages load in
+62.5% of cycles, a refill in every other cycle and a charge in one charge
+slot of four, while the EVC bank and the status merge take every operation.
+
+Each gate stands at the median of the registers that it clocks, so its
+subtree starts among them, and the tree is built through the gates with the
+slew limit of section 8.1. A gate's enable must be set up to the gate's own
+clock, which arrives ahead of its registers' by the subtree's delay, so
+every enable comes from registers and a few gates. ``make gate-enables``
+checks the setup of every enable at the slow corner and its hold at the
+fast corner with the production ECO's 60 ps of uncertainty. In shift,
+``scan_en`` opens every gate.
+
+Every gate is proved not to change the design's function. For each group,
+a formal proof on the ungated model (every register clocked freely) shows
+that in every cycle in which the gate is closed the group's next state
+equals its present state, through reset, the initialization pass,
+configuration accesses and forwarding (``make proofs``). A copy group has
+no reset of its data, so its property holds from its first load after each
+reset, and a second property shows that its stage is never used before
+that load. A dropped write has a proof of its own: a valid E4 operation
+leaves its row unwritten only if it is a refill and the row already holds
+its result. Each proof fails on a wrong enable or a lost write
+(``make test-proofs``).
+
+13.5 Results
+------------
+
+The release 1.2 base (run r22) takes the workload power below, against
+release 1.1 (run r21), by sign-off's split by kind.
+
+=================  ==========  ==========  ===========================================
+Kind               r21 (mW)    r22 (mW)    Source of the change
+=================  ==========  ==========  ===========================================
+SRAMs (14)         76.9        31.2 [1]    refill writes dropped, enables held low
+flops              38.0        21.2        clock pins behind closed gates
+clock network      10.8        9.0         81 gates and their subtrees
+other logic        9.3         8.5
+total              134.9       69.9 [1]
+=================  ==========  ==========  ===========================================
+
+[1] The power check takes the duties of each SRAM's enable pins as
+independent. The read and write enables now follow the memory enable, so
+it counts a read in about half the cycles that have one. From the enables'
+own duties the SRAM clock energy is 54.3 mW, 24.4 mW above the check's
+29.9 mW (``scripts/sram_power.py``), which puts the SRAMs near 55.6 mW and
+the total near 94.3 mW, 30% below release 1.1. Release 1.1 held the read
+enable high, so its figure had no such error.
+
+By unit the power is split as below.
+
+=====================  =========  =========  ==========  ==========
+Unit                   r21 total  r22 total  r22 SRAMs   r22 flops
+=====================  =========  =========  ==========  ==========
+each queue bank        21.4-21.6  9.5-9.6    5.9         3.5-3.7
+EVC bank               16.3       11.6       7.7         3.8
+port buckets           7.0        1.0                    0.9
+status merge           1.9        1.5                    1.5
+front end              1.7        0.4                    0.4
+core-side access       0.9        0.04                   0.04
+AHB-Lite slave         0.7        0.07                   0.06
+crossing               0.3        0.05                   0.05
+clock tree             10.8       7.8
+logic outside units    9.3        9.2
+=====================  =========  =========  ==========  ==========
+
+The dropped writes took about 21 mW from the credit SRAMs, as estimated.
+The gates took 16.8 mW from the flops, more than the 14 mW estimated,
+because the configuration and AHB-side registers and the ports are closed
+in 94 to 99.9% of cycles. The clock network lost less than its gates'
+share, as each gate's subtree adds buffers (949 tree buffers against 750 in
+release 1.1). The queue bank stages are closed in 37% of cycles, the EVC
+bank and the status merge in 1 to 2%.
