@@ -64,6 +64,17 @@ r20  GDS, ties merged   +0.43      0.00      +0.09     --               0      -
 r21  release, PASS      +0.38 [3]  0.00      +0.054    --               0      1,805,555    signoff_r21.rst
 e8   release, PASS      +0.38 [3]  0.00      +0.034    --               0      1,805,580    signoff_r21.rst
 m5   release, PASS      +0.18 [3]  0.00      +0.029    --               0      1,805,580    signoff_r21.rst
+s4   synthesis          +0.13 [1]  --        --        --               --     1,670,736    power.rst
+g1   GDS, gated RTL     +0.32 [3]  0.00      +0.084    --               0      --           power.rst
+g2   GDS, gates moved   +0.29 [3]  0.00      +0.070    --               0      --           power.rst
+g5   GDS, capture       +0.18 [3]  0.00      +0.070    --               0      --           power.rst
+g6   GDS, ECOs          +0.08 [3]  0.00      +0.073    --               0      --           power.rst
+g9   GDS, reserve       +0.08 [3]  0.00      +0.013    --               0      --           power.rst
+g11  GDS, 1.0 ns nets   -0.05 [3]  -0.05     +0.012    --               0      --           power.rst
+g12  GDS, candidate     +0.24 [3]  0.00      +0.025    --               0      1,820,714    power.rst
+r22  release, PASS      +0.24 [3]  0.00      +0.025    --               0      1,820,714    signoff_r22.rst
+e9   release, PASS      +0.24 [3]  0.00      +0.024    --               0      1,820,765    signoff_r22.rst
+m6   release, PASS      +0.24 [3]  0.00      +0.012    --               0      1,820,765    signoff_r22.rst
 ===  =================  =========  ========  ========  ===============  =====  ===========  ===============================
 
 [2] Judged only by sign-off's electrical, slack and clocks checks.
@@ -125,3 +136,11 @@ run on the same layout (``meco.rst``). Runs r19 (slew repair with 10% in hand) a
 merged) mend those two. Runs r21, e8 and m5 are the release run of commit
 8fa8f9d. The metal ECO's own runs m1 to m5 are in ``meco.rst``. The slack
 columns of these rows are the flow's own unless marked [3].
+
+Release 1.2 gates the clock of each register group and drops refill
+writes that change nothing. Run s4 is the synthesis of its final RTL
+(19,182 cells). Runs g1 to g12 are the layouts of that work, each taken to
+GDS and judged by sign-off's power, clock, slack and electrical checks;
+``power.rst`` gives all twelve with their power. Runs r22, e9 and m6 are
+the release run of commit 985a904, whose layouts equal those of g12 byte for
+byte.

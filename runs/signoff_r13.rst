@@ -10,8 +10,8 @@ Runs r13 and e6: Release 1.0
 =========
 
 The release run was ``make signoff SIGNOFF_FLAGS=--record`` in a clean
-clone of commit 8e95ef8, with an empty build folder and the shared lock
-beside the clone. It rebuilt the base from the RTL to GDS, built the
+clone of commit 8e95ef8, with an empty build folder and the locked limits
+and bench in place. It rebuilt the base from the RTL to GDS, built the
 production ECO on a copy of the routed base, wrote the hand-off views of
 both revisions, and ran the sign-off command and the project's own checks
 on each. Run r13 is its sign-off run of the base and e6 that of the ECO.

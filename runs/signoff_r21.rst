@@ -10,8 +10,8 @@ Runs r21, e8 and m5: Release 1.1
 =========
 
 The release run was ``make signoff SIGNOFF_FLAGS=--record`` in a clean
-clone of commit 8fa8f9d, with an empty build folder and the shared lock
-beside the clone. It synthesized the RTL with the revision straps, laid out
+clone of commit 8fa8f9d, with an empty build folder and the locked limits
+and bench in place. It synthesized the RTL with the revision straps, laid out
 the base with its spare cells, built the production ECO on a copy of the
 routed base and the metal ECO on a copy of the routed production ECO, wrote
 the hand-off views of all three, and ran the sign-off command and the
