@@ -328,7 +328,7 @@ R27    Gating the front end's link     serious   The overhead registers are     
                                                  register.
 R28    Each queue bank stage loads in  moderate  The estimate is made per unit   workload power of each run
        about 62.5% of the cycles and             (Design 13.3), the refill       with its split by kind and
-       the EVC bank and status in              writes that change nothing      unit (Design 13.5, run
+       the EVC bank and status in                writes that change nothing      unit (Design 13.5, run
        nearly all, so gating the                 are dropped, and the subtrees   records)
        flops' clock pins recovers                under closed gates are
        about 15 mW at most, against              measured on the layout. The

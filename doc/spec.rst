@@ -1298,42 +1298,42 @@ its gate. Valid flags, the forward selects, the dropped-write flags and the
 other control flops stay on the free-running clock, and so do the E1
 operand registers and the link register (section 10.7).
 
-The groups are listed below. Flops count the registers of one gate. The
-closed share is the part of the workload's cycles in which the gate is
+The groups are listed below, with the six stages of each of the four queue
+banks. Flops count the registers of one gate. The closed share is the part of the workload's cycles in which the gate is
 closed, from the activity of the power check on the layout of the release
 run.
 
-=========================  =========================  ===============================  =====  =====  ======
-Unit                       Group (gate)               Enable                           Gates  Flops  Closed
-=========================  =========================  ===============================  =====  =====  ======
-queue bank (each)          E1 (``u_clock_gate_e1``)   operation for the bank at E0     1      13     37%
-                           E2 (``u_clock_gate_e2``)   ``valid_e1``                     1      109    37%
-                           E3 (``u_clock_gate_e3``)   ``valid_e2``                     1      177    37%
-                           E4 (``u_clock_gate_e4``)   ``valid_e3``                     1      76     37%
-                           E5 (``u_clock_gate_e5``)   ``valid_e4``                     1      72     37%
-                           E6 (``u_clock_gate_e6``)   ``valid_e5``                     1      64     37%
-EVC bank                   E1 to E6                   as a queue bank                  6      12-125 1%
-ports                      credit, per port           ``valid_e1`` and the port's      16     32     94%
+=========================  =========================  ===============================  =====  ======  ======
+Unit                       Group (gate)               Enable                           Gates  Flops   Closed
+=========================  =========================  ===============================  =====  ======  ======
+queue bank                 E1 (``u_clock_gate_e1``)   operation for the bank at E0     1      13      37%
+queue bank                 E2 (``u_clock_gate_e2``)   ``valid_e1``                     1      109     37%
+queue bank                 E3 (``u_clock_gate_e3``)   ``valid_e2``                     1      177     37%
+queue bank                 E4 (``u_clock_gate_e4``)   ``valid_e3``                     1      76      37%
+queue bank                 E5 (``u_clock_gate_e5``)   ``valid_e4``                     1      72      37%
+queue bank                 E6 (``u_clock_gate_e6``)   ``valid_e5``                     1      64      37%
+EVC bank                   E1 to E6                   as a queue bank                  6      12-125  1%
+ports                      credit, per port           ``valid_e1`` and the port's      16     32      94%
                                                       number at E1
-                           rate and burst, per port   parameter write or              16     32     99.9%
+ports                      rate and burst, per port   parameter write or               16     32      99.9%
                                                       initialization of the port
-                           E1 operation               ``in_valid``                     1      11     1%
-                           read-back                  table read at E1                 1      32     99.9%
-front end                  access fields              configuration take               1      78     98.9%
-                           overheads                  overhead write or                1      128    99.0%
+ports                      E1 operation               ``in_valid``                     1      11      1%
+ports                      read-back                  table read at E1                 1      32      99.9%
+front end                  access fields              configuration take               1      78      98.9%
+front end                  overheads                  overhead write or                1      128     99.0%
                                                       initialization pass
-status merge               E1 to E5 words             charge or refill at E0, then     5      19     2%
+status merge               E1 to E5 words             charge or refill at E0, then     5      19      2%
                                                       ``valid_e1`` to ``valid_e4``
-                           status word                ``valid_e5`` or ``sts_valid``    1      24     1%
-                           read data                  table read or read valid         1      64     98.8%
-core-side access           access fields              access start                     1      78     98.9%
-                           read data                  access end of a read             1      64     99.9%
-crossing (``hclk``)        access copy                command start                    1      78     98.9%
-AHB-Lite slave (``hclk``)  ``CMD``                    write of ``CMD``                 1      14     98.9%
-                           ``WDATA`` low, high        write of the register            2      32     99.1%
-                           ``RDATA``                  end of a read command            1      64     99.9%
-                           ``hrdata``                 read transfer accepted           1      32     89.8%
-=========================  =========================  ===============================  =====  =====  ======
+status merge               status word                ``valid_e5`` or ``sts_valid``    1      24      1%
+status merge               read data                  table read or read valid         1      64      98.8%
+core-side access           access fields              access start                     1      78      98.9%
+core-side access           read data                  access end of a read             1      64      99.9%
+crossing (``hclk``)        access copy                command start                    1      78      98.9%
+AHB-Lite (``hclk``)        ``CMD``                    write of ``CMD``                 1      14      98.9%
+AHB-Lite (``hclk``)        ``WDATA`` low, high        write of the register            2      32      99.1%
+AHB-Lite (``hclk``)        ``RDATA``                  end of a read command            1      64      99.9%
+AHB-Lite (``hclk``)        ``hrdata``                 read transfer accepted           1      32      89.8%
+=========================  =========================  ===============================  =====  ======  ======
 
 The 81 gates clock 4,237 of the 4,592 registers, and 57.8% of their
 register cycles are closed in the workload. The queue banks' stages load in
