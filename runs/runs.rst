@@ -143,4 +143,5 @@ writes that change nothing. Run s4 is the synthesis of its final RTL
 GDS and judged by sign-off's power, clock, slack and electrical checks;
 ``power.rst`` gives all twelve with their power. Runs r22, e9 and m6 are
 the release run of commit 985a904, whose layouts equal those of g12 byte for
-byte.
+byte. The full DRC run d3 with the kit's extra rules passed on all three of
+them (4,808 to 4,873 s each at two threads).
