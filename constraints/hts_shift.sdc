@@ -73,9 +73,10 @@ set_output_delay {*}$fabric -min 0.0  $fabric_out
 # ----------------------------------------------------------------------------
 
 # The tester drives both clocks without a fixed phase and no chain crosses
-# between them, so the functional crossings keep their one-period bound.
-set_max_delay 6.4 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay 6.4 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# between them, so the functional crossings keep their one-period bound. The
+# bound is the 175 MHz grade's period, which also serves 156.25 MHz.
+set_max_delay 5.714 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 5.714 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # No hold relation between the two shift clocks.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
