@@ -76,7 +76,10 @@ if empty:
 
 # Polygons are split below 4,000 points, so no GDS record passes 32 kB,
 # which some readers take as signed.
+# The header's time stamps are left at zero, so that two builds of one
+# commit give the same bytes.
 save = db.SaveLayoutOptions()
 save.gds2_max_vertex_count = 4000
+save.gds2_write_timestamps = False
 result.write(args.out, save)
 print(f"stream_gds: {args.out} with {result.cells()} cells")
