@@ -4,12 +4,12 @@
 # ============================================================================
 
 import argparse
+import json
 import os
 import re
 import sys
 from pathlib import Path
 
-CLOCK_HZ = 156.25e6
 ACTIVITY = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
 WHEN_POWER = re.compile(r'when\s*:\s*"([^"]*)"\s*;\s*rise_power\s*\(\s*"?scalar"?\s*\)\s*\{\s*values\s*\(\s*"?([-0-9.eE]+)"?\s*\)', re.S)
 
@@ -38,7 +38,9 @@ def main():
     parser = argparse.ArgumentParser(description="SRAM clock energy of a workload, from independent pin duties and from the enables' own duties.")
     parser.add_argument("run", help="sign-off output folder")
     parser.add_argument("--liberty", nargs="+", required=True, help="typical Liberty of each SRAM")
+    parser.add_argument("--clock-mhz", type=float, default=156.25, help="core clock of the run's workload")
     args = parser.parse_args()
+    clock_hz = args.clock_mhz * 1e6
 
     run = Path(args.run)
     activity = {}
@@ -99,13 +101,23 @@ def main():
                     exclusive += energy * duty["REN"]
                 elif state.get("MEN") and state.get("WEN") and not state.get("REN"):
                     exclusive += energy * duty["WEN"]
-            independent *= CLOCK_HZ * 1e-9
-            exclusive *= CLOCK_HZ * 1e-9
+            independent *= clock_hz * 1e-9
+            exclusive *= clock_hz * 1e-9
             total_independent += independent
             total_exclusive += exclusive
             print(f"{instance:48s} {port:4s} {independent:11.2f} {exclusive:9.2f}")
     print(f"{'all SRAM clock pins':53s} {total_independent:11.2f} {total_exclusive:9.2f}")
     print(f"access power that independent duties leave out: {total_exclusive - total_independent:.2f} mW")
+
+    # The run's own power figure, with that access power added
+    report = run / "report.json"
+    if not report.is_file():
+        sys.exit(f"sram_power: {report} is missing")
+    power = json.loads(report.read_text()).get("figures", {}).get("power_mw")
+    if power is None:
+        sys.exit(f"sram_power: {report} gives no power_mw")
+    print(f"workload power of the run:                 {power:.1f} mW")
+    print(f"workload power from the enables' duties:   {power + total_exclusive - total_independent:.1f} mW")
 
 
 if __name__ == "__main__":
