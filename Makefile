@@ -61,9 +61,15 @@ GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(SRAM
 GDS_ALLOW_EMPTY := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 SDC_FUNC  := constraints/hts_func.sdc
+SDC_FAST  := constraints/hts_fast.sdc
 SDC_SHIFT := constraints/hts_shift.sdc
 
-FLOW_COMMON    := flow/setup.tcl $(SDC_FUNC) constraints/hts_patch_reserve.sdc tools/tools.mk
+# One base layout serves both grades. It is synthesized and repaired against
+# the 175 MHz constraints, which are the tighter of the two on every path,
+# and judged against both.
+SDC_LAYOUT := $(SDC_FAST)
+
+FLOW_COMMON    := flow/setup.tcl $(SDC_LAYOUT) constraints/hts_patch_reserve.sdc tools/tools.mk
 FLOORPLAN_TCL  := flow/floorplan.tcl flow/macros.tcl flow/spare_plan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_TCL      := flow/place.tcl flow/spares.tcl flow/spares_front.tcl flow/gates_place.tcl flow/capture_place.tcl flow/spare_plan.tcl flow/macros.tcl flow/scan_stitch.tcl
 CTS_TCL        := flow/cts.tcl flow/macros.tcl $(SDC_SHIFT)
@@ -91,7 +97,7 @@ $(or $(5),$(STAMP))/$(1).sha: FORCE | $(4)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-$(eval $(call stamp_rule,synth,$(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(LIB_SLOW) $(MACRO_LIBS_SLOW) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(THREADS)))
+$(eval $(call stamp_rule,synth,$(RTL) $(SDC_LAYOUT) tools/synth.tcl tools/tools.mk,$(LIB_SLOW) $(MACRO_LIBS_SLOW) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(THREADS)))
 $(eval $(call stamp_rule,floorplan,$(BUILD)/synth.v $(FLOW_COMMON) $(FLOORPLAN_TCL),$(MACRO_LEFS) $(LAYOUT_DONT_USE),$(BUILD)/synth.v))
 $(eval $(call stamp_rule,place,$(BUILD)/floorplan.odb $(FLOW_COMMON) $(PLACE_TCL),$(LAYOUT_DONT_USE),$(BUILD)/floorplan.odb))
 $(eval $(call stamp_rule,cts,$(BUILD)/place.odb $(FLOW_COMMON) $(CTS_TCL) $(LIB_FAST) $(MACRO_LIBS_FAST),$(LAYOUT_DONT_USE) $(CTS_ARGS),$(BUILD)/place.def))
@@ -99,7 +105,7 @@ $(eval $(call stamp_rule,grt,$(BUILD)/cts.odb $(FLOW_COMMON) flow/global_route.t
 $(eval $(call stamp_rule,route,$(BUILD)/grt.odb $(FLOW_COMMON) flow/detail_route.tcl,$(LAYOUT_DONT_USE),$(BUILD)/grt.odb))
 $(eval $(call stamp_rule,final,$(BUILD)/route.odb $(FLOW_COMMON) flow/final.tcl flow/stream_gds.py,$(GDS_FILES),$(BUILD)/route.def))
 
-.PHONY: FORCE all synth synth-rev2 synth-rev3 revision floorplan place cts global-route route final handoff handoff-hts handoff-hts_eco handoff-hts_meco handoff-readback test-handoff-figures views-update figures layout-checks test-layout-checks signoff early patch-slack worst-slew picture check-floorplan test-check-floorplan elab ci versions clean
+.PHONY: FORCE figures-fast sram-power early-fast all synth synth-rev2 synth-rev3 revision floorplan place cts global-route route final handoff handoff-hts handoff-hts_eco handoff-hts_meco handoff-readback test-handoff-figures views-update figures layout-checks test-layout-checks signoff early patch-slack worst-slew picture check-floorplan test-check-floorplan elab ci versions clean
 
 all: place
 
@@ -115,7 +121,7 @@ synth: $(BUILD)/synth.v
 
 $(BUILD)/synth.v: $(STAMP)/synth.sha
 	@mkdir -p $(LOGS) $(REPORTS)
-	DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(call SYNTH_CMD,$@,$(REPORTS),$(RTL)) > $(LOGS)/synth.log 2>&1 || { tail -30 $(LOGS)/synth.log; exit 1; }
+	SDC_FUNC=$(SDC_LAYOUT) DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(call SYNTH_CMD,$@,$(REPORTS),$(RTL)) > $(LOGS)/synth.log 2>&1 || { tail -30 $(LOGS)/synth.log; exit 1; }
 	@$(call SYNTH_SUMMARY,$(LOGS)/synth.log)
 
 # ----------------------------------------------------------------------------
@@ -166,42 +172,42 @@ floorplan: $(BUILD)/floorplan.odb
 
 $(BUILD)/floorplan.odb: $(STAMP)/floorplan.sha
 	@mkdir -p $(LOGS) $(REPORTS)
-	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_NETLIST=$(BUILD)/synth.v FLOW_OUT=$(BUILD)/floorplan FLOW_REPORTS=$(REPORTS) \
+	SDC_FUNC=$(SDC_LAYOUT) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_NETLIST=$(BUILD)/synth.v FLOW_OUT=$(BUILD)/floorplan FLOW_REPORTS=$(REPORTS) \
 	    $(call LAYOUT_CMD,flow/floorplan.tcl,$(LOGS)/floorplan.log) > /dev/null || { tail -30 $(LOGS)/floorplan.log; exit 1; }
 
 place: $(BUILD)/place.def
 
 $(BUILD)/place.def: $(STAMP)/place.sha
 	@mkdir -p $(LOGS) $(REPORTS)
-	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(BUILD)/floorplan.odb FLOW_OUT=$(BUILD)/place FLOW_REPORTS=$(REPORTS) \
+	SDC_FUNC=$(SDC_LAYOUT) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(BUILD)/floorplan.odb FLOW_OUT=$(BUILD)/place FLOW_REPORTS=$(REPORTS) \
 	    $(call LAYOUT_CMD,flow/place.tcl,$(LOGS)/place.log) > /dev/null || { tail -30 $(LOGS)/place.log; exit 1; }
 
 cts: $(BUILD)/cts.odb
 
 $(BUILD)/cts.odb: $(STAMP)/cts.sha
 	@mkdir -p $(LOGS) $(REPORTS)
-	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(BUILD)/place.odb FLOW_OUT=$(BUILD)/cts FLOW_REPORTS=$(REPORTS) FLOW_CORNERS="slow fast" \
+	SDC_FUNC=$(SDC_LAYOUT) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(BUILD)/place.odb FLOW_OUT=$(BUILD)/cts FLOW_REPORTS=$(REPORTS) FLOW_CORNERS="slow fast" \
 	    $(call LAYOUT_CMD,flow/cts.tcl,$(LOGS)/cts.log) > /dev/null || { tail -30 $(LOGS)/cts.log; exit 1; }
 
 global-route: $(BUILD)/grt.odb
 
 $(BUILD)/grt.odb: $(STAMP)/grt.sha
 	@mkdir -p $(LOGS) $(REPORTS)
-	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(BUILD)/cts.odb FLOW_OUT=$(BUILD)/grt FLOW_REPORTS=$(REPORTS) $(TREE_ENV) \
+	SDC_FUNC=$(SDC_LAYOUT) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(BUILD)/cts.odb FLOW_OUT=$(BUILD)/grt FLOW_REPORTS=$(REPORTS) $(TREE_ENV) \
 	    $(call LAYOUT_CMD,flow/global_route.tcl,$(LOGS)/grt.log) > /dev/null || { tail -30 $(LOGS)/grt.log; exit 1; }
 
 route: $(BUILD)/route.def
 
 $(BUILD)/route.def: $(STAMP)/route.sha
 	@mkdir -p $(LOGS) $(REPORTS)
-	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(BUILD)/grt.odb FLOW_OUT=$(BUILD)/route FLOW_REPORTS=$(REPORTS) $(TREE_ENV) \
+	SDC_FUNC=$(SDC_LAYOUT) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(BUILD)/grt.odb FLOW_OUT=$(BUILD)/route FLOW_REPORTS=$(REPORTS) $(TREE_ENV) \
 	    $(call LAYOUT_CMD,flow/detail_route.tcl,$(LOGS)/route.log) > /dev/null || { tail -30 $(LOGS)/route.log; exit 1; }
 
 final: $(BUILD)/final.gds
 
 $(BUILD)/final.def: $(STAMP)/final.sha
 	@mkdir -p $(LOGS) $(REPORTS)
-	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(BUILD)/route.odb FLOW_OUT=$(BUILD)/final FLOW_REPORTS=$(REPORTS) $(TREE_ENV) \
+	SDC_FUNC=$(SDC_LAYOUT) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(BUILD)/route.odb FLOW_OUT=$(BUILD)/final FLOW_REPORTS=$(REPORTS) $(TREE_ENV) \
 	    $(call LAYOUT_CMD,flow/final.tcl,$(LOGS)/final.log) > /dev/null || { tail -30 $(LOGS)/final.log; exit 1; }
 
 $(BUILD)/final.gds: $(BUILD)/final.def
@@ -230,6 +236,7 @@ RC_SCALE  := slow 1.12 typ 1.0 fast 0.88
 # which make patches from the base's into its build folder.
 ECO_BUILD     ?= build/hts_eco
 ECO_SDC_FUNC  ?= $(ECO_BUILD)/constraints/hts_func.sdc
+ECO_SDC_FAST  ?= $(ECO_BUILD)/constraints/hts_fast.sdc
 ECO_SDC_SHIFT ?= $(ECO_BUILD)/constraints/hts_shift.sdc
 
 # The metal ECO revision keeps the production constraints.
@@ -240,11 +247,12 @@ MECO_BUILD ?= build/hts_meco
 # header line
 view_header = sed -i -e '1i\$(2)' -e '1{/generated-by:/d}' -e '/^\# libraries:/d' $(1)
 
-# Views of one revision: name, layout folder, functional SDC, shift SDC
+# Views of one revision: name, layout folder, functional SDC, shift SDC, and
+# the 175 MHz grade's SDC where the revision has that grade
 define revision_views
 handoff-$(1): $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).lef \
               $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(c).spef $(HANDOFF)/$(1)/$(1)_$(c).lib) \
-              $(foreach m,$(VIEW_MODES),$(HANDOFF)/$(1)/$(1)_$(m).sdc) $(HANDOFF)/$(1)/figures.json
+              $(foreach m,$(VIEW_MODES) $(if $(5),fast),$(HANDOFF)/$(1)/$(1)_$(m).sdc) $(HANDOFF)/$(1)/figures.json
 
 $(HANDOFF)/$(1)/$(1).gds: $(2)/final.gds
 	@mkdir -p $$(@D)
@@ -278,6 +286,9 @@ $(HANDOFF)/$(1)/$(1)_func.sdc: $(3) $(HANDOFF)/$(1)/$(1)_slow.spef flow/views.tc
 $(HANDOFF)/$(1)/$(1)_shift.sdc: $(4) $(HANDOFF)/$(1)/$(1)_slow.spef flow/views.tcl
 	$$(call mode_sdc,$(1),$(2),$(4),shift)
 
+$(HANDOFF)/$(1)/$(1)_fast.sdc: $(5) $(HANDOFF)/$(1)/$(1)_slow.spef flow/views.tcl
+	$$(call mode_sdc,$(1),$(2),$(5),fast)
+
 $(HANDOFF)/$(1)/figures.json: $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(c).lib) $(HANDOFF)/$(1)/$(1).lef scripts/handoff_figures.py
 	python3 scripts/handoff_figures.py measure --def $(2)/final.def --lef $(HANDOFF)/$(1)/$(1).lef --netlist $(2)/final.v \
 	    $(foreach c,$(VIEW_CORNERS),--lib $(c)=$(HANDOFF)/$(1)/$(1)_$(c).lib) -o $$@
@@ -292,8 +303,8 @@ define mode_sdc
 	$(call view_header,$(HANDOFF)/$(1)/$(1)_$(4).sdc,# $(1)_$(4).sdc  Constraints of mode $(4) for $(2) from make handoff)
 endef
 
-$(eval $(call revision_views,hts,$(BUILD),$(SDC_FUNC),$(SDC_SHIFT)))
-$(eval $(call revision_views,hts_eco,$(ECO_BUILD),$(ECO_SDC_FUNC),$(ECO_SDC_SHIFT)))
+$(eval $(call revision_views,hts,$(BUILD),$(SDC_FUNC),$(SDC_SHIFT),$(SDC_FAST)))
+$(eval $(call revision_views,hts_eco,$(ECO_BUILD),$(ECO_SDC_FUNC),$(ECO_SDC_SHIFT),$(ECO_SDC_FAST)))
 $(eval $(call revision_views,hts_meco,$(MECO_BUILD),$(ECO_SDC_FUNC),$(ECO_SDC_SHIFT)))
 
 # The three revisions are built in turn, the production ECO on a copy of the
@@ -346,6 +357,9 @@ views-update: handoff
 early: $(BUILD)/place.def
 	signoff run signoff/hts.toml --early $(BUILD)/place.def --out $(BUILD)/early
 
+early-fast: $(BUILD)/place.def
+	signoff run signoff/hts_fast.toml --early $(BUILD)/place.def --out $(BUILD)/early_fast
+
 check-floorplan: $(BUILD)/place.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --lef $(SC_LEF) $(MACRO_LEFS)
 
@@ -390,6 +404,26 @@ figures:
 	python3 scripts/layout_figures.py --def $(BUILD)/final.def --out $(FIGURES) \
 	    --spef slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef --spef fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 
+# The same figures under the 175 MHz grade's constraints, on its own run's
+# extraction
+FAST_SIGNOFF := $(BUILD)/signoff_fast
+FIGURES_FAST := $(BUILD)/figures_fast
+
+figures-fast:
+	python3 scripts/layout_figures.py --def $(BUILD)/final.def --out $(FIGURES_FAST) \
+	    --sdc func=$(SDC_FAST) --sdc shift=$(SDC_SHIFT) \
+	    --spef slow=$(FAST_SIGNOFF)/parasitics/slow_1p08V_125C.spef --spef fast=$(FAST_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+
+# Workload power of a sign-off run with each SRAM access counted from its
+# enables' own duties, which the run's power check takes as independent:
+# run folder, clock in MHz
+POWER_RUN ?= $(SIGNOFF_OUT)
+POWER_MHZ ?= 156.25
+
+sram-power:
+	python3 scripts/sram_power.py $(POWER_RUN) --clock-mhz $(POWER_MHZ) --liberty $(MACRO_LIBS_TYP) | tail -4
+
+# FIGURES may name the fast grade's figures.
 layout-checks:
 	bash scripts/ci_steps.sh \
 	    "clock_tree=python3 scripts/clock_tree.py $(FIGURES)/*.txt" \
@@ -426,6 +460,11 @@ signoff:
 	    "signoff=signoff run signoff/hts.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)" \
 	    "figures=$(MAKE) figures" \
 	    "layout_checks=$(MAKE) layout-checks" \
+	    "sram_power=$(MAKE) sram-power" \
+	    "signoff_fast=signoff run signoff/hts_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(FAST_SIGNOFF)" \
+	    "figures_fast=$(MAKE) figures-fast" \
+	    "layout_checks_fast=$(MAKE) layout-checks FIGURES=$(FIGURES_FAST)" \
+	    "sram_power_fast=$(MAKE) sram-power POWER_RUN=$(FAST_SIGNOFF) POWER_MHZ=175" \
 	    "layout_checks_bad=$(MAKE) test-layout-checks" \
 	    "scan=$(MAKE) scan-sim SCAN_DEF=$(BUILD)/final.def" \
 	    "xcheck=$(MAKE) xcheck" \
@@ -438,18 +477,24 @@ signoff:
 	    "eco_checks_bad=$(MAKE) test-eco-checks" \
 	    "eco_equiv=$(MAKE) eco-equiv" \
 	    "eco_equiv_bad=$(MAKE) test-eco-equiv" \
+	    "signoff_eco_fast=signoff run signoff/hts_eco_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_FAST_SIGNOFF)" \
+	    "eco_figures_fast=$(MAKE) eco-figures-fast" \
+	    "eco_checks_fast=$(MAKE) eco-checks ECO_FIGURES=$(ECO_FIGURES_FAST)" \
 	    "signoff_meco=signoff run signoff/hts_meco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(MECO_SIGNOFF)" \
 	    "meco_figures=$(MAKE) meco-figures" \
 	    "meco_layout_checks=$(MAKE) meco-layout-checks" \
 	    "meco_checks=$(MAKE) meco-checks" \
 	    "meco_checks_bad=$(MAKE) test-meco-checks" \
+	    "meco_fast_slack=$(MAKE) meco-fast-slack" \
 	    "floorplan=$(MAKE) check-floorplan" \
 	    "floorplan_bad=$(MAKE) test-check-floorplan" \
 	    "proofs=$(MAKE) -j4 proofs" \
 	    "proofs_bad=$(MAKE) test-proofs" \
 	    "gate_enables=$(MAKE) gate-enables" \
 	    "gate_enables_bad=$(MAKE) test-gate-enables" \
+	    "gate_enables_fast=$(MAKE) gate-enables GATE_SDC=$(SDC_FAST) GATE_NAME=gate_enables_fast" \
 	    "gate_enables_eco=$(MAKE) gate-enables GATE_REVISION=$(ECO_BUILD) GATE_SDC=$(ECO_SDC_FUNC)" \
+	    "gate_enables_eco_fast=$(MAKE) gate-enables GATE_REVISION=$(ECO_BUILD) GATE_SDC=$(ECO_SDC_FAST) GATE_NAME=gate_enables_fast" \
 	    "gate_enables_meco=$(MAKE) gate-enables GATE_REVISION=$(MECO_BUILD) GATE_SDC=$(ECO_SDC_FUNC)" \
 	    "patch_slack=$(MAKE) patch-slack"
 
@@ -472,6 +517,7 @@ ci:
 	    "proofs_bad=$(MAKE) test-proofs" \
 	    "flow=$(MAKE) final" \
 	    "early=$(MAKE) early" \
+	    "early_fast=$(MAKE) early-fast" \
 	    "floorplan=$(MAKE) check-floorplan" \
 	    "floorplan_bad=$(MAKE) test-check-floorplan" \
 	    "layout=signoff run signoff/hts.toml --only placement,macros,grid,routing,antenna,slack,electrical -j 8 --out $(BUILD)/ci_layout" \
@@ -661,6 +707,7 @@ worst-slew:
 GATE_REVISION         ?= $(BUILD)
 GATE_SDC              ?= $(SDC_FUNC)
 GATE_HOLD_UNCERTAINTY ?= 0.06
+GATE_NAME             ?= gate_enables
 
 .PHONY: gate-enables test-gate-enables
 
@@ -668,16 +715,16 @@ gate-enables:
 	@mkdir -p $(GATE_REVISION)/reports $(GATE_REVISION)/logs
 	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(GATE_REVISION)/final.odb FLOW_CORNERS=slow FLOW_TREE_BUILT=1 \
 	    SDC_FUNC=$(GATE_SDC) GATE_SPEF=$(GATE_REVISION)/signoff/parasitics/slow_1p08V_125C.spef GATE_CHECK=setup \
-	    GATE_REPORT=$(GATE_REVISION)/reports/gate_enables_setup.rpt \
-	    $(call LAYOUT_CMD,flow/gate_enables.tcl,$(GATE_REVISION)/logs/gate_enables_setup.log) > /dev/null \
-	    || { tail -5 $(GATE_REVISION)/logs/gate_enables_setup.log; exit 1; }
+	    GATE_REPORT=$(GATE_REVISION)/reports/$(GATE_NAME)_setup.rpt \
+	    $(call LAYOUT_CMD,flow/gate_enables.tcl,$(GATE_REVISION)/logs/$(GATE_NAME)_setup.log) > /dev/null \
+	    || { tail -5 $(GATE_REVISION)/logs/$(GATE_NAME)_setup.log; exit 1; }
 	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(GATE_REVISION)/final.odb FLOW_CORNERS=fast FLOW_TREE_BUILT=1 \
 	    SDC_FUNC=$(GATE_SDC) GATE_SPEF=$(GATE_REVISION)/signoff/parasitics/fast_1p32V_m40C.spef GATE_CHECK=hold \
-	    GATE_HOLD_UNCERTAINTY=$(GATE_HOLD_UNCERTAINTY) GATE_REPORT=$(GATE_REVISION)/reports/gate_enables_hold.rpt \
-	    $(call LAYOUT_CMD,flow/gate_enables.tcl,$(GATE_REVISION)/logs/gate_enables_hold.log) > /dev/null \
-	    || { tail -5 $(GATE_REVISION)/logs/gate_enables_hold.log; exit 1; }
-	@head -3 $(GATE_REVISION)/reports/gate_enables_setup.rpt
-	@head -3 $(GATE_REVISION)/reports/gate_enables_hold.rpt
+	    GATE_HOLD_UNCERTAINTY=$(GATE_HOLD_UNCERTAINTY) GATE_REPORT=$(GATE_REVISION)/reports/$(GATE_NAME)_hold.rpt \
+	    $(call LAYOUT_CMD,flow/gate_enables.tcl,$(GATE_REVISION)/logs/$(GATE_NAME)_hold.log) > /dev/null \
+	    || { tail -5 $(GATE_REVISION)/logs/$(GATE_NAME)_hold.log; exit 1; }
+	@head -3 $(GATE_REVISION)/reports/$(GATE_NAME)_setup.rpt
+	@head -3 $(GATE_REVISION)/reports/$(GATE_NAME)_hold.rpt
 
 # An uncertainty far beyond any clock's makes every enable miss hold.
 test-gate-enables:

@@ -12,16 +12,20 @@ ECO_START   := $(ECO)/start
 ECO_SIGNOFF := $(ECO)/signoff
 ECO_FIGURES := $(ECO)/figures
 
+ECO_FAST_SIGNOFF := $(ECO)/signoff_fast
+ECO_FIGURES_FAST := $(ECO)/figures_fast
+
 # Thread count of the ECO stage, pinned so that it repeats exactly
 ECO_THREADS := 4
 
 ECO_SDC_FUNC  := $(ECO)/constraints/hts_func.sdc
+ECO_SDC_FAST  := $(ECO)/constraints/hts_fast.sdc
 ECO_SDC_SHIFT := $(ECO)/constraints/hts_shift.sdc
 
 SPEF_SLOW := slow_1p08V_125C.spef
 SPEF_FAST := fast_1p32V_m40C.spef
 
-.PHONY: eco eco-views eco-constraints eco-figures eco-checks test-eco-checks eco-equiv test-eco-equiv signoff-eco
+.PHONY: eco eco-figures-fast eco-views eco-constraints eco-figures eco-checks test-eco-checks eco-equiv test-eco-equiv signoff-eco
 
 eco: $(ECO)/final.gds
 
@@ -33,11 +37,13 @@ eco: $(ECO)/final.gds
 # production stepping's hold uncertainty and transition limit patched in.
 eco-constraints: $(ECO)/constraints/patched
 
-$(ECO)/constraints/patched: $(SDC_FUNC) $(SDC_SHIFT) eco/constraints.patch
+$(ECO)/constraints/patched: $(SDC_FUNC) $(SDC_FAST) $(SDC_SHIFT) eco/constraints.patch
 	rm -rf $(@D) && mkdir -p $(@D)
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(@D)/
+	cp $(SDC_FUNC) $(SDC_FAST) $(SDC_SHIFT) $(@D)/
 	patch -p1 -s -d $(ECO) -i $(CURDIR)/eco/constraints.patch
 	touch $@
+
+$(ECO_SDC_FUNC) $(ECO_SDC_FAST) $(ECO_SDC_SHIFT): $(ECO)/constraints/patched ;
 
 # ----------------------------------------------------------------------------
 # Start timing
@@ -54,7 +60,7 @@ $(ECO_START)/parasitics/$(SPEF_SLOW) $(ECO_START)/parasitics/$(SPEF_FAST) &: $(B
 # ----------------------------------------------------------------------------
 
 ECO_INPUTS := $(BUILD)/final.odb $(ECO_START)/parasitics/$(SPEF_SLOW) $(ECO_START)/parasitics/$(SPEF_FAST) \
-              $(ECO_SDC_FUNC) $(ECO_SDC_SHIFT) flow/setup.tcl flow/eco.tcl tools/tools.mk tools/eco.mk
+              $(ECO_SDC_FAST) $(ECO_SDC_SHIFT) flow/setup.tcl flow/eco.tcl tools/tools.mk tools/eco.mk
 
 # The stamp follows the rule of the base stages: it changes only with the
 # content of the inputs and settings.
@@ -63,11 +69,12 @@ $(ECO_STAMP)/eco.sha: FORCE | $(BUILD)/final.gds $(ECO_START)/parasitics/$(SPEF_
 	@{ cat $(ECO_INPUTS); echo '$(LAYOUT_DONT_USE) $(ECO_THREADS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: inputs changed"; fi
 
-# The script reads a copy of the base database and never writes to it.
+# The script reads a copy of the base database and never writes to it. It
+# repairs against the 175 MHz grade's constraints, the tighter of the two.
 $(ECO)/final.def: $(ECO_STAMP)/eco.sha
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	cp $(BUILD)/final.odb $(ECO)/base.odb
-	THREADS=$(ECO_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" SDC_FUNC=$(ECO_SDC_FUNC) ECO_SDC_SHIFT=$(ECO_SDC_SHIFT) \
+	THREADS=$(ECO_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" SDC_FUNC=$(ECO_SDC_FAST) ECO_SDC_SHIFT=$(ECO_SDC_SHIFT) \
 	    FLOW_DB=$(ECO)/base.odb FLOW_OUT=$(ECO)/final FLOW_REPORTS=$(ECO_REPORTS) $(TREE_ENV) \
 	    ECO_SPEF_SLOW=$(ECO_START)/parasitics/$(SPEF_SLOW) ECO_SPEF_FAST=$(ECO_START)/parasitics/$(SPEF_FAST) \
 	    $(call ECO_LAYOUT_CMD,flow/eco.tcl,$(ECO_LOGS)/eco.log) > /dev/null || { tail -30 $(ECO_LOGS)/eco.log; exit 1; }
@@ -98,6 +105,13 @@ eco-figures:
 	    --sdc func=$(ECO_SDC_FUNC) --sdc shift=$(ECO_SDC_SHIFT) \
 	    --spef slow=$(ECO_SIGNOFF)/parasitics/$(SPEF_SLOW) --spef fast=$(ECO_SIGNOFF)/parasitics/$(SPEF_FAST)
 
+# The same figures under the 175 MHz grade's production constraints
+eco-figures-fast:
+	python3 scripts/layout_figures.py --def $(ECO)/final.def --out $(ECO_FIGURES_FAST) \
+	    --sdc func=$(ECO_SDC_FAST) --sdc shift=$(ECO_SDC_SHIFT) \
+	    --spef slow=$(ECO_FAST_SIGNOFF)/parasitics/$(SPEF_SLOW) --spef fast=$(ECO_FAST_SIGNOFF)/parasitics/$(SPEF_FAST)
+
+# ECO_FIGURES may name the fast grade's figures.
 eco-checks:
 	bash scripts/ci_steps.sh \
 	    "eco_clock_tree=python3 scripts/clock_tree.py $(ECO_FIGURES)/*.txt" \

@@ -14,7 +14,7 @@ MECO_PATCH   := meco/signed_overhead.tcl
 # Thread count of the metal ECO stage, pinned so that it repeats exactly
 MECO_THREADS := 4
 
-.PHONY: meco meco-figures meco-layout-checks meco-equiv signoff-meco
+.PHONY: meco-fast-slack meco meco-figures meco-layout-checks meco-equiv signoff-meco
 
 meco: $(MECO)/final.gds
 
@@ -73,6 +73,16 @@ meco-figures:
 	python3 scripts/layout_figures.py --def $(MECO)/final.def --out $(MECO_FIGURES) \
 	    --sdc func=$(ECO_SDC_FUNC) --sdc shift=$(ECO_SDC_SHIFT) \
 	    --spef slow=$(MECO_SIGNOFF)/parasitics/$(SPEF_SLOW) --spef fast=$(MECO_SIGNOFF)/parasitics/$(SPEF_FAST)
+
+# Revision 3 runs at 156.25 MHz only. Its setup slack under the 175 MHz
+# grade's production constraints is reported for the record and judged by
+# nothing, so only a run that gives no figure fails.
+MECO_FAST_SLACK := $(MECO)/signoff_fast
+
+meco-fast-slack:
+	-signoff run signoff/hts_eco_fast.toml -D layout=$(MECO) --only slack -j $(MECO_THREADS) --out $(MECO_FAST_SLACK) > $(MECO_LOGS)/fast_slack.log 2>&1
+	@python3 -c "import json, sys; figures = json.load(open('$(MECO_FAST_SLACK)/report.json'))['figures']; \
+	    print('revision 3 at 5.714 ns: setup %+.3f ns, hold %+.3f ns' % (figures['setup_slack_ns'], figures['hold_slack_ns']))"
 
 # Checks of the production ECO that hold for the metal ECO as well, with the
 # production layout as the start
