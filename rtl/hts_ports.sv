@@ -38,6 +38,7 @@ module hts_ports
   bucket_op_t  in_op;
   logic        in_params_write;
   logic        in_read;
+  logic        in_params_read;
   logic [31:0] in_operand;
 
   assign take_config = op_cfg & (op_table >= TABLE_PORT_CREDIT);
@@ -45,6 +46,7 @@ module hts_ports
   assign in_valid = op_charge | op_refill | op_init | take_config;
   assign in_params_write = op_init | (op_cfg & op_write & (op_table == TABLE_PORT_PARAMS));
   assign in_read = op_cfg & ~op_write;
+  assign in_params_read = op_refill | (in_read & (op_table == TABLE_PORT_PARAMS));
 
   always_comb begin
     if (op_init) begin
@@ -64,10 +66,35 @@ module hts_ports
   assign in_operand = take_overhead ? {24'd0, op_overhead} : op_operand;
 
   // ==========================================================================
+  // Port select in E0
+  // ==========================================================================
+
+  // The addressed port is selected a stage ahead of its update, so the E1
+  // path runs from the selected credit through the adder alone. An E1
+  // operation on the same port loads its result at this edge, and that
+  // result is forwarded, because a charge and the refill of one port can
+  // fall on consecutive cycles.
+  logic [31:0] credits [16];
+  logic [31:0] params [16];
+  logic        valid_e1;
+  logic        params_write_e1;
+  logic [3:0]  port_e1;
+  logic [31:0] credit_update;
+  logic [31:0] params_write_value;
+  logic        forward_credit;
+  logic        forward_params;
+  logic [31:0] credit_select;
+  logic [31:0] params_select;
+
+  assign forward_credit = valid_e1 & (port_e1 == op_port);
+  assign forward_params = forward_credit & params_write_e1;
+  assign credit_select = forward_credit ? credit_update : credits[op_port];
+  assign params_select = forward_params ? params_write_value : params[op_port];
+
+  // ==========================================================================
   // Control
   // ==========================================================================
 
-  logic valid_e1;
   logic read_e1;
   logic read_e2;
   logic read_e3;
@@ -88,13 +115,18 @@ module hts_ports
   // Operation register E1
   // ==========================================================================
 
-  bucket_op_t  op_e1;
-  logic        params_write_e1;
+  logic        charge_e1;
+  logic        refill_e1;
+  logic        set_e1;
+  logic        clear_e1;
   logic [1:0]  table_e1;
-  logic [3:0]  port_e1;
   logic [31:0] operand_e1;
+  logic [31:0] credit_e1;
+  logic [31:0] params_e1;
   logic        e1_enable;
   logic        e1_clk;
+  logic        params_e1_enable;
+  logic        params_e1_clk;
 
   assign e1_enable = in_valid;
 
@@ -107,11 +139,32 @@ module hts_ports
 
   always_ff @(posedge e1_clk) begin
     if (in_valid) begin
-      op_e1 <= in_op;
+      charge_e1 <= (in_op == BUCKET_CHARGE);
+      refill_e1 <= (in_op == BUCKET_REFILL);
+      set_e1 <= (in_op == BUCKET_SET);
+      clear_e1 <= (in_op == BUCKET_CLEAR);
       params_write_e1 <= in_params_write;
       read_e1 <= in_read;
       table_e1 <= op_table[1:0];
       port_e1 <= op_port;
+      credit_e1 <= credit_select;
+    end
+  end
+
+  // Only a refill and a read of the parameter table use the rate and
+  // burst, so their register has a gate of its own.
+  assign params_e1_enable = in_params_read;
+
+  hts_clock_gate u_clock_gate_params_e1 (
+    .clk         (clk),
+    .enable      (params_e1_enable),
+    .test_enable (scan_en),
+    .gated_clk   (params_e1_clk)
+  );
+
+  always_ff @(posedge params_e1_clk) begin
+    if (params_e1_enable) begin
+      params_e1 <= params_select;
     end
   end
 
@@ -126,19 +179,61 @@ module hts_ports
   // Update in E1 to E2
   // ==========================================================================
 
-  // Each port update completes within its cycle, so consecutive operations
-  // on one port need no forwarding.
-  logic [31:0] credits [16];
-  logic [31:0] params [16];
-  logic [31:0] credit;
-  logic [31:0] port_params;
-  logic [32:0] update;
-
-  assign credit = credits[port_e1];
-  assign port_params = params[port_e1];
+  // The bucket update of the shared package is written out here, so that
+  // the operation is decoded in E0 and a charge enters the adder as its
+  // carry.
+  logic [31:0] limit;
+  logic [32:0] base;
+  logic [32:0] addend;
+  logic        carry;
+  logic [32:0] sum;
+  logic [32:0] headroom;
+  logic        floor;
+  logic        over;
+  logic        sum_zero;
+  logic        sum_positive;
+  logic        eligible_update;
 
   // Port rate is 16 bits, the burst 16 bits in units of 256 credits
-  assign update = bucket_update(op_e1, credit, operand_e1, {8'd0, port_params[15:0]}, {8'd0, port_params[31:16], 8'd0});
+  assign limit = {params_e1[31:16], 8'd0};
+
+  assign base = {credit_e1[31], credit_e1};
+  assign addend = charge_e1 ? ~{14'd0, operand_e1[AMOUNT_WIDTH-1:0]} : {17'd0, params_e1[15:0]};
+  assign carry = charge_e1;
+  assign sum = base + addend + 33'(carry);
+
+  // A refill saturates where base > limit - rate, beside the adder.
+  assign headroom = {1'b0, limit} - {17'd0, params_e1[15:0]};
+  assign over = $signed(base) > $signed(headroom);
+  assign floor = sum[32] & ~sum[31];
+
+  // The zero test of the sum needs no carry chain. The sum is zero exactly
+  // when every bit of base xor addend equals the carry into that bit, which
+  // is the carry input at bit 0 and base[i-1] | addend[i-1] at bit i once
+  // the bits below are zero.
+  assign sum_zero = ((base[0] ^ addend[0]) == carry) & ((base[32:1] ^ addend[32:1]) == (base[31:0] | addend[31:0]));
+  assign sum_positive = ~sum[32] & ~sum_zero;
+
+  always_comb begin
+    if (charge_e1) begin
+      credit_update = floor ? 32'h8000_0000 : sum[31:0];
+      eligible_update = sum_positive;
+    end else if (refill_e1) begin
+      credit_update = over ? limit : sum[31:0];
+      eligible_update = over ? (limit != 32'd0) : sum_positive;
+    end else if (set_e1) begin
+      credit_update = operand_e1;
+      eligible_update = ~operand_e1[31] & (operand_e1 != 32'd0);
+    end else if (clear_e1) begin
+      credit_update = 32'd0;
+      eligible_update = 1'b0;
+    end else begin
+      credit_update = credit_e1;
+      eligible_update = ~credit_e1[31] & (credit_e1 != 32'd0);
+    end
+  end
+
+  assign params_write_value = clear_e1 ? 32'd0 : operand_e1;
 
   // Each port's credit and parameters have clock gates of their own, open
   // only in the cycles in which that port's registers load.
@@ -169,13 +264,13 @@ module hts_ports
 
     always_ff @(posedge credit_clk) begin
       if (credit_enable) begin
-        credit_value <= update[31:0];
+        credit_value <= credit_update;
       end
     end
 
     always_ff @(posedge params_clk) begin
       if (params_enable) begin
-        params_value <= (op_e1 == BUCKET_CLEAR) ? 32'd0 : operand_e1;
+        params_value <= params_write_value;
       end
     end
 
@@ -204,10 +299,10 @@ module hts_ports
     if (readback_enable) begin
       case (table_e1)
         TABLE_PORT_CREDIT[1:0]: begin
-          readback <= credit;
+          readback <= credit_e1;
         end
         TABLE_PORT_PARAMS[1:0]: begin
-          readback <= port_params;
+          readback <= params_e1;
         end
         default: begin
           readback <= operand_e1;
@@ -224,7 +319,7 @@ module hts_ports
   logic eligible_e3;
 
   always_ff @(posedge clk) begin
-    eligible_e2 <= update[32];
+    eligible_e2 <= eligible_update;
     eligible_e3 <= eligible_e2;
     eligible <= eligible_e3;
   end
