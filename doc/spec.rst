@@ -8,8 +8,9 @@ HTS Shaper Design Specification
 
 The ``hts`` block is the hierarchical token-bucket shaper of the traffic
 manager, built in IHP SG13G2 as one flat level whose top module is also
-``hts``. It runs at 156.25 MHz, holds its credits and parameters in 14 kit
-SRAMs, and takes one charge from the scheduler every two cycles. Each charge
+``hts``. It runs at 156.25 MHz, or at 175 MHz in its fast grade
+(section 14), holds its credits and parameters in 14 kit SRAMs, and takes one
+charge from the scheduler every two cycles. Each charge
 is subtracted from a queue's committed and peak buckets, an EVC's bucket and
 an egress port's bucket, and the eligibility of all three returns to the
 scheduler seven cycles later. A refill sweep adds rate to the buckets in the
@@ -35,9 +36,10 @@ refer to them.
 Item                       Name
 =========================  =================================================
 level and top module       ``hts``
-core clock, 6.4 ns         ``clk``
+core clock, 6.4 ns         ``clk`` (5.714 ns in the fast grade)
 fabric clock, 10 ns        ``hclk``
-modes                      ``func``, ``shift``
+modes                      ``func``, ``fast`` (functional
+                           mode at 175 MHz), ``shift``
 core reset, active low     ``rst_n``
 fabric reset, active low   ``hresetn``
 charge link                ``chg_*``
@@ -147,6 +149,8 @@ to Metal4.
 A read has a clock-to-output of up to 5.40 ns in a 6.4 ns period. Each
 read data pin is captured by a flop placed at the pin with no logic between
 them. The clock tap of section 8.3 gives that capture the rest of its margin.
+Section 14.3 checks the same figures against the 5.714 ns period of the fast
+grade.
 
 3.3 Tie-offs
 ------------
@@ -224,7 +228,10 @@ following:
 - the saturation,
 - the eligibility compare,
 
-ending in the result register. The committed and peak pipelines of a queue
+ending in the result register. From release 1.3 the operation decode, the
+addend and the refill headroom are formed before the loop, and the
+eligibility is decided beside the adder (section 14.5), so the loop is short
+enough for the fast grade. The committed and peak pipelines of a queue
 bank run side by side, and the queue eligibility is the AND of their two
 compares. A bucket is eligible only when its credit is above zero, as the
 interface specification gives in section 2.1. The same rule applies to
@@ -250,10 +257,12 @@ held off.
 
 The 16 port credits, rates and bursts are flops in ``hts_ports``, and the 16
 overheads are flops in ``hts_front``. A charge updates its port during E1 to
-E2 from the flops themselves, and a refill updates port ``r mod 16`` in its
-sweep slot in the same way. A port update is complete within its cycle, and
-the port buckets need no forwarding. The port eligibility is delayed to
-reach the status merge at E5 with the bank bits.
+E2, and a refill updates port ``r mod 16`` in its sweep slot in the same way.
+A port update is complete within its cycle. Up to release 1.2 the update
+selects the port's credit from the flops in the same cycle. From release 1.3
+the select is made during E0 to E1 and the result registered at E1 is
+forwarded to it (section 14.5). The port eligibility is delayed to reach the
+status merge at E5 with the bank bits.
 
 A write to an overhead takes effect in the slot of the access, and the next
 accepted charge already uses the new value. This is the order of section 2.4
@@ -335,17 +344,28 @@ The sweep occupies the sweep slot in all banks at once.
 5.2 Throughput
 --------------
 
-The figures below derive the charge rate and the refill intervals.
+The block is built for two clocks, and the figures below derive the charge
+rate and the refill intervals at each. The 156.25 MHz grade serves 40 Gb/s of
+egress and the 175 MHz grade 50 Gb/s (five 10GbE or two 25GbE ports).
+Configuration is taken at the bound of one charge slot in eight that the
+interface specification allows (section 5.3).
 
-=======================================  ================================
-Figure                                   Value
-=======================================  ================================
-charge slots per second                  156.25 MHz / 2 = 78.125 M/s
-minimum-size frames on 40 Gb/s           40 Gb/s / (84 bytes x 8) = 59.52 M/s
-margin without configuration traffic     78.125 / 59.52 = 1.31
-queue and EVC refill interval            256 x 2 cycles = 512 cycles (3.2768 us)
-port refill interval                     16 x 2 cycles = 32 cycles (204.8 ns)
-=======================================  ================================
+=================================  ====================  ===========  ===========
+Figure                             Derivation            156.25 MHz   175 MHz
+=================================  ====================  ===========  ===========
+clock period                                             6.4 ns       5.714 ns
+egress served                                            40 Gb/s      50 Gb/s
+minimum-size frames needed         egress / (84 x 8      59.52 M/s    74.40 M/s
+                                   bits)
+charge slots                       clock / 2             78.125 M/s   87.5 M/s
+charges with configuration         slots x 7 / 8         68.36 M/s    76.56 M/s
+margin without configuration       slots / frames        1.31         1.18
+margin with configuration          charges / frames      1.15         1.03
+queue and EVC refill interval      256 x 2 cycles        3.277 us     2.926 us
+                                   = 512 cycles
+port refill interval               16 x 2 cycles         204.8 ns     182.9 ns
+                                   = 32 cycles
+=================================  ====================  ===========  ===========
 
 The 84 bytes are a 64-byte frame with its preamble and minimum gap.
 
@@ -355,30 +375,33 @@ The 84 bytes are a 64-byte frame with its preamble and minimum gap.
 Each configuration access takes one charge slot. The handshake of
 ``hts_cfg_cdc`` allows only one access at a time, and a new request can rise
 only after the core has dropped the previous acknowledge. The shortest
-interval between two requests is the sum below, taken with each
-synchronizer at its shortest (one period of its destination clock) and the
-access issued in the first charge slot.
+interval between two requests is the sum below at each clock, taken with
+each synchronizer at its shortest (one period of its destination clock) and
+the access issued in the first charge slot.
 
-====================================================  ==========  =========
-Step                                                  Cycles      ns
-====================================================  ==========  =========
-request through the clk synchronizer                  1 clk       6.4
-access offered, slot given, slot edge reached         3 clk       19.2
-pipeline from the slot edge to the acknowledge        6 clk       38.4
-acknowledge through the hclk synchronizer             1 hclk      10.0
-request falls                                         1 hclk      10.0
-request low through the clk synchronizer              1 clk       6.4
-acknowledge falls                                     1 clk       6.4
-acknowledge low through the hclk synchronizer         1 hclk      10.0
-next request rises                                    1 hclk      10.0
-total                                                             116.8
-====================================================  ==========  =========
+================================================  ======  ===========  ===========
+Step                                              Cycles  156.25 MHz   175 MHz
+                                                          (ns)         (ns)
+================================================  ======  ===========  ===========
+request through the clk synchronizer              1 clk   6.4          5.714
+access offered, slot given, slot edge reached     3 clk   19.2         17.143
+pipeline from the slot edge to the acknowledge    6 clk   38.4         34.286
+acknowledge through the hclk synchronizer         1 hclk  10.0         10.0
+request falls                                     1 hclk  10.0         10.0
+request low through the clk synchronizer          1 clk   6.4          5.714
+acknowledge falls                                 1 clk   6.4          5.714
+acknowledge low through the hclk synchronizer     1 hclk  10.0         10.0
+next request rises                                1 hclk  10.0         10.0
+total                                                     116.8        108.6
+================================================  ======  ===========  ===========
 
-Accesses are therefore at least 116 ns (18 cycles) apart, and at most one
-charge slot in nine is taken. The link then still accepts at least
-78.125 x 8 / 9 = 69.4 M charges/s, above the 59.52 M/s needed. The
-interface specification promises one slot in eight, which leaves margin for a
-synchronizer that resolves a cycle late.
+Accesses are therefore at least 18 cycles apart at 156.25 MHz and 19 cycles
+apart at 175 MHz, and at most one charge slot in nine is taken at either
+clock. The link then still accepts at least 78.125 x 8 / 9 = 69.4 M and
+87.5 x 8 / 9 = 77.8 M charges/s, above the 59.52 M/s and 74.40 M/s that
+each grade needs. The interface specification promises one slot in eight,
+which leaves margin for a synchronizer that resolves a cycle late, and the
+throughput table of section 5.2 is taken at that bound.
 
 6 Initialization
 ================
@@ -448,8 +471,10 @@ pipeline, status and handshake registers   none, cleared asynchronously
 In functional mode the synchronizer output stays low from the assertion until
 the second ``clk`` edge after the release, and each register sees at least
 one full cycle of reset whatever the pin's pulse. The longest item above is
-one cycle. The minimum of 4 cycles (25.6 ns) covers it with three cycles of
-margin, and is the length that the testbench applies.
+one cycle, also at 175 MHz, where the SRAM access still ends within the
+5.714 ns cycle. The minimum of 4 cycles (25.6 ns, or 22.9 ns at 175 MHz)
+covers it with three cycles of margin, and is the length that the testbench
+applies.
 
 A core reset needs no length for the handshake. It drops the acknowledge at
 once, and the acknowledge stays low until an access completes after the
@@ -504,7 +529,9 @@ length needed                                   22.0
 The synchronizer takes two edges at most from the arrival of the request,
 because an edge that meets it half-way may resolve either way and the next
 edge then captures it. The minimum length of ``hresetn`` is 4 ``hclk``
-cycles (40 ns) with ``clk`` running, which leaves 18 ns of margin. A shorter
+cycles (40 ns) with ``clk`` running, which leaves 18 ns of margin. At
+175 MHz the four ``clk`` steps take 28.6 ns, so 18.6 ns is needed and the
+margin is 21.4 ns. A shorter
 reset lets the fabric's synchronizer read its cleared zero while the old
 acknowledge is still high, so a new request could rise against it and be
 completed by it.
@@ -922,47 +949,57 @@ from one tie to the other is a short change in metal.
 10.1 Clock constraints
 ----------------------
 
-The constraints used for the budgets are listed below. Setup is checked at
-the slow corner, hold at the slow and fast corners, with extracted
-parasitics and a 5% derate, early and late.
+The constraints used for the budgets are listed below for the base and the
+production ECO at each clock. The metal ECO takes the production ECO's
+constraints at 156.25 MHz. Setup is checked at the slow corner, hold at the
+slow and fast corners, with extracted parasitics and a 5% derate, early and
+late.
 
-=========================  =========================  ====================
-Item                       Base                       ECO
-=========================  =========================  ====================
-``clk`` period             6.4 ns                     6.4 ns
-``hclk`` period            10.0 ns                    10.0 ns
-setup uncertainty          0.19 ns                    0.19 ns
-hold uncertainty           0.04 ns                    0.06 ns
-core-net transition        1.5 ns                     1.0 ns
-clock-net transition       1.0 ns (built)             1.0 ns (frozen)
-derate                     5%, early and late         5%, early and late
-shift mode clocks          40 ns                      40 ns
-=========================  =========================  ====================
+======================  ==========  ==========  ==========  ==========
+Item                    Base,       ECO,        Base,       ECO,
+                        156.25 MHz  156.25 MHz  175 MHz     175 MHz
+======================  ==========  ==========  ==========  ==========
+functional mode         ``func``    ``func``    ``fast``    ``fast``
+``clk`` period          6.4 ns      6.4 ns      5.714 ns    5.714 ns
+``hclk`` period         10.0 ns     10.0 ns     10.0 ns     10.0 ns
+setup uncertainty       0.19 ns     0.19 ns     0.19 ns     0.19 ns
+hold uncertainty        0.04 ns     0.06 ns     0.04 ns     0.06 ns
+core-net transition     1.5 ns      1.0 ns      1.5 ns      1.0 ns
+clock-net transition    1.0 ns      1.0 ns      1.0 ns      1.0 ns
+                        (built)     (frozen)    (built)     (frozen)
+derate                  5%          5%          5%          5%
+shift mode clocks       40 ns       40 ns       40 ns       40 ns
+crossings, functional   6.4 ns      6.4 ns      5.714 ns    5.714 ns
+crossings, shift        5.714 ns    5.714 ns    5.714 ns    5.714 ns
+======================  ==========  ==========  ==========  ==========
 
 10.2 Scheduler link
 -------------------
 
-The scheduler takes 65% of the period at each end (4.16 ns), because its
-arbitration fills its cycle. That leaves 2.24 ns inside the block at each
-end, counted from the mean clock arrival at the link registers. The budget
-for the logic and wire inside is derived below. The port-register skew is the
-2% of the period within which the link registers must lie around that mean.
+The scheduler takes 65% of the period at each end, because its arbitration
+fills its cycle. That is 4.16 ns at 156.25 MHz and 3.714 ns at 175 MHz, and
+leaves 6.4 - 4.16 = 2.24 ns or 5.714 - 3.714 = 2.0 ns inside the block at
+each end, counted from the mean clock arrival at the link registers. The
+budget for the logic and wire inside is derived below at both clocks. The
+port-register skew is the 2% of the period within which the link registers
+must lie around that mean, so it also shrinks with the period.
 
-===========================================  ============  ============
-Item                                         Input (ns)    Output (ns)
-===========================================  ============  ============
-period                                       6.40          6.40
-outside delay                                -4.16         -4.16
-setup uncertainty                            -0.19         -0.19
-scan-flop setup (``sg13g2_sdfrbpq_1``)       -0.32
-port-register skew, 2% of the period         -0.13         -0.13
-derate on the registers' own clock branch,   -0.06         -0.06
-5% of 1.2 ns of insertion
-remaining                                    1.54          1.86
-divided by the 1.05 late derate              1.47          1.77
-flop clock to output                                       -0.45
-left for wire and buffers                    1.47          1.32
-===========================================  ============  ============
+==========================================  ======  ======  ======  ======
+Item (ns)                                   156.25 MHz      175 MHz
+------------------------------------------  --------------  --------------
+\                                           Input   Output  Input   Output
+==========================================  ======  ======  ======  ======
+period                                      6.40    6.40    5.714   5.714
+outside delay                               -4.16   -4.16   -3.714  -3.714
+setup uncertainty                           -0.19   -0.19   -0.19   -0.19
+scan-flop setup (``sg13g2_sdfrbpq_1``)      -0.32           -0.32
+port-register skew, 2% of the period        -0.13   -0.13   -0.11   -0.11
+clock branch derate, 5% of 1.2 ns           -0.06   -0.06   -0.06   -0.06
+remaining                                   1.54    1.86    1.32    1.64
+divided by the 1.05 late derate             1.47    1.77    1.25    1.56
+flop clock to output                                -0.45           -0.45
+left for wire and buffers                   1.47    1.32    1.25    1.11
+==========================================  ======  ======  ======  ======
 
 That leaves room for one port buffer and the wire to a flop at the pin, not
 for logic. Each link input therefore goes straight to a flop in the west
@@ -977,22 +1014,25 @@ holds the SRAM tap, so 5% of its insertion delay is taken off at each end.
 
 The link inputs have a minimum input delay of 0.15 ns, and the AHB-Lite
 inputs 0 ns. A capture register may lie 2% of its period after the mean
-arrival. The minimum delay needed inside is then as below.
+arrival. The minimum delay needed inside is then as below, in ns. The
+AHB-Lite figures are the same at both clocks of ``clk``.
 
-=============================  ================  ================
-Figure                         Link, base / ECO  AHB, base / ECO
-=============================  ================  ================
-hold uncertainty               0.04 / 0.06       0.04 / 0.06
-late capture register          0.13              0.20
-flop hold (Liberty, fast)      0.00              0.00
-minimum outside delay          -0.15             0.00
-needed, over the 0.95 derate   0.02 / 0.04       0.25 / 0.27
-=============================  ================  ================
+=============================  ================  ================  ================
+Figure                         Link, 156.25 MHz  Link, 175 MHz     AHB, base / ECO
+                               base / ECO        base / ECO
+=============================  ================  ================  ================
+hold uncertainty               0.04 / 0.06       0.04 / 0.06       0.04 / 0.06
+late capture register          0.13              0.11              0.20
+flop hold (Liberty, fast)      0.00              0.00              0.00
+minimum outside delay          -0.15             -0.15             0.00
+needed, over the 0.95 derate   0.02 / 0.04       0.00 / 0.03       0.25 / 0.27
+=============================  ================  ================  ================
 
 The input buffer of each link pin covers the link. The AHB-Lite inputs need
 a real delay of about 0.27 ns, from the decode logic or from delay cells. The
 ECO's hold fixes land on these same paths, so the placement keeps room for
-them. A strip 60 um deep beside the link registers on the west edge and under
+them. On the link inputs they must also leave the 1.25 ns of section 10.2
+that the fast grade allows for wire and buffers. A strip 60 um deep beside the link registers on the west edge and under
 the AHB-Lite pins on the north edge is held to 50% cell density.
 
 10.4 AHB-Lite
@@ -1002,13 +1042,15 @@ The AHB-Lite inputs and outputs have 4.5 ns outside, which leaves 5.5 ns
 inside at 10 ns. After the uncertainty, the scan-flop setup and 2% skew,
 4.79 ns remain, or 4.56 ns after the derate. The address decode, the read mux
 and the write-data bypass into ``hrdata`` fit in that, and the slave can
-register its outputs and answer with zero wait states.
+register its outputs and answer with zero wait states. ``hclk`` is the same
+in both grades, so this budget does not change at 175 MHz.
 
 10.5 SRAM paths
 ---------------
 
 The read path from a macro to its capture flop and the paths from the bank
-registers into the macros are given with the clock tap in section 8.3.
+registers into the macros are given with the clock tap in section 8.3, and
+at 175 MHz in section 14.4.
 Address and data hold into the macros is met by the tap and, at the fast
 corner, by delay cells where the tap falls short.
 
@@ -1016,14 +1058,19 @@ corner, by delay cells where the tap falls short.
 --------------
 
 Each path between ``clk`` and ``hclk`` and the path from ``rst_n`` to its
-synchronizer is bounded to one ``clk`` period (6.4 ns) without clock latency,
-and has no hold check. A synchronized bit needs only the bound. A held field
-(the access fields into ``clk``, the read data into ``hclk``) is launched no
-later than its control bit and read at least two edges of the destination
-clock after that bit's first synchronizer stage has captured it. The fields
-therefore have at least 12.8 ns into ``clk`` and 20 ns into ``hclk``. The
-bound of 6.4 ns leaves the difference as margin for the insertion delays that
-it leaves out.
+synchronizer is bounded to one ``clk`` period without clock latency, and has
+no hold check. The bound is 6.4 ns in the functional mode at 156.25 MHz and
+5.714 ns at 175 MHz. The sign-off limit on the longest bound holds in every
+mode of a configuration, and the shift constraints serve both grades, so the
+crossings in scan shift are bounded by 5.714 ns in every configuration.
+
+A synchronized bit needs only the bound. A held field (the access fields
+into ``clk``, the read data into ``hclk``) is launched no later than its
+control bit and read at least two edges of the destination clock after that
+bit's first synchronizer stage has captured it. The fields therefore have at
+least 12.8 ns into ``clk`` at 156.25 MHz (11.4 ns at 175 MHz) and 20 ns into
+``hclk``. The bound leaves the difference as margin for the insertion delays
+that it leaves out.
 
 10.7 Reserve for the revision 3 change
 --------------------------------------
@@ -1046,6 +1093,10 @@ ports load at every edge, without a gate or hold multiplexer in the stage,
 and take their clock two ``sg13g2_buf_4`` after their leaf of the tree. The
 ports' E2 eligibility flag takes the same later clock, because its
 one-cycle update starts at E1 registers behind their gate.
+
+The base layout keeps the same reserve in the fast grade, where it binds
+before the period (section 14.4). The change itself does not fit the
+5.714 ns cycle, so revision 3 is signed off at 156.25 MHz only.
 
 11 Power grid and IR drop
 =========================
@@ -1139,7 +1190,8 @@ core-net transition                  1.0 ns
 changes allowed                      added buffers, resized and moved cells
 instances touched                    at most 3% of the base instances
 frozen                               clock tree, SRAM placement, pins, grid
-setup                                no negative slack at 156.25 MHz
+setup                                no negative slack at 156.25 MHz and
+                                     at 175 MHz (section 14.1)
 equivalence                          proven against the base netlist
 sign-off                             own configuration, same limits, a
                                      frozen table and its own targets
@@ -1178,10 +1230,10 @@ both revisions.
 13.1 Workload power of release 1.1
 ----------------------------------
 
-The workload power is the figure of the sign-off power check: the bench's
-sustained workload run on the routed base netlist at 156.25 MHz, with
-extracted parasitics, at the typical corner. Release 1.1 (run r21) gave
-134.9 mW. The split by cell kind is sign-off's own, and the split by unit
+The workload power is taken from the bench's sustained workload run on the
+routed base netlist at 156.25 MHz, with extracted parasitics, at the typical
+corner. For release 1.1 (run r21) it is the figure of the sign-off power
+check, 134.9 mW. The split by cell kind is sign-off's own, and the split by unit
 adds up the instance table of the same run (``scripts/power_split.py``).
 
 ===============  =======  =====  ==============================================
@@ -1266,8 +1318,7 @@ clock gates per port                           about 6.6 mW    one port charged 
                                                                at a time
 clock gates per bank stage                     about 5.2 mW    stages idle in 37.5% of cycles
 configuration and AHB-side registers           under 3 mW      write strobes
-SRAM read and write enables held low when      about 1 mW      idle cycles
-idle
+SRAM enables held low when idle                about 1 mW      idle cycles
 clock subtrees under closed gates              measured        gate placement
 =============================================  ==============  =============================
 
@@ -1365,33 +1416,39 @@ its result. Each proof fails on a wrong enable or a lost write
 ------------
 
 The release 1.2 base (run r22) takes the workload power below, against
-release 1.1 (run r21), by sign-off's split by kind.
+release 1.1 (run r21), split by kind. The release 1.2 SRAM figure counts
+every read and write from the enables' own duties [1]. The workload power of
+release 1.2 is therefore about 94.3 mW, 30% below the 134.9 mW of release 1.1
+and within the target of 121.4 mW.
 
 =================  ==========  ==========  ===========================================
 Kind               r21 (mW)    r22 (mW)    Source of the change
 =================  ==========  ==========  ===========================================
-SRAMs (14)         76.9        31.2 [1]    refill writes dropped, enables held low
+SRAMs (14)         76.9        55.6 [1]    refill writes dropped, enables held low
 flops              38.0        21.2        clock pins behind closed gates
 clock network      10.8        9.0         81 gates and their subtrees
 other logic        9.3         8.5
-total              134.9       69.9 [1]
+total              134.9       94.3 [1]
 =================  ==========  ==========  ===========================================
 
-[1] The power check takes the duties of each SRAM's enable pins as
-independent. The read and write enables now follow the memory enable, so
-it counts a read in about half the cycles that have one. From the enables'
-own duties the SRAM clock energy is 54.3 mW, 24.4 mW above the check's
-29.9 mW (``scripts/sram_power.py``), which puts the SRAMs near 55.6 mW and
-the total near 94.3 mW, 30% below release 1.1. Release 1.1 held the read
-enable high, so its figure had no such error.
+[1] The sign-off power check gives 31.2 mW for the SRAMs and 69.9 mW in
+all, which is its own figure for run r22. It takes the duties of each SRAM's
+enable pins as independent. The read and write enables now follow the
+memory enable, so it counts a read in about half the cycles that have one.
+From the enables' own duties the SRAM clock energy is 54.3 mW against the
+check's 29.9 mW (``scripts/sram_power.py`` on the activity of run r22), and
+the 24.4 mW between them is added to the check's SRAM figure and total.
+Release 1.1 held the read enable high, so its figure is the check's own and
+needs no such correction.
 
-By unit the power is split as below.
+By unit the power is split as below. The release 1.2 SRAM figures carry the
+same correction, 5.4 mW for each queue bank and 2.8 mW for the EVC bank.
 
 =====================  =========  =========  ==========  ==========
 Unit                   r21 total  r22 total  r22 SRAMs   r22 flops
 =====================  =========  =========  ==========  ==========
-each queue bank        21.4-21.6  9.5-9.6    5.9         3.5-3.7
-EVC bank               16.3       11.6       7.7         3.8
+each queue bank        21.4-21.6  14.9-15.1  11.3        3.5-3.7
+EVC bank               16.3       14.3       10.4        3.8
 port buckets           7.0        1.0                    0.9
 status merge           1.9        1.5                    1.5
 front end              1.7        0.4                    0.4
@@ -1402,10 +1459,211 @@ clock tree             10.8       7.8
 logic outside units    9.3        9.2
 =====================  =========  =========  ==========  ==========
 
-The dropped writes took about 21 mW from the credit SRAMs, as estimated.
+The SRAMs fell by 21.3 mW, close to the estimate of section 13.3 for the
+dropped writes and the idle enables together (about 23 mW).
 The gates took 16.8 mW from the flops, more than the 14 mW estimated,
 because the configuration and AHB-side registers and the ports are closed
 in 94 to 99.9% of cycles. The clock network lost less than its gates'
 share, as each gate's subtree adds buffers (949 tree buffers against 750 in
 release 1.1). The queue bank stages are closed in 37% of cycles, the EVC
 bank and the status merge in 1 to 2%.
+
+13.6 Power at 175 MHz
+---------------------
+
+The fast grade runs the same workload at 87.5 M charges/s, so every access
+and every clock-pin toggle comes 12% more often, and the power rises with
+them by about 12%. That power is reported with the results of the fast
+configurations and has no target. The limit of 121.4 mW applies at
+156.25 MHz.
+
+14 Speed grades
+===============
+
+The block is signed off at two clocks on one base layout. The 156.25 MHz
+grade serves 40 Gb/s of egress, and the 175 MHz grade (5.714 ns) serves
+devices with 50 Gb/s (five 10GbE or two 25GbE ports). The function and the
+cycle behaviour at every port are the same in both grades: the slots, the
+status latency of 7 cycles, the initialization pass, and every register and
+table. The locked testbench runs unchanged at both periods. It fixes the
+status latency at 7 cycles, so no stage can be added to a path that misses
+the faster clock, and such a path is shortened within its cycle instead
+(section 14.5).
+
+Rates are defined per refill interval in cycles (section 2.2 of the interface
+specification), so a rate value gives 12% more bandwidth at 175 MHz than at
+156.25 MHz. ``ID`` reads the same in both grades and does not give the
+grade, so software scales the rates to the clock that the chip supplies.
+
+14.1 Configurations
+-------------------
+
+Both grades ship on the samples and on the production stepping, so the base
+and the production ECO are each signed off at both clocks. The
+configurations are listed below. The fast ones time the functional mode
+``fast`` and the shared ``shift`` mode with the constraints of section 10.1.
+
+================  ===============  ========  ==========  ===========  ==========
+Configuration     Layout           Revision  Clock       Hold         Core-net
+                                                         uncertainty  transition
+================  ===============  ========  ==========  ===========  ==========
+``hts``           base             0x01      156.25 MHz  40 ps        1.5 ns
+``hts_fast``      base             0x01      175 MHz     40 ps        1.5 ns
+``hts_eco``       production ECO   0x02      156.25 MHz  60 ps        1.0 ns
+``hts_eco_fast``  production ECO   0x02      175 MHz     60 ps        1.0 ns
+``hts_meco``      metal ECO        0x03      156.25 MHz  60 ps        1.0 ns
+================  ===============  ========  ==========  ===========  ==========
+
+The fast configurations require at least 87.5 M charges/s and a status
+latency of at most 8 cycles from the testbench's workload run at 5.714 ns.
+
+Revision 3 is signed off at 156.25 MHz only. Its signed overhead adds about
+1.9 ns to the E0 to E1 paths through the cost sum (section 10.7). In run r22
+those paths keep 1.872 ns of slack at 6.4 ns, which leaves about 1.19 ns at
+5.714 ns, less than the change adds.
+
+14.2 Charge rate
+----------------
+
+The grade is chosen from the charge rate that it leaves with configuration
+traffic at its bound of one charge slot in eight, from the figures of
+section 5.2. Five 10GbE or two 25GbE ports need 74.40 M minimum-size frames
+per second. At 156.25 MHz the link takes 78.1 M charges/s without
+configuration traffic, but only 68.4 M/s with it, so that clock does not
+cover 50 Gb/s. At 175 MHz it takes 87.5 M/s, and 76.6 M/s with
+configuration, 3% above the need.
+
+14.3 SRAM access
+----------------
+
+The grade is bounded from above by the SRAMs. The kit's datasheet of each
+macro states a one-cycle data access, and its Liberty views give a minimum
+clock pulse width of 0.4 ns but no minimum period. The clock-to-output of
+section 3.2 is repeated below from the kit's slow Liberty views (1.08 V,
+125 C) at clock slews up to 0.2 ns and loads up to 34 fF, with the 5% late
+derate.
+
+=====================  ===============  ===============  =====================
+Macro                  Clock to output  With 5% derate   Left in 5.714 ns
+                       (ns)             (ns)             (ns)
+=====================  ===============  ===============  =====================
+two-port 256x32        5.400            5.670            0.044
+single-port 256x64     5.295            5.560            0.154
+single-port 256x48     5.403            5.673            0.041
+=====================  ===============  ===============  =====================
+
+The derated access stays inside a 5.714 ns cycle, so the macros keep the
+one-cycle access that the kit documents. The longest, 5.67 ns, allows at
+most 176 MHz. A shorter period would clock a macro again before its own
+access has ended, which no view of the kit characterizes. Timing alone would
+not catch this, because a longer SRAM clock tap would let the capture path
+pass. The grade is therefore 175 MHz and no faster.
+
+14.4 Budgets at 5.714 ns
+------------------------
+
+The budget of each path class at the slow corner is compared below with its
+budget at 6.4 ns. The figures at 6.4 ns are those of sections 8.3 and 10 and
+of run r22. The figures at 5.714 ns for the loops come from the release 1.2
+layout timed on its sign-off extraction with the 175 MHz constraints.
+
+=============================  ==================  ====================  ======================
+Path                           At 6.4 ns           At 5.714 ns           Design
+=============================  ==================  ====================  ======================
+SRAM read, E2 to E3            1.03 ns for the     0.34 ns for the       capture flops at the
+                               wire                wire                  pins, tap as built
+paths into the macros          4.3 ns for logic    3.67 ns for logic     as built
+                               and wire            and wire
+same-row loop, E3 to E4        met                 -0.442 ns as laid     shortened within its
+                                                   out in release 1.2    cycle (section 14.5)
+ports' update, E1 to E2        met                 -0.370 ns as laid     shortened within its
+                                                   out in release 1.2    cycle, with a forward
+E0 to E1 through the cost sum  held to 4.2 ns      held to 4.2 ns        reserve binds before
+                                                                         the period
+link, input and output         1.47 / 1.32 ns      1.25 / 1.11 ns        registers at the pins,
+                                                                         no logic
+clock gate enables             +1.552 ns           about +0.87 ns        as built
+crossings                      6.4 ns bound        5.714 ns bound in     section 10.6
+                                                   every mode
+=============================  ==================  ====================  ======================
+
+The tap of section 8.3 launches the read data 0.93 ns early. The derated
+access, the capture flop's setup, the setup uncertainty and the derate on
+both clock branches then leave
+
+    5.714 + 0.93 - 5.67 - 0.36 - 0.19 - 0.08 = 0.34 ns
+
+for the wire from the pin to its capture flop, against 1.03 ns at 6.4 ns.
+The capture flops stand at the pins (section 3.2), so only a short wire
+takes this budget. Paths into the macros lose the tap from their cycle, and
+with the enable setup of 0.74 ns and the uncertainty they leave
+
+    (5.714 - 0.93 - 0.74 - 0.19) / 1.05 = 3.67 ns
+
+for the logic and wire from the bank registers, against 4.3 ns. The same
+budget ends the E0 to E1 stage at the parameter macros' row pins, and still
+covers the estimate of about 3 ns of section 4.1.
+
+The paths through the cost sum are laid out to 4.2 ns, and those through
+its bits 7:0 to 3.0 ns, for the revision 3 change (section 10.7). These
+limits lie below the 5.714 ns cycle less its setup and uncertainty, so the
+reserve binds before the period and the base keeps it in both grades. The
+link keeps 1.25 ns at its inputs and 1.11 ns at its outputs for wire and
+buffers (section 10.2), which the link and status registers at their pins
+meet with no logic between. The clock gate enables had 1.552 ns of slack
+in run r22 and keep about 0.87 ns at the shorter period.
+
+The release 1.2 layout at 5.714 ns misses setup at 688 endpoints, with a
+total negative slack of -113.9 ns. The worst paths are listed below.
+
+=============================================  ==========  ================================
+Path                                           Slack       Loop
+=============================================  ==========  ================================
+``peak_op_e3`` to ``u_peak.eligible``          -0.442 ns   queue bank, peak bucket
+``u_ports.port_e1`` to ``credit_value``        -0.370 ns   ports' update, 478 endpoints
+``u_evcbank.valid_e3`` to ``u_bucket.result``  -0.349 ns   EVC bank
+=============================================  ==========  ================================
+
+Every path with less than 0.69 ns of slack at 6.4 ns fails in the same way,
+so the base layout is closed against the 175 MHz constraints, which are the
+tighter ones for every setup check, and signed off under both. Its figures
+at each clock are kept in the run records.
+
+14.5 Datapath changes
+---------------------
+
+The bucket datapath of the queue banks and the EVC bank is split so that
+less of it stays in the same-row loop. The operation decode, the addend and
+the refill headroom, from which the saturation is decided, are formed
+during E2 to E3 and registered at E3 beside the row match. The loop from E3
+to E4 then holds the forward mux, one add or subtract and the saturation
+select, and the eligibility is decided beside the adder from the same
+operands instead of after the saturation. The loop is still one cycle, as
+section 4.2 requires, and its result, write and eligibility are those of
+release 1.2 in every cycle.
+
+The ports' update is shortened in the same way. The port's credit, rate and
+burst are selected from the 16 flops during E0 to E1 and registered at E1,
+so the update from E1 to E2 holds only the add or subtract, the saturation
+and the compare. A charge to port ``p`` and the refill of port ``p`` fall on
+consecutive cycles once every 32 cycles, so the selection at E1 can miss the
+update of the operation one cycle ahead. That operation's result is
+registered at the same E1 edge and is forwarded into the update in place of
+the selection. A two-cycle port update is not open to the design for the
+same reason.
+
+Both changes keep the stage edges of section 4.1 and the status latency.
+The split bucket datapath is proved equal to the release 1.2 update
+function, the ports' module is proved equal to the release 1.2 module, and
+the locked testbench passes at both periods.
+
+14.6 Hold
+---------
+
+The hold checks compare edges that the period does not move, so the hold
+budgets of sections 8.3 and 10.3 hold at both clocks. The fast
+configurations check hold at the slow and fast corners with the uncertainty
+of their 156.25 MHz counterparts, 40 ps on the base and 60 ps on the
+production ECO. The SRAM clock tap is sized for 60 ps (section 8.3) and is
+kept. The link registers' skew limit of 2% shrinks to 0.11 ns, which lowers
+the minimum delay that the link inputs need (section 10.3).
