@@ -25,7 +25,7 @@ output is driven by a register.
 =================  =====  ======  ==========================================
 Port               Dir    Width   Function
 =================  =====  ======  ==========================================
-``clk``            in     1       core clock, 156.25 MHz
+``clk``            in     1       core clock, 156.25 or 175 MHz
 ``rst_n``          in     1       core reset, active low
 ``chg_valid``      in     1       charge offered
 ``chg_queue``      in     10      queue number (bank in bits 9:8, row in 7:0)
@@ -66,7 +66,7 @@ The block has two modes.
 =========  ===========  ===========  =======================================
 Mode       test_mode    scan_en      Clocks
 =========  ===========  ===========  =======================================
-func       0            0            clk 6.4 ns, hclk 10 ns
+func       0            0            clk 6.4 or 5.714 ns, hclk 10 ns
 shift      1            1            clk and hclk 40 ns
 =========  ===========  ===========  =======================================
 
@@ -124,9 +124,26 @@ its write data.
 The sweep refills row ``r`` of every queue bank and EVC ``r`` in one sweep
 slot, and ``r`` steps by one, modulo 256, in every sweep slot. Every queue and
 EVC is therefore refilled once per 512 cycles. The same slot refills port
-``r mod 16``, so every port is refilled once per 32 cycles. Rates are thus in
-credit units per 512 cycles (3.2768 us) for queues and EVCs and per 32 cycles
-(204.8 ns) for ports.
+``r mod 16``, so every port is refilled once per 32 cycles.
+
+A rate is given in credit units per refill interval (section 4.3), and the
+intervals are counted in cycles of ``clk``. The block is specified at
+156.25 MHz and at 175 MHz. The table below gives each interval with its time
+at both clocks, and the bandwidth of one rate unit (1/16 byte per interval)
+in charged bytes, which include the port overhead.
+
+===============  ==========  ==========  ==========  ==============  ==============
+Buckets          Interval    Time at     Time at     Rate unit at    Rate unit at
+                 (cycles)    156.25 MHz  175 MHz     156.25 MHz      175 MHz
+===============  ==========  ==========  ==========  ==============  ==============
+queues, EVCs     512         3.277 us    2.926 us    152.6 kbit/s    170.9 kbit/s
+ports            32          204.8 ns    182.9 ns    2.441 Mbit/s    2.734 Mbit/s
+===============  ==========  ==========  ==========  ==============  ==============
+
+The same rate value therefore gives 12% more bandwidth at 175 MHz. A queue
+rate of 6,554, for example, allows 1.000 Gbit/s at 156.25 MHz and
+1.120 Gbit/s at 175 MHz. Software must scale the rates to the clock that the
+chip supplies, because the block does not report its clock (section 4.2).
 
 2.3 Charge link
 ---------------
@@ -145,7 +162,7 @@ end in a charge edge. It is low
 - in a cycle that ends in a charge edge that a configuration access has taken.
 
 Without configuration traffic the link therefore accepts one charge every two
-cycles, 78.125 M charges per second at 156.25 MHz.
+cycles, 78.125 M charges per second at 156.25 MHz and 87.5 M at 175 MHz.
 
 2.4 Order of operations
 -----------------------
@@ -254,6 +271,9 @@ Offset    Name      Type  Fields
 0x18      RDATA_HI  RO    read data of the last indirect read, upper field
 ========  ========  ====  =================================================
 
+``ID`` reads the same at both clocks of ``clk``, so it does not give the
+speed grade.
+
 ``STATUS.READY`` follows the core with a delay of up to three ``hclk``
 cycles. After ``hresetn`` ends it reads zero in the first two ``hclk``
 cycles, whatever the core's state, because the readiness crosses into
@@ -303,7 +323,7 @@ operations with an earlier slot edge. A write to table 7 takes a charge slot
 too, and the new overhead applies from the next accepted charge. The
 handshake between the clocks spaces accesses so that at most one charge slot
 in eight is taken, which leaves at least 68 M charges per second for the
-link.
+link at 156.25 MHz and 76 M at 175 MHz.
 
 4.5 Revisions
 -------------
