@@ -8,8 +8,8 @@ HTS Shaper Integration Notes
 
 The ``hts`` block is the hierarchical token-bucket shaper of the traffic
 manager, hardened as one flat level in IHP SG13G2 with 14 kit SRAMs. It sits
-beside the scheduler, which charges it on the ``chg_*`` link at 156.25 MHz and
-reads eligibility from ``sts_*``, and it is configured over a 32-bit AHB-Lite
+beside the scheduler, which charges it on the ``chg_*`` link at 156.25 MHz,
+or at 175 MHz in the fast grade, and reads eligibility from ``sts_*``, and it is configured over a 32-bit AHB-Lite
 slave at 100 MHz. The behaviour at the ports is defined in the HTS Shaper
 Interface Specification, and the derivation of every budget below in the HTS
 Shaper Design Specification.
@@ -19,7 +19,8 @@ Three revisions are delivered, one for each stepping. The base revision
 uncertainty and tightens the transition limit for the industrial-temperature
 stepping. The metal ECO ``hts_meco`` changes only metal on the production
 layout and makes the port overhead signed. All three have the same outline,
-pins and power grid (section 7).
+pins and power grid (section 7). The base and the production ECO are also
+signed off at 175 MHz, and the metal ECO is not (section 8).
 
 Every figure in these notes that depends on the layout is written by
 ``make handoff`` from the build into ``doc/handoff/``, and each of those
@@ -159,22 +160,27 @@ release 1.2 (runs r22 and e9).
 3.3 Workload power
 ------------------
 
-The workload power of the base is 69.9 mW at the typical corner (sign-off's
-power check, run r22), against 134.9 mW in release 1.1. It comes from the
-bench's sustained workload, which charges in every charge slot and
-configures 40 queues and 24 EVCs, so most refills find a zero rate and
-drop their write. Where every refill changes its row's credit, as with all
-rows configured and below their burst, the credit SRAMs draw up to
-23.5 mW more.
+The workload power of the base is about 94.3 mW at the typical corner and
+156.25 MHz (run r22), against 134.9 mW in release 1.1, and a chip power
+budget should take this figure. It comes from the bench's sustained
+workload, which charges in every charge slot and configures 40 queues and
+24 EVCs, so most refills find a zero rate and drop their write. Where every
+refill changes its row's credit, as with all rows configured and below
+their burst, the credit SRAMs draw up to 23.5 mW more.
 
-The power check takes the duties of each SRAM's enable pins as independent.
-Since release 1.2 the read and write enables follow the memory enable, so
-it counts a read in about half the cycles that have one, and its SRAM
-figure is low by about 24.4 mW. From the enables' own duties the SRAM
-clock energy is 54.3 mW rather than 29.9 mW (``scripts/sram_power.py``),
-and the workload power about 94.3 mW. A chip power budget should take
-the second figure. The chip sees no clock gate at the block's pins: the 81
-gates are inside, and ``scan_en`` opens all of them.
+The sign-off power check gives 69.9 mW for the same run. It takes the
+duties of each SRAM's enable pins as independent, and since release 1.2 the
+read and write enables follow the memory enable, so it counts a read in
+about half the cycles that have one. From the enables' own duties the SRAM
+clock energy is 54.3 mW rather than the check's 29.9 mW
+(``scripts/sram_power.py``), which gives the 94.3 mW above. Release 1.1
+held its read enables high, so its 134.9 mW is the check's own figure.
+
+At 175 MHz the power rises with the access rate, by about 12% on the same
+workload. It is reported with the fast grade's results and has no target.
+
+The chip sees no clock gate at the block's pins. The 81 gates are inside,
+and ``scan_en`` opens all of them.
 
 4 Clocks and port timing
 ========================
@@ -185,13 +191,17 @@ gates are inside, and ``scan_en`` opens all of them.
 The block has two clocks, listed below. Every path between them inside the
 block is synchronized.
 
-=========  ===========  ===========  ==========================================
-Clock      func         shift        Use
-=========  ===========  ===========  ==========================================
-``clk``    6.4 ns       40 ns        core clock, the ports' 10GbE reference,
-                                     shared with the scheduler
-``hclk``   10.0 ns      40 ns        fabric clock, asynchronous to ``clk``
-=========  ===========  ===========  ==========================================
+=========  ========  ========  ========  ====================================
+Clock      func      fast      shift     Use
+=========  ========  ========  ========  ====================================
+``clk``    6.4 ns    5.714 ns  40 ns     core clock, shared with the
+                                         scheduler
+``hclk``   10.0 ns   10.0 ns   40 ns     fabric clock, asynchronous to
+                                         ``clk``
+=========  ========  ========  ========  ====================================
+
+The functional mode is ``func`` at 156.25 MHz, where ``clk`` is the ports'
+10GbE reference, and ``fast`` at 175 MHz. The chip runs one of the two.
 
 4.2 Clock latency
 -----------------
@@ -207,26 +217,44 @@ clock tree paths of the Liberty views.
 4.3 Port budgets
 ----------------
 
-The views and the SDC files assume the outside delays below, counted from the
-mean clock arrival. Each input is driven by ``sg13g2_buf_4`` or a cell of
+The views and the SDC files assume the outside delays below at 156.25 MHz,
+counted from the mean clock arrival. Each input is driven by ``sg13g2_buf_4`` or a cell of
 equal strength, and each output is loaded with 20 fF.
 
-==================================  ========  =========  =========  ==========
-Ports                               Clock     Input max  Input min  Output max
-==================================  ========  =========  =========  ==========
-``chg_*`` inputs                    ``clk``   4.16 ns    0.15 ns
-``chg_ready``, ``sts_*``            ``clk``                         4.16 ns
-AHB-Lite inputs, ``hresetn``        ``hclk``  4.5 ns     0 ns
-AHB-Lite outputs                    ``hclk``                        4.5 ns
-``test_mode``, ``scan_en``,         ``clk``   4.16 ns    0 ns       4.16 ns
-chains 0 to 6
-chain 7                             ``hclk``  6.5 ns     0 ns       6.5 ns
-==================================  ========  =========  =========  ==========
+==========================================  ========  =========  =========  ==========
+Ports                                       Clock     Input max  Input min  Output max
+==========================================  ========  =========  =========  ==========
+``chg_*`` inputs                            ``clk``   4.16 ns    0.15 ns
+``chg_ready``, ``sts_*``                    ``clk``                         4.16 ns
+AHB-Lite inputs, ``hresetn``                ``hclk``  4.5 ns     0 ns
+AHB-Lite outputs                            ``hclk``                        4.5 ns
+``test_mode``, ``scan_en``, chains 0 to 6   ``clk``   4.16 ns    0 ns       4.16 ns
+chain 7                                     ``hclk``  6.5 ns     0 ns       6.5 ns
+==========================================  ========  =========  =========  ==========
 
 Every output is driven by a register and has a minimum output delay of 0 ns,
 so the chip needs no hold time outside. Hold at the outputs is checked with
-the 20 fF load. ``rst_n`` is asynchronous and is only bounded to 6.4 ns inside the
-block. In the ``shift`` mode every port has 16 ns outside at 40 ns.
+the 20 fF load. ``rst_n`` is asynchronous and is only bounded to one ``clk``
+period inside the block. In the ``shift`` mode every port has 16 ns outside
+at 40 ns.
+
+The fast grade keeps 65% of its 5.714 ns period outside the block on the
+``clk`` ports, and the same drivers and loads. Its constraints assume the
+outside delays below. The AHB-Lite and chain 7 figures are unchanged.
+
+==========================================  ========  =========  =========  ==========
+Ports, 175 MHz                              Clock     Input max  Input min  Output max
+==========================================  ========  =========  =========  ==========
+``chg_*`` inputs                            ``clk``   3.714 ns   0.15 ns
+``chg_ready``, ``sts_*``                    ``clk``                         3.714 ns
+AHB-Lite inputs, ``hresetn``                ``hclk``  4.5 ns     0 ns
+AHB-Lite outputs                            ``hclk``                        4.5 ns
+``test_mode``, ``scan_en``, chains 0 to 6   ``clk``   3.714 ns   0 ns       3.714 ns
+chain 7                                     ``hclk``  6.5 ns     0 ns       6.5 ns
+==========================================  ========  =========  =========  ==========
+
+The scheduler's side of the link must therefore fit in 3.714 ns at each
+end, against 4.16 ns at 156.25 MHz.
 
 5 Resets and initialization
 ===========================
@@ -284,7 +312,8 @@ the clocks. The modes are set at the ports as below.
 =========  =============  ===========  =======================================
 Mode       ``test_mode``  ``scan_en``  Clocks and state
 =========  =============  ===========  =======================================
-func       0              0            ``clk`` 6.4 ns, ``hclk`` 10 ns
+func       0              0            ``clk`` 6.4 ns (5.714 ns in the
+                                       fast grade), ``hclk`` 10 ns
 shift      1              1            both at 40 ns, every clock gate open,
                                        every SRAM disabled
 =========  =============  ===========  =======================================
@@ -458,3 +487,57 @@ steppings must not write the same byte at revision 0x03. At revision 0x03 a
 frame whose length and overhead add to zero or less costs nothing. A
 read of ``TABLE`` 7 returns the byte as written in every stepping, and a new
 overhead applies from the next accepted charge.
+
+8 Speed grades
+==============
+
+8.1 Clocks of each revision
+---------------------------
+
+The block runs ``clk`` at 156.25 MHz or, in the fast grade, at 175 MHz for
+devices with 50 Gb/s of egress. The function and the cycle behaviour at
+every port are the same at both clocks. The base and the production ECO ship
+in both grades and are signed off at both clocks under configurations of
+their own. The metal ECO is signed off at 156.25 MHz only, because its
+signed overhead adds about 1.9 ns to paths that the 5.714 ns cycle cannot
+take (section 14.1 of the design specification). The revisions and their
+clocks are listed below.
+
+==============  ==========  ==============  ====================  ====================
+Revision        Stepping    ``ID`` bits     156.25 MHz            175 MHz
+                            15:8
+==============  ==========  ==============  ====================  ====================
+``hts``         Samples     0x01            signed off (``hts``)  signed off
+                                                                  (``hts_fast``)
+``hts_eco``     Production  0x02            signed off            signed off
+                                            (``hts_eco``)         (``hts_eco_fast``)
+``hts_meco``    Metal ECO   0x03            signed off            not offered
+                                            (``hts_meco``)
+==============  ==========  ==============  ====================  ====================
+
+A chip that runs ``clk`` at 175 MHz must therefore use ``hts`` or
+``hts_eco``. Whether each configuration has passed sign-off is
+given in the README and the run records.
+
+8.2 Rates
+---------
+
+Rates are given per refill interval, and the intervals are counted in
+``clk`` cycles: 512 for queues and EVCs, 32 for ports (section 2.2 of the
+interface specification). The same rate value therefore gives 12% more
+bandwidth at 175 MHz than at 156.25 MHz. ``ID`` reads the same in both
+grades, so software cannot learn the clock from the block. It must take the
+clock that the chip supplies from the chip's own configuration and scale
+every rate to it as below, with the bandwidth ``B`` in bit/s of charged
+bytes (length and overhead) and the clock ``f`` in Hz.
+
+==============  ========================
+Buckets         Rate value
+==============  ========================
+queues, EVCs    ``B x 1024 / f``
+ports           ``B x 64 / f``
+==============  ========================
+
+A queue at 1 Gbit/s, for example, takes 6,554 at 156.25 MHz and 5,851 at
+175 MHz. Bursts count bytes and do not depend on the clock. At revision
+0x03 the clock is always 156.25 MHz.
