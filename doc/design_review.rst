@@ -12,7 +12,10 @@ fixed in the plan before the work that it concerns, and the HTS Shaper Design
 Specification and the HTS Shaper Interface Specification describe the design
 as fixed. Findings R12 and R13 come from a second review of the same plan,
 R14 to R21 from the review of the outline change at RTL freeze (section 2),
-and R22 to R26 from the review of the plan of release 1.1 (section 4).
+R22 to R26 from the review of the plan of release 1.1 (section 4), R27 to
+R30 from that of release 1.2 (section 5), and R31 to R35 from that of
+release 1.3 (section 6). R36 in section 6 comes from the timing of the
+release 1.2 layout at the faster clock, not from a review.
 
 1 Findings
 ==========
@@ -347,3 +350,90 @@ R30    Dropping a write by comparing   moderate  Only refill writes are         
        initialization pass writes                writes are always made.
        their rows.
 =====  ==============================  ========  ==============================  ==========================
+
+6 Release 1.3
+=============
+
+Release 1.3 adds a speed grade at 175 MHz on the same layout, for devices
+with 50 Gb/s of egress, with the function and the cycle behaviour at every
+port unchanged (Design 14). It changes the RTL after its freeze. The reason
+comes from the timing report of the release 1.2 layout at 5.714 ns, timed on
+its sign-off extraction with the 175 MHz constraints. It fails setup at 688
+endpoints, with a total negative slack of -113.9 ns. The worst paths are the
+peak bucket's same-row loop (``peak_op_e3`` to ``u_peak.eligible``,
+-0.442 ns), the ports' credit update (``u_ports.port_e1`` to
+``credit_value``, -0.370 ns at 478 endpoints) and the EVC bucket's loop
+(``u_evcbank.valid_e3`` to ``u_bucket.result``, -0.349 ns). The locked bench
+fixes the status latency at 7 cycles, so no stage can be added. The bucket
+datapath and the ports' update are therefore restructured, each still within
+one cycle (Design 14.5). The bench is locked for this release and runs
+unchanged at both periods.
+
+The plan of release 1.3 was reviewed in the same way before the work began.
+Its findings are R31 to R35 below, and R36 records the RTL change after
+freeze in the same form.
+
+=====  ==============================  ========  ==============================  ==========================
+ID     Failing case                    Severity  Fix                             Covered by
+=====  ==============================  ========  ==============================  ==========================
+R31    The grade's margin left out     serious   The grade is derived with       the specification's
+       configuration traffic. The                configuration at one slot in    throughput table at both
+       first plan's grade, 187.5 MHz             eight and serves 50 Gb/s (74.4  clocks, and the charge
+       for 60 Gb/s, leaves 93.75 x 7             M/s). 175 MHz gives 76.6 M/s    rate goal of ``hts_fast``
+       / 8 = 82.0 M charges/s with               with that load, where 156.25    from the bench run at
+       configuration at the                      MHz gives only 68.4 M/s         5.714 ns
+       interface's bound of one                  (Design 5.2, 14.2).
+       charge slot in eight, and 84.1
+       M/s at the fastest handshake,
+       both below the 89.3 M/s that
+       60 Gb/s needs.
+R32    At 5.333 ns the SRAMs are       serious   The grade is set by the SRAMs.  setup of ``hts_fast`` at
+       clocked faster than their own             At 5.714 ns the derated access  the slow corner on the
+       clock-to-output (up to 5.40               stays inside the cycle, and     read paths, and the
+       ns, 5.67 ns derated). The kit             the tap as built leaves 0.34    specification's derivation
+       documents a one-cycle access              ns for the wire to the capture  of the grade from the
+       and gives no minimum period,              flop (Design 14.3, 14.4).       macro figures
+       so timing would pass a mode
+       that no view characterizes.
+R33    The grade was signed on the     serious   The production ECO gets a fast  SIGNOFF PASS of
+       base alone, at 40 ps and 1.5              configuration of its own,       ``hts_eco_fast``, and the
+       ns, but production parts ship             ``hts_eco_fast``, with the      integration notes'
+       on the production stepping,               production figures, and         revision table
+       whose limits are 60 ps and 1.0            revision 3 is a 156.25 MHz
+       ns. The change of revision 3              revision (Design 14.1).
+       adds about 1.9 ns to the E0 to
+       E1 paths and cannot run at the
+       faster clock.
+R34    Rates are defined per 512 and   serious   The interface specification     interface specification
+       per 32 cycles, so the same                gives each refill interval in   and integration notes
+       rate value gives 20% more                 cycles with its time and rate
+       bandwidth at 187.5 MHz (12% at            unit at both clocks, and the
+       175 MHz), and ``ID`` cannot               integration notes say that
+       tell software the grade.                  software scales rates to the
+                                                 supplied clock (Interface
+                                                 2.2).
+R35    The locked bound on the         moderate  The shift constraints bound     ``sdc`` check of
+       longest ``set_max_delay``                 the crossings by the fast       ``hts_fast``
+       holds in every mode, and the              period, which is tighter and
+       shift constraints bound the               also serves ``hts`` (Design
+       crossings by 6.4 ns, so the               10.6).
+       fast configuration's ``sdc``
+       check fails.
+R36    At 5.714 ns the release 1.2     serious   RTL change after freeze. The    proof of the split bucket
+       layout fails setup at 688                 operation decode, the addend    datapath against the
+       endpoints (TNS -113.9 ns). The            and the refill headroom move    release 1.2 update
+       peak bucket's same-row loop               ahead of the same-row loop,     function, proof of the
+       misses by 0.442 ns, the ports'            and eligibility is decided      ports' module against the
+       credit update by 0.370 ns at              beside the adder. The port      release 1.2 module, and
+       478 endpoints and the EVC                 select moves into E0 to E1      the locked bench at both
+       bucket's loop by 0.349 ns, and            with the E1 result forwarded.   periods
+       the locked bench allows no                Both stay one cycle (Design
+       added stage.                              4.2, 4.4, 14.5).
+=====  ==============================  ========  ==============================  ==========================
+
+The review also showed that a two-cycle port update is not open to the
+design, because a charge to port ``p`` and the refill of port ``p`` fall on
+consecutive cycles once every 32 cycles. It worked cases that held: the
+tap's read budget, the paths into the macros, the link at both ends, the
+clock gate enables, the E0 to E1 reserve, which binds before the period, and
+hold at both corners.
