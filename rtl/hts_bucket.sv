@@ -5,47 +5,49 @@
 module hts_bucket
   import hts_pkg::*;
 (
-  input  logic        clk,
+  input  logic          clk,
 
   // Stage clocks, each gated by the valid bit of the operation entering it
-  input  logic        e3_clk,
-  input  logic        e4_clk,
-  input  logic        e5_clk,
-  input  logic        e6_clk,
+  input  logic          e3_clk,
+  input  logic          e4_clk,
+  input  logic          e5_clk,
+  input  logic          e6_clk,
 
-  // Valid bits of the operations in E2 and E3
-  input  logic        valid_e2,
-  input  logic        valid_e3,
+  // Valid bit of the operation in E2
+  input  logic          valid_e2,
 
   // Row matches in E2 against the operations one, two and three ahead
-  input  logic [2:0]  match,
+  input  logic [2:0]    match,
 
-  // Operation in E3
-  input  bucket_op_t  op,
-  input  logic [31:0] operand,
-  input  logic [23:0] rate,
-  input  logic [31:0] limit,
+  // Refill parameters in E2
+  input  logic [23:0]   rate_e2,
+  input  logic [31:0]   limit_e2,
+
+  // Operation in E3, all flags low without a valid operation
+  input  bucket_flags_t op,
+  input  logic [31:0]   operand,
+  input  logic [23:0]   rate,
+  input  logic [31:0]   limit,
 
   // Port A read data, captured at the pin at E3
-  input  logic [31:0] sram_data,
+  input  logic [31:0]   sram_data,
 
   // E4 result, written through port B at E5
-  output logic [31:0] result,
-  output logic        eligible,
+  output logic [31:0]   result,
+  output logic          eligible,
 
   // E4 refill whose result equals its base, so its write can be dropped
-  output logic        unchanged
+  output logic          unchanged
 );
 
-  logic [3:0]  select;
-  logic [3:0]  select_next;
-  logic [31:0] read_data;
-  logic [31:0] result_e5;
-  logic [31:0] result_e6;
-  logic [31:0] base;
-  bucket_op_t  active_op;
-  logic [32:0] update;
-  logic        refill_same;
+  logic [3:0]         select;
+  logic [3:0]         select_next;
+  logic [31:0]        read_data;
+  logic [31:0]        result_e5;
+  logic [31:0]        result_e6;
+  logic signed [32:0] headroom;
+  logic [31:0]        base;
+  bucket_result_t     update;
 
   // ==========================================================================
   // Same-row loop
@@ -65,13 +67,7 @@ module hts_bucket
 
   assign base = ({32{select[0]}} & result) | ({32{select[1]}} & result_e5) | ({32{select[2]}} & result_e6) | ({32{select[3]}} & read_data);
 
-  assign active_op = valid_e3 ? op : BUCKET_HOLD;
-  assign update = bucket_update(active_op, base, operand, rate, limit);
-
-  // Decided from the saturation beside the adder, never from the read data,
-  // which holds unknown values until the initialization pass has written
-  // the row.
-  assign refill_same = (active_op == BUCKET_REFILL) & refill_unchanged(base, rate, limit);
+  assign update = bucket_apply(op, base, operand, rate, limit, headroom);
 
   // ==========================================================================
   // Registers
@@ -79,18 +75,25 @@ module hts_bucket
 
   always_ff @(posedge clk) begin
     select <= select_next;
-    unchanged <= refill_same;
+    unchanged <= update.unchanged;
   end
 
-  // Read data capture E3
+  // Read data E3
   always_ff @(posedge e3_clk) begin
     read_data <= sram_data;
   end
 
+  // The headroom loads at every edge, because under the E3 gate its hold
+  // check needs the subtraction as an invariant, which the gating proof
+  // does not find. It changes only one edge after the E2 parameters.
+  always_ff @(posedge clk) begin
+    headroom <= refill_headroom(rate_e2, limit_e2);
+  end
+
   // Result E4
   always_ff @(posedge e4_clk) begin
-    result <= update[31:0];
-    eligible <= update[32];
+    result <= update.credit;
+    eligible <= update.eligible;
   end
 
   // Forwarded results E5 and E6

@@ -255,11 +255,11 @@ module hts_evcbank
   // Stages E3 to E5
   // ==========================================================================
 
-  bucket_op_t  bucket_op_e3;
-  logic        read_credit_e3;
-  logic        read_params_e3;
-  logic        read_credit_e4;
-  logic [2:0]  match_e2;
+  bucket_flags_t bucket_op_e3;
+  logic          read_credit_e3;
+  logic          read_params_e3;
+  logic          read_credit_e4;
+  logic [2:0]    match_e2;
 
   // Row matches against the three operations ahead, registered in each
   // bucket as its forward select
@@ -267,8 +267,17 @@ module hts_evcbank
   assign match_e2[1] = valid_e4 & (row_e4 == row_e2);
   assign match_e2[2] = valid_e5 & (row_e5 == row_e2);
 
+  // The bucket flags are qualified by the E2 valid bit, so they run on the
+  // free clock and clear with it.
+  always_ff @(posedge clk or negedge rst_n_sync) begin
+    if (!rst_n_sync) begin
+      bucket_op_e3 <= '0;
+    end else begin
+      bucket_op_e3 <= bucket_flags(valid_e2, bucket_op_e2);
+    end
+  end
+
   always_ff @(posedge e3_clk) begin
-    bucket_op_e3 <= bucket_op_e2;
     read_credit_e3 <= read_credit_e2;
     read_params_e3 <= read_params_e2;
     row_e3 <= row_e2;
@@ -317,12 +326,13 @@ module hts_evcbank
     .e5_clk    (e5_clk),
     .e6_clk    (e6_clk),
     .valid_e2  (valid_e2),
-    .valid_e3  (valid_e3),
+    .match     (match_e2),
+    .rate_e2   (params_e2[23:0]),
+    .limit_e2  ({4'd0, params_e2[47:24], 4'd0}),
     .op        (bucket_op_e3),
     .operand   (operand_e3),
     .rate      (params_e3[23:0]),
     .limit     ({4'd0, params_e3[47:24], 4'd0}),
-    .match     (match_e2),
     .sram_data (credit_pin),
     .result    (credit_result),
     .eligible  (eligible),

@@ -59,7 +59,7 @@ package hts_pkg;
   localparam int AMOUNT_WIDTH = 19;
 
   // ==========================================================================
-  // Credit update
+  // Credit update of the port buckets
   // ==========================================================================
 
   // A refill saturates at the limit when base > limit - rate, which runs
@@ -73,19 +73,6 @@ package hts_pkg;
 
     headroom = $signed({1'b0, limit}) - $signed({9'd0, rate});
     return $signed({base[31], base}) > headroom;
-  endfunction
-
-  // A refill returns its base exactly when the rate is zero below the
-  // limit, or when the base already sits at the limit.
-  function automatic logic refill_unchanged(
-    input logic [31:0] base,
-    input logic [23:0] rate,
-    input logic [31:0] limit
-  );
-    logic over;
-
-    over = refill_over(base, rate, limit);
-    return (~over & (rate == 24'd0)) | (over & (base == limit));
   endfunction
 
   // Returns the eligibility in bit 32 and the new credit in bits 31:0. Sums
@@ -142,6 +129,105 @@ package hts_pkg;
     endcase
 
     return {eligible, credit};
+  endfunction
+
+  // ==========================================================================
+  // Credit update of the bank buckets
+  // ==========================================================================
+
+  // A bank bucket splits the update over E2 and E3, so that its same-row
+  // loop holds only the forward select, one add and the saturation. E2
+  // decodes the operation into flags that are low without a valid
+  // operation, and forms the refill headroom limit - rate.
+  typedef struct packed {
+    logic charge;
+    logic refill;
+    logic set;
+    logic clear;
+  } bucket_flags_t;
+
+  function automatic bucket_flags_t bucket_flags(
+    input logic       valid,
+    input bucket_op_t op
+  );
+    bucket_flags_t flags;
+
+    flags.charge = valid & (op == BUCKET_CHARGE);
+    flags.refill = valid & (op == BUCKET_REFILL);
+    flags.set    = valid & (op == BUCKET_SET);
+    flags.clear  = valid & (op == BUCKET_CLEAR);
+    return flags;
+  endfunction
+
+  function automatic logic signed [32:0] refill_headroom(
+    input logic [23:0] rate,
+    input logic [31:0] limit
+  );
+    return $signed({1'b0, limit}) - $signed({9'd0, rate});
+  endfunction
+
+  // Sum a + b + carry is zero exactly when the carry into every bit equals
+  // a xor b there. The carry out of such a bit is then a or b, so the test
+  // runs beside the adder instead of behind it.
+  function automatic logic sum_zero(
+    input logic [32:0] a,
+    input logic [32:0] b,
+    input logic        carry
+  );
+    return (a ^ b) == {a[31:0] | b[31:0], carry};
+  endfunction
+
+  // Result of the E3 update
+  typedef struct packed {
+    logic        unchanged;
+    logic        eligible;
+    logic [31:0] credit;
+  } bucket_result_t;
+
+  function automatic bucket_result_t bucket_apply(
+    input bucket_flags_t      flags,
+    input logic [31:0]        base,
+    input logic [31:0]        operand,
+    input logic [23:0]        rate,
+    input logic [31:0]        limit,
+    input logic signed [32:0] headroom
+  );
+    logic [AMOUNT_WIDTH-1:0] amount;
+    logic [32:0]             wide_base;
+    logic [32:0]             addend;
+    logic [32:0]             sum;
+    logic                    carry_bit;
+    logic                    positive;
+    logic                    floor;
+    logic                    over;
+    logic                    keep_sum;
+    bucket_result_t          result;
+
+    // A charge adds the complement of its amount and a carry in. The addend
+    // is then one AND-OR of registers, as short as the forward select of
+    // the base, and the low bit pair carries the carry in, so synthesis
+    // sees a sum of two rows.
+    amount = operand[AMOUNT_WIDTH-1:0];
+    wide_base = {base[31], base};
+    addend = ({33{flags.charge}} & ~{14'd0, amount}) | ({33{flags.refill}} & {9'd0, rate});
+    {sum, carry_bit} = {wide_base, 1'b1} + {addend, flags.charge};
+    positive = ~sum[32] & ~sum_zero(wide_base, addend, flags.charge);
+
+    // Saturation, decided beside the adder. A charge falls below -2^31
+    // exactly when base + 2^31, which is base with its sign bit inverted,
+    // is below the amount.
+    floor = flags.charge & base[31] & (base[30:AMOUNT_WIDTH] == '0) & (base[AMOUNT_WIDTH-1:0] < amount);
+    over = flags.refill & ($signed(wide_base) > headroom);
+    keep_sum = ~flags.set & ~flags.clear & ~floor & ~over;
+
+    result.credit = ({32{flags.set}} & operand) | ({32{over}} & limit) | ({32{floor}} & 32'h8000_0000) | ({32{keep_sum}} & sum[31:0]);
+    result.eligible = (flags.set & ~operand[31] & (operand != 32'd0)) | (over & (limit != 32'd0)) | (keep_sum & positive);
+
+    // A refill returns its base when the rate is zero below the limit, or
+    // when the base already sits at the limit. Never decided from the read
+    // data alone, which is unknown until the initialization pass.
+    result.unchanged = flags.refill & (over ? (base == limit) : (rate == 24'd0));
+    return result;
   endfunction
 
 endpackage

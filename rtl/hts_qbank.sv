@@ -275,14 +275,14 @@ module hts_qbank
   // Stages E3 to E5
   // ==========================================================================
 
-  bucket_op_t  committed_op_e3;
-  bucket_op_t  peak_op_e3;
-  logic        read_committed_e3;
-  logic        read_peak_e3;
-  logic        read_params_e3;
-  logic        read_committed_e4;
-  logic        read_peak_e4;
-  logic [2:0]  match_e2;
+  bucket_flags_t committed_op_e3;
+  bucket_flags_t peak_op_e3;
+  logic          read_committed_e3;
+  logic          read_peak_e3;
+  logic          read_params_e3;
+  logic          read_committed_e4;
+  logic          read_peak_e4;
+  logic [2:0]    match_e2;
 
   // Row matches against the three operations ahead, registered in each
   // bucket as its forward select
@@ -290,9 +290,19 @@ module hts_qbank
   assign match_e2[1] = valid_e4 & (row_e4 == row_e2);
   assign match_e2[2] = valid_e5 & (row_e5 == row_e2);
 
+  // The bucket flags are qualified by the E2 valid bit, so they run on the
+  // free clock and clear with it.
+  always_ff @(posedge clk or negedge rst_n_sync) begin
+    if (!rst_n_sync) begin
+      committed_op_e3 <= '0;
+      peak_op_e3 <= '0;
+    end else begin
+      committed_op_e3 <= bucket_flags(valid_e2, committed_op_e2);
+      peak_op_e3 <= bucket_flags(valid_e2, peak_op_e2);
+    end
+  end
+
   always_ff @(posedge e3_clk) begin
-    committed_op_e3 <= committed_op_e2;
-    peak_op_e3 <= peak_op_e2;
     read_committed_e3 <= read_committed_e2;
     read_peak_e3 <= read_peak_e2;
     read_params_e3 <= read_params_e2;
@@ -361,12 +371,13 @@ module hts_qbank
     .e5_clk    (e5_clk),
     .e6_clk    (e6_clk),
     .valid_e2  (valid_e2),
-    .valid_e3  (valid_e3),
+    .match     (match_e2),
+    .rate_e2   ({8'd0, params_e2[15:0]}),
+    .limit_e2  ({8'd0, params_e2[31:16], 8'd0}),
     .op        (committed_op_e3),
     .operand   (operand_e3),
     .rate      ({8'd0, params_e3[15:0]}),
     .limit     ({8'd0, params_e3[31:16], 8'd0}),
-    .match     (match_e2),
     .sram_data (committed_pin),
     .result    (committed_result),
     .eligible  (committed_eligible),
@@ -380,12 +391,13 @@ module hts_qbank
     .e5_clk    (e5_clk),
     .e6_clk    (e6_clk),
     .valid_e2  (valid_e2),
-    .valid_e3  (valid_e3),
+    .match     (match_e2),
+    .rate_e2   ({8'd0, params_e2[47:32]}),
+    .limit_e2  ({8'd0, params_e2[63:48], 8'd0}),
     .op        (peak_op_e3),
     .operand   (operand_e3),
     .rate      ({8'd0, params_e3[47:32]}),
     .limit     ({8'd0, params_e3[63:48], 8'd0}),
-    .match     (match_e2),
     .sram_data (peak_pin),
     .result    (peak_result),
     .eligible  (peak_eligible),
