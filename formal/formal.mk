@@ -9,7 +9,7 @@ FORMAL_CASES := build/formal_cases
 # task for each bank.
 GATING_PROOFS := qbank evcbank ports front status cfg cfg_cdc ahb
 DROP_PROOFS   := drop_qbank drop_evcbank
-PROOFS        := $(GATING_PROOFS) $(DROP_PROOFS)
+PROOFS        := $(GATING_PROOFS) $(DROP_PROOFS) bucket
 
 PROOF_FILE = $(if $(filter drop_%,$(1)),drop.sby $(patsubst drop_%,%,$(1)),$(1).sby)
 
@@ -58,3 +58,4 @@ test-proofs:
 	$(call refuses,drop_qbank,$(call proof_case,drop_any_operation,drop_qbank),failed assertion drop_qbank\.[a-z]*_dropped )
 	$(call refuses,drop_evcbank,$(call proof_case,drop_any_operation,drop_evcbank),failed assertion drop_evcbank\.credit_dropped )
 	$(call refuses,drop_qbank,$(call proof_case,drop_rate_bit_ignored,drop_qbank),failed assertion drop_qbank\.[a-z]*_dropped )
+	$(call refuses,bucket,$(call proof_case,bucket_zero_carry_lost,bucket),failed assertion bucket_update\.eligible_equal )
