@@ -48,6 +48,10 @@ if {[info exists ::env(HTS_REVISION)] && $::env(HTS_REVISION) ne ""} {
 read_rtl -top hts {*}$defines {*}$sources
 read_sdc -read_dir $::env(SIGNOFF_DIR) $::env(SDC_FUNC)
 
+# The layout's reserve on the cost sum for the revision 3 change, so that
+# the cost adder is built for it
+read_sdc constraints/hts_patch_reserve.sdc
+
 # The clock gates are instantiated cells, and an idle one must stay.
 set_dont_touch [get_cells -hierarchical *u_clock_gate*.u_cell]
 
