@@ -97,7 +97,7 @@ $(or $(5),$(STAMP))/$(1).sha: FORCE | $(4)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-$(eval $(call stamp_rule,synth,$(RTL) $(SDC_LAYOUT) tools/synth.tcl tools/tools.mk,$(LIB_SLOW) $(MACRO_LIBS_SLOW) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(THREADS)))
+$(eval $(call stamp_rule,synth,$(RTL) $(SDC_LAYOUT) constraints/hts_patch_reserve.sdc tools/synth.tcl tools/tools.mk,$(LIB_SLOW) $(MACRO_LIBS_SLOW) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(THREADS)))
 $(eval $(call stamp_rule,floorplan,$(BUILD)/synth.v $(FLOW_COMMON) $(FLOORPLAN_TCL),$(MACRO_LEFS) $(LAYOUT_DONT_USE),$(BUILD)/synth.v))
 $(eval $(call stamp_rule,place,$(BUILD)/floorplan.odb $(FLOW_COMMON) $(PLACE_TCL),$(LAYOUT_DONT_USE),$(BUILD)/floorplan.odb))
 $(eval $(call stamp_rule,cts,$(BUILD)/place.odb $(FLOW_COMMON) $(CTS_TCL) $(LIB_FAST) $(MACRO_LIBS_FAST),$(LAYOUT_DONT_USE) $(CTS_ARGS),$(BUILD)/place.def))
@@ -144,7 +144,7 @@ ifneq ($$(REV$(1)_DEFINES),HTS_REVISION=$(1))
 $$(error $(2) defines $$(REV$(1)_DEFINES), not HTS_REVISION=$(1))
 endif
 
-$$(eval $$(call stamp_rule,synth,$$(REV$(1)_RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(LIB_SLOW) $(MACRO_LIBS_SLOW) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(REVISION_THREADS) $$(REV$(1)_DEFINES),,$$(REV$(1))/stamp))
+$$(eval $$(call stamp_rule,synth,$$(REV$(1)_RTL) $(SDC_FUNC) constraints/hts_patch_reserve.sdc tools/synth.tcl tools/tools.mk,$(LIB_SLOW) $(MACRO_LIBS_SLOW) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(REVISION_THREADS) $$(REV$(1)_DEFINES),,$$(REV$(1))/stamp))
 
 synth-rev$(1): $$(REV$(1))/synth.v
 
