@@ -1633,24 +1633,34 @@ at each clock are kept in the run records.
 ---------------------
 
 The bucket datapath of the queue banks and the EVC bank is split so that
-less of it stays in the same-row loop. The operation decode, the addend and
-the refill headroom, from which the saturation is decided, are formed
-during E2 to E3 and registered at E3 beside the row match. The loop from E3
-to E4 then holds the forward mux, one add or subtract and the saturation
-select, and the eligibility is decided beside the adder from the same
-operands instead of after the saturation. The loop is still one cycle, as
-section 4.2 requires, and its result, write and eligibility are those of
-release 1.2 in every cycle.
+less of it stays in the same-row loop. During E2 to E3 the operation is
+decoded into four flags (charge, refill, set and clear, all low without a
+valid operation), and the refill headroom (burst limit less rate, in 33
+bits) is formed from the parameters read at E2. Both are registered at E3
+on the free-running clock, beside the row match. The loop from E3 to E4
+then holds the forward mux, one add and the saturation select. A charge
+adds the inverted amount with a carry in, so the addend is a single AND-OR
+of registers beside the forward mux. The charge floor is decided from the
+base and the amount, the refill saturation from the base and the
+registered headroom, and the eligibility from the two operands of the add
+(the sum is zero exactly when bit 0 of the operands' XOR is 0 and each
+higher bit of it equals the OR of the bit below), all beside the adder
+instead of after it. The loop is still one cycle, as section 4.2 requires,
+and its result, write, eligibility and dropped-write flag are those of
+release 1.2 for every operation and operand.
 
-The ports' update is shortened in the same way. The port's credit, rate and
-burst are selected from the 16 flops during E0 to E1 and registered at E1,
-so the update from E1 to E2 holds only the add or subtract, the saturation
-and the compare. A charge to port ``p`` and the refill of port ``p`` fall on
-consecutive cycles once every 32 cycles, so the selection at E1 can miss the
-update of the operation one cycle ahead. That operation's result is
-registered at the same E1 edge and is forwarded into the update in place of
-the selection. A two-cycle port update is not open to the design for the
-same reason.
+The ports' update is shortened in the same way. During E0 to E1 the
+addressed port's credit is selected from the 16 flops into ``credit_e1``,
+under the E1 gate, and its rate and burst into ``params_e1``, under a gate
+of its own that opens for refills and parameter reads. The operation is
+decoded into flags at the same edge. The update from E1 to E2 then holds
+only the add, the saturation and the compare. A charge to port ``p`` and
+the refill of port ``p`` fall on consecutive cycles once every 32 cycles,
+so the selection can miss the update of the operation one cycle ahead. When
+the operation in E1 updates the port that E0 selects, its result (or its
+parameter write, zero on the initialization clear) is taken into the E1
+registers in place of the stored value. A two-cycle port update is not
+open to the design for the same reason.
 
 Both changes keep the stage edges of section 4.1 and the status latency.
 The split bucket datapath is proved equal to the release 1.2 update
