@@ -81,7 +81,7 @@ reason = "the clock gate of these registers opens exactly when this condition ho
 
 [[coverage.exclude]]
 module = "hts_ports"
-text   = ["if (in_valid) begin", "if (credit_enable) begin", "if (params_enable) begin", "if (readback_enable) begin"]
+text   = ["if (in_valid) begin", "if (params_e1_enable) begin", "if (credit_enable) begin", "if (params_enable) begin", "if (readback_enable) begin"]
 reason = "the clock gate of these registers opens exactly when this condition holds, so the arm that keeps their value runs only in scan shift"
 
 [[coverage.exclude]]
