@@ -9,17 +9,17 @@ Figure                                           hts                     hts_eco
 die                                              1,427.04 x 1,992.06 um  same     same
 signal pins, sides and places                    174                     same     same
 supply stripes                                   46                      same     same
-instances                                        28,549                  28,556   28,556
-delay cells                                      14                      14       14
-buffers and inverters                            8,494                   8,501    8,501
-flops                                            4,600                   4,600    4,600
+instances                                        29,442                  29,465   29,465
+delay cells                                      15                      15       15
+buffers and inverters                            8,939                   8,962    8,962
+flops                                            4,971                   4,971    4,971
 SRAMs                                            14                      14       14
-``clk`` mean arrival, slow (ns)                  1.553                   1.553    1.554
-``hclk`` mean arrival, slow (ns)                 0.744                   0.744    0.744
-``clk`` mean arrival, fast (ns)                  0.699                   0.699    0.700
-``hclk`` mean arrival, fast (ns)                 0.328                   0.328    0.328
-scheduler link input hold, fast (ns)             0.606                   0.585    0.596
-scheduler link early clock to output, fast (ns)  0.902                   0.902    0.902
-AHB-Lite input hold, fast (ns)                   0.126                   0.126    0.126
-AHB-Lite early clock to output, fast (ns)        0.547                   0.547    0.547
+``clk`` mean arrival, slow (ns)                  1.569                   1.569    1.571
+``hclk`` mean arrival, slow (ns)                 0.715                   0.715    0.715
+``clk`` mean arrival, fast (ns)                  0.720                   0.720    0.721
+``hclk`` mean arrival, fast (ns)                 0.316                   0.316    0.316
+scheduler link input hold, fast (ns)             0.631                   0.611    0.613
+scheduler link early clock to output, fast (ns)  0.926                   0.926    0.928
+AHB-Lite input hold, fast (ns)                   0.098                   0.098    0.098
+AHB-Lite early clock to output, fast (ns)        0.540                   0.540    0.540
 ===============================================  ======================  =======  ========

@@ -8,12 +8,12 @@ shortest and longest, at an ideal edge on the clock pin.
 ========  ==================  ======================
 Clock     Figure              ns (slow / typ / fast)
 ========  ==================  ======================
-``clk``   mean arrival        1.553 / 1.013 / 0.699
-``clk``   shortest tree path  0.576 / 0.387 / 0.276
-``clk``   longest tree path   1.893 / 1.222 / 0.841
-``hclk``  mean arrival        0.744 / 0.480 / 0.328
-``hclk``  shortest tree path  0.680 / 0.438 / 0.297
-``hclk``  longest tree path   0.788 / 0.508 / 0.346
+``clk``   mean arrival        1.569 / 1.030 / 0.720
+``clk``   shortest tree path  0.635 / 0.430 / 0.308
+``clk``   longest tree path   1.919 / 1.249 / 0.872
+``hclk``  mean arrival        0.715 / 0.462 / 0.316
+``hclk``  shortest tree path  0.651 / 0.410 / 0.270
+``hclk``  longest tree path   0.729 / 0.475 / 0.328
 ========  ==================  ======================
 
 The port figures below hold for the worst bit of each group at an ideal edge
@@ -24,19 +24,19 @@ pin.
 ==============  ========  ======================  ========================
 Ports           Clock     Figure                  ns (slow / typ / fast)
 ==============  ========  ======================  ========================
-scheduler link  ``clk``   setup                   -0.804 / -0.557 / -0.399
-scheduler link  ``clk``   hold                    1.272 / 0.831 / 0.585
-scheduler link  ``clk``   clock to output, late   2.378 / 1.506 / 1.009
-scheduler link  ``clk``   clock to output, early  2.067 / 1.327 / 0.902
-core reset      ``clk``   setup                   -0.925 / -0.626 / -0.442
-AHB-Lite        ``hclk``  setup                   1.840 / 1.101 / 0.686
-AHB-Lite        ``hclk``  hold                    0.274 / 0.190 / 0.126
-AHB-Lite        ``hclk``  clock to output, late   1.527 / 0.952 / 0.626
-AHB-Lite        ``hclk``  clock to output, early  1.315 / 0.824 / 0.547
-fabric reset    ``hclk``  setup                   0.662 / 0.387 / 0.234
-fabric reset    ``hclk``  hold                    0.249 / 0.176 / 0.127
-test            ``clk``   setup                   -0.063 / -0.063 / -0.063
-test            ``clk``   hold                    1.040 / 0.691 / 0.497
-test            ``clk``   clock to output, late   3.130 / 2.005 / 1.373
-test            ``clk``   clock to output, early  1.319 / 0.836 / 0.562
+scheduler link  ``clk``   setup                   -0.787 / -0.551 / -0.406
+scheduler link  ``clk``   hold                    1.304 / 0.860 / 0.611
+scheduler link  ``clk``   clock to output, late   2.341 / 1.495 / 1.012
+scheduler link  ``clk``   clock to output, early  2.053 / 1.337 / 0.926
+core reset      ``clk``   setup                   -0.925 / -0.631 / -0.458
+AHB-Lite        ``hclk``  setup                   1.837 / 1.096 / 0.669
+AHB-Lite        ``hclk``  hold                    0.220 / 0.127 / 0.098
+AHB-Lite        ``hclk``  clock to output, late   1.547 / 0.962 / 0.631
+AHB-Lite        ``hclk``  clock to output, early  1.280 / 0.811 / 0.540
+fabric reset    ``hclk``  setup                   1.089 / 0.652 / 0.409
+fabric reset    ``hclk``  hold                    0.334 / 0.229 / 0.159
+test            ``clk``   setup                   -0.046 / -0.044 / -0.048
+test            ``clk``   hold                    1.118 / 0.758 / 0.551
+test            ``clk``   clock to output, late   2.954 / 1.933 / 1.348
+test            ``clk``   clock to output, early  1.309 / 0.807 / 0.523
 ==============  ========  ======================  ========================

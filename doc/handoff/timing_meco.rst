@@ -8,12 +8,12 @@ shortest and longest, at an ideal edge on the clock pin.
 ========  ==================  ======================
 Clock     Figure              ns (slow / typ / fast)
 ========  ==================  ======================
-``clk``   mean arrival        1.554 / 1.013 / 0.700
-``clk``   shortest tree path  0.575 / 0.387 / 0.276
-``clk``   longest tree path   1.941 / 1.244 / 0.849
-``hclk``  mean arrival        0.744 / 0.480 / 0.328
-``hclk``  shortest tree path  0.680 / 0.438 / 0.297
-``hclk``  longest tree path   0.788 / 0.508 / 0.346
+``clk``   mean arrival        1.571 / 1.032 / 0.721
+``clk``   shortest tree path  0.635 / 0.430 / 0.308
+``clk``   longest tree path   2.005 / 1.299 / 0.901
+``hclk``  mean arrival        0.715 / 0.462 / 0.316
+``hclk``  shortest tree path  0.651 / 0.410 / 0.270
+``hclk``  longest tree path   0.730 / 0.475 / 0.328
 ========  ==================  ======================
 
 The port figures below hold for the worst bit of each group at an ideal edge
@@ -24,19 +24,19 @@ pin.
 ==============  ========  ======================  ========================
 Ports           Clock     Figure                  ns (slow / typ / fast)
 ==============  ========  ======================  ========================
-scheduler link  ``clk``   setup                   -0.819 / -0.567 / -0.405
-scheduler link  ``clk``   hold                    1.294 / 0.849 / 0.596
-scheduler link  ``clk``   clock to output, late   2.394 / 1.517 / 1.016
-scheduler link  ``clk``   clock to output, early  2.066 / 1.326 / 0.902
-core reset      ``clk``   setup                   -0.924 / -0.625 / -0.442
-AHB-Lite        ``hclk``  setup                   1.840 / 1.101 / 0.686
-AHB-Lite        ``hclk``  hold                    0.274 / 0.190 / 0.126
-AHB-Lite        ``hclk``  clock to output, late   1.527 / 0.952 / 0.626
-AHB-Lite        ``hclk``  clock to output, early  1.315 / 0.824 / 0.547
-fabric reset    ``hclk``  setup                   0.662 / 0.387 / 0.234
-fabric reset    ``hclk``  hold                    0.249 / 0.176 / 0.127
-test            ``clk``   setup                   -0.063 / -0.063 / -0.063
-test            ``clk``   hold                    1.039 / 0.690 / 0.497
-test            ``clk``   clock to output, late   3.131 / 2.005 / 1.373
-test            ``clk``   clock to output, early  1.319 / 0.836 / 0.562
+scheduler link  ``clk``   setup                   -0.792 / -0.554 / -0.408
+scheduler link  ``clk``   hold                    1.310 / 0.863 / 0.613
+scheduler link  ``clk``   clock to output, late   2.346 / 1.498 / 1.014
+scheduler link  ``clk``   clock to output, early  2.058 / 1.340 / 0.928
+core reset      ``clk``   setup                   -0.930 / -0.634 / -0.460
+AHB-Lite        ``hclk``  setup                   1.836 / 1.096 / 0.669
+AHB-Lite        ``hclk``  hold                    0.220 / 0.127 / 0.098
+AHB-Lite        ``hclk``  clock to output, late   1.547 / 0.962 / 0.631
+AHB-Lite        ``hclk``  clock to output, early  1.280 / 0.811 / 0.540
+fabric reset    ``hclk``  setup                   1.089 / 0.652 / 0.409
+fabric reset    ``hclk``  hold                    0.334 / 0.229 / 0.159
+test            ``clk``   setup                   -0.047 / -0.044 / -0.048
+test            ``clk``   hold                    1.119 / 0.758 / 0.552
+test            ``clk``   clock to output, late   2.965 / 1.936 / 1.350
+test            ``clk``   clock to output, early  1.309 / 0.807 / 0.523
 ==============  ========  ======================  ========================
