@@ -149,8 +149,13 @@ remove_fillers
 global_route -start_incremental
 
 # Transition, on every net but the clock network's
+# The smallest buffer is left out of this repair. On the long nets into the
+# SRAMs its new wires came out of sign-off's extraction 0.4 ns slower than
+# this stage estimated, which took an SRAM input past setup at 175 MHz.
 unset_case_analysis [get_ports {scan_en test_mode}]
+set_dont_use sg13g2_buf_1
 repair_design -slew_margin $slew_margin
+unset_dont_use sg13g2_buf_1
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Hold at its ends, by delay cells on the data side. Ends that meet the
