@@ -420,15 +420,17 @@ R35    The locked bound on the         moderate  The shift constraints bound    
        fast configuration's ``sdc``
        check fails.
 R36    At 5.714 ns the release 1.2     serious   RTL change after freeze. The    proof of the split bucket
-       layout fails setup at 688                 operation decode, the addend    datapath against the
-       endpoints (TNS -113.9 ns). The            and the refill headroom move    release 1.2 update
-       peak bucket's same-row loop               ahead of the same-row loop,     function, proof of the
-       misses by 0.442 ns, the ports'            and eligibility is decided      ports' module against the
-       credit update by 0.370 ns at              beside the adder. The port      release 1.2 module, and
-       478 endpoints and the EVC                 select moves into E0 to E1      the locked bench at both
-       bucket's loop by 0.349 ns, and            with the E1 result forwarded.   periods
-       the locked bench allows no                Both stay one cycle (Design
-       added stage.                              4.2, 4.4, 14.5).
+       layout fails setup at 688                 operation decode and the        datapath against the
+       endpoints (TNS -113.9 ns). The            refill headroom move ahead of   release 1.2 update
+       peak bucket's same-row loop               the same-row loop, a charge     function, proof of the
+       misses by 0.442 ns, the ports'            adds the inverted amount with   ports' module against the
+       credit update by 0.370 ns at              a carry in, and floor and       release 1.2 module, and
+       478 endpoints and the EVC                 eligibility are decided beside  the locked bench at both
+       bucket's loop by 0.349 ns, and            the adder. The port select      periods
+       the locked bench allows no                moves into E0 to E1 with the
+       added stage.                              E1 result forwarded. Both stay
+                                                 one cycle (Design 4.2, 4.4,
+                                                 14.5).
 =====  ==============================  ========  ==============================  ==========================
 
 The review also showed that a two-cycle port update is not open to the

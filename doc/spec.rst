@@ -1610,7 +1610,9 @@ limits lie below the 5.714 ns cycle less its setup and uncertainty, so the
 reserve binds before the period and the base keeps it in both grades. The
 link keeps 1.25 ns at its inputs and 1.11 ns at its outputs for wire and
 buffers (section 10.2), which the link and status registers at their pins
-meet with no logic between. The clock gate enables had 1.552 ns of slack
+meet. The link data registers load the pins at every edge, the status
+registers drive the pins directly, and the one gate on the link's way in
+is the acceptance AND of ``chg_valid`` with ``chg_ready``. The clock gate enables had 1.552 ns of slack
 in run r22 and keep about 0.87 ns at the shorter period.
 
 The release 1.2 layout at 5.714 ns misses setup at 688 endpoints, with a
