@@ -53,9 +53,16 @@ File                        Contents
 ``REVISION_slow.spef``      parasitics at the slow corner
 ``REVISION_typ.spef``       parasitics at the typical corner
 ``REVISION_fast.spef``      parasitics at the fast corner
-``REVISION_func.sdc``       constraints of the functional mode
+``REVISION_func.sdc``       constraints of the functional mode at 156.25 MHz
+``REVISION_fast.sdc``       constraints of the functional mode ``fast`` at
+                            175 MHz (``hts`` and ``hts_eco`` only)
 ``REVISION_shift.sdc``      constraints of the scan shift mode
 ==========================  ==================================================
+
+Note that ``REVISION_fast.sdc`` holds the constraints of the mode ``fast``
+(175 MHz), while ``REVISION_fast.lib`` and ``REVISION_fast.spef`` are the
+views at the fast corner. The timing views are the same for both grades,
+because they hold the block's arcs, not its clock.
 
 The LEF and Liberty views are also committed in ``views/REVISION/`` by
 ``make views-update``, and sign-off compares them with the rebuilt ones.
