@@ -9,7 +9,7 @@ FORMAL_CASES := build/formal_cases
 # task for each bank.
 GATING_PROOFS := qbank evcbank ports front status cfg cfg_cdc ahb
 DROP_PROOFS   := drop_qbank drop_evcbank
-PROOFS        := $(GATING_PROOFS) $(DROP_PROOFS) bucket ports_equal
+PROOFS        := $(GATING_PROOFS) $(DROP_PROOFS) bucket bucket_stage ports_equal
 
 PROOF_FILE = $(if $(filter drop_%,$(1)),drop.sby $(patsubst drop_%,%,$(1)),$(1).sby)
 
@@ -59,4 +59,5 @@ test-proofs:
 	$(call refuses,drop_evcbank,$(call proof_case,drop_any_operation,drop_evcbank),failed assertion drop_evcbank\.credit_dropped )
 	$(call refuses,drop_qbank,$(call proof_case,drop_rate_bit_ignored,drop_qbank),failed assertion drop_qbank\.[a-z]*_dropped )
 	$(call refuses,bucket,$(call proof_case,bucket_zero_carry_lost,bucket),failed assertion bucket_update\.eligible_equal )
+	$(call refuses,bucket_stage,$(call proof_case,bucket_headroom_bit_inverted,bucket_stage),failed assertion bucket_stage\.result_equal )
 	$(call refuses,ports_equal,$(call proof_case,ports_forward_wrong_port,ports_equal),failed assertion ports_equal\.credit_e1_equal )
