@@ -42,9 +42,10 @@ define proof_case
   && cd $(FORMAL_CASES)/$(1)/formal && sby -f $(call PROOF_FILE,$(2)) -d ../run )
 endef
 
-# Each proof must fail on a wrong gate enable or a lost write. The last case
-# is the sign-off mutant that the locked bench misses: a refill at rate 2
-# below its burst taken as unchanged.
+# Each proof must fail on a wrong gate enable, a lost write or a wrong
+# update. Two cases are sign-off mutants that the locked bench misses: a
+# refill at rate 2 below its burst taken as unchanged, and bit 0 of the
+# headroom register inverted.
 test-proofs:
 	@mkdir -p $(BUILD)
 	$(call refuses,qbank,$(call proof_case,gate_e2_late,qbank),failed assertion gating_qbank\.[a-z_]*_e2 )
