@@ -169,18 +169,14 @@ R21    The link budgets leave out the  minor     A row for the derate on the    
 ================================
 
 The sign-off command's mutant check plants faults in the RTL and runs the
-bench on each. Of its 30 mutants drawn from the release 1.2 RTL, three
-survive every bench run, numbered as drawn (release 1.1 drew the first two
-as M17 and M3). The design is not changed for them.
+bench on each. Of its 30 mutants drawn from the release 1.3 RTL (run r23),
+three survive every bench run, numbered as drawn. The design is not changed
+for them, and the locked bench cannot be, so one of them is refused by a
+proof instead.
 
 =====  ==================================  =============================================
 No.    Mutant                              Why no bench run sees it
 =====  ==================================  =============================================
-7      Rate bit 1 of bank 2's peak bucket  The locked bench refills no row at a rate of
-       left out of the zero-rate test of   2 or 3 below its burst, where the write would
-       a refill (``hts_pkg``), so such a   be lost. The dropped-write proof refuses the
-       refill is taken as unchanged        same fault in every bank (``make
-                                           test-proofs``, case drop_rate_bit_ignored).
 16     ``tie_low`` of revision strap bit   A tie-low output is a constant zero, so the
        4 stuck at 0 at the input of its    mutant changes no value. Bit 4 is zero at
        buffer ``u_cell`` (``hts_strap``)   revisions 0x01, 0x02 and 0x03.
@@ -190,33 +186,34 @@ No.    Mutant                              Why no bench run sees it
                                            bank 3 credit row, and the initialization
                                            pass after every reset rewrites all 256 rows
                                            before ``chg_ready`` rises.
+32     Bit 0 of the EVC bucket's refill    The saturation decision changes only where a
+       headroom register inverted          refill's base lies within one unit of the
+       (``hts_bucket``)                    limit less the rate, which the locked bench
+                                           never reaches. The bucket stage proof refuses
+                                           it in every bucket (``make test-proofs``,
+                                           case bucket_headroom_bit_inverted).
 =====  ==================================  =============================================
 
-The check proved four further mutants equivalent in function, which
-therefore need no test. Two of them only open a gate, or make a hold
-multiplexer load where its gate is closed.
+Release 1.2's third survivor, a refill at rate 2 taken as unchanged, was
+not drawn from this RTL. The dropped-write proof still refuses it (case
+drop_rate_bit_ignored).
+
+The check proved two further mutants equivalent in function, which
+therefore need no test.
 
 =====  ==================================  =============================================
 No.    Mutant                              Reason
 =====  ==================================  =============================================
-0      test enable of a status gate        ``scan_en`` is low in function, so the gate
+0      test enable of a bank's E1 gate     ``scan_en`` is low in function, so the gate
        inverted                            stays open and its registers load in every
                                            cycle; they are read only while their valid
                                            is set.
-30     ``valid_e2`` stuck at 1 in the      The own-result term of the one-hot select
+31     ``valid_e2`` stuck at 1 in the      The own-result term of the one-hot select
        second term of a bucket's forward   already wins whenever ``valid_e2`` is low.
        select
-103    ``in_valid`` stuck at 1 as the      The E1 gate of bank 3 opens only when
-       load condition of bank 3's E1       ``in_valid`` is high, so the condition is
-       registers                           never seen low at an edge outside shift.
-111    ``valid_e4`` stuck at 1 in the      A stale flag can only load the status merge's
-       committed read flag of bank 0       read-data register early. The core-side
-                                           access takes that register at the end of a
-                                           read, when it holds that read's data.
 =====  ==================================  =============================================
 
-Two mutants were set aside by the check, one on an SRAM read enable and
-one on the crossing's load condition.
+One mutant was set aside by the check, on an SRAM read enable.
 
 4 Release 1.1
 =============

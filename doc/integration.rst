@@ -186,7 +186,7 @@ held its read enables high, so its 134.9 mW is the check's own figure.
 At 175 MHz the power rises with the access rate, by about 12% on the same
 workload. It is reported with the fast grade's results and has no target.
 
-The chip sees no clock gate at the block's pins. The 81 gates are inside,
+The chip sees no clock gate at the block's pins. The 82 gates are inside,
 and ``scan_en`` opens all of them.
 
 4 Clocks and port timing

@@ -1347,28 +1347,30 @@ operation bus, the configuration fields, write data) and holds an explicit
 load condition in front of each register, the same condition that enables
 its gate. Valid flags, the forward selects, the dropped-write flags and the
 other control flops stay on the free-running clock, and so do the E1
-operand registers and the link register (section 10.7).
+operand registers, the link register (section 10.7), and from release 1.3
+the E3 operation flags and refill headroom of each bucket (section 14.5).
 
 The groups are listed below, with the six stages of each of the four queue
-banks. Flops count the registers of one gate. The closed share is the part of the workload's cycles in which the gate is
-closed, from the activity of the power check on the layout of the release
-run.
+banks. Flops count the registers of one gate. The closed share is the part
+of the workload's cycles in which the gate is closed, from the activity of
+the power check on the layout of the release run (r23, at 156.25 MHz).
 
 =========================  =========================  ===============================  =====  ======  ======
 Unit                       Group (gate)               Enable                           Gates  Flops   Closed
 =========================  =========================  ===============================  =====  ======  ======
 queue bank                 E1 (``u_clock_gate_e1``)   operation for the bank at E0     1      13      37%
 queue bank                 E2 (``u_clock_gate_e2``)   ``valid_e1``                     1      109     37%
-queue bank                 E3 (``u_clock_gate_e3``)   ``valid_e2``                     1      177     37%
+queue bank                 E3 (``u_clock_gate_e3``)   ``valid_e2``                     1      171     37%
 queue bank                 E4 (``u_clock_gate_e4``)   ``valid_e3``                     1      76      37%
 queue bank                 E5 (``u_clock_gate_e5``)   ``valid_e4``                     1      72      37%
 queue bank                 E6 (``u_clock_gate_e6``)   ``valid_e5``                     1      64      37%
-EVC bank                   E1 to E6                   as a queue bank                  6      12-125  1%
+EVC bank                   E1 to E6                   as a queue bank                  6      12-122  1%
 ports                      credit, per port           ``valid_e1`` and the port's      16     32      94%
                                                       number at E1
 ports                      rate and burst, per port   parameter write or               16     32      99.9%
                                                       initialization of the port
-ports                      E1 operation               ``in_valid``                     1      11      1%
+ports                      E1 operation and credit    ``in_valid``                     1      44      1%
+ports                      E1 rate and burst          refill or parameter read at E0   1      32      50.5%
 ports                      read-back                  table read at E1                 1      32      99.9%
 front end                  access fields              configuration take               1      78      98.9%
 front end                  overheads                  overhead write or                1      128     99.0%
@@ -1386,7 +1388,7 @@ AHB-Lite (``hclk``)        ``RDATA``                  end of a read command     
 AHB-Lite (``hclk``)        ``hrdata``                 read transfer accepted           1      32      89.8%
 =========================  =========================  ===============================  =====  ======  ======
 
-The 81 gates clock 4,237 of the 4,592 registers, and 57.8% of their
+The 82 gates clock 4,275 of the 4,963 registers, and 57.4% of their
 register cycles are closed in the workload. The queue banks' stages load in
 62.5% of cycles, a refill in every other cycle and a charge in one charge
 slot of four, while the EVC bank and the status merge take every operation.
