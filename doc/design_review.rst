@@ -204,7 +204,7 @@ therefore need no test.
 =====  ==================================  =============================================
 No.    Mutant                              Reason
 =====  ==================================  =============================================
-0      test enable of a bank's E1 gate     ``scan_en`` is low in function, so the gate
+0      test enable of a status gate        ``scan_en`` is low in function, so the gate
        inverted                            stays open and its registers load in every
                                            cycle; they are read only while their valid
                                            is set.
