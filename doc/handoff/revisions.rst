@@ -9,9 +9,9 @@ Figure                                           hts                     hts_eco
 die                                              1,427.04 x 1,992.06 um  same     same
 signal pins, sides and places                    174                     same     same
 supply stripes                                   46                      same     same
-instances                                        29,442                  29,465   29,465
+instances                                        29,442                  29,462   29,462
 delay cells                                      15                      15       15
-buffers and inverters                            8,939                   8,962    8,962
+buffers and inverters                            8,939                   8,959    8,959
 flops                                            4,971                   4,971    4,971
 SRAMs                                            14                      14       14
 ``clk`` mean arrival, slow (ns)                  1.569                   1.569    1.571

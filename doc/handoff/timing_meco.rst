@@ -10,10 +10,10 @@ Clock     Figure              ns (slow / typ / fast)
 ========  ==================  ======================
 ``clk``   mean arrival        1.571 / 1.032 / 0.721
 ``clk``   shortest tree path  0.635 / 0.430 / 0.308
-``clk``   longest tree path   2.005 / 1.299 / 0.901
+``clk``   longest tree path   2.007 / 1.300 / 0.902
 ``hclk``  mean arrival        0.715 / 0.462 / 0.316
 ``hclk``  shortest tree path  0.651 / 0.410 / 0.270
-``hclk``  longest tree path   0.730 / 0.475 / 0.328
+``hclk``  longest tree path   0.729 / 0.475 / 0.328
 ========  ==================  ======================
 
 The port figures below hold for the worst bit of each group at an ideal edge
@@ -37,6 +37,6 @@ fabric reset    ``hclk``  setup                   1.089 / 0.652 / 0.409
 fabric reset    ``hclk``  hold                    0.334 / 0.229 / 0.159
 test            ``clk``   setup                   -0.047 / -0.044 / -0.048
 test            ``clk``   hold                    1.119 / 0.758 / 0.552
-test            ``clk``   clock to output, late   2.965 / 1.936 / 1.350
+test            ``clk``   clock to output, late   2.964 / 1.936 / 1.350
 test            ``clk``   clock to output, early  1.309 / 0.807 / 0.523
 ==============  ========  ======================  ========================
