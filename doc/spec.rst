@@ -1479,6 +1479,24 @@ them by about 12%. That power is reported with the results of the fast
 configurations and has no target. The limit of 121.4 mW applies at
 156.25 MHz.
 
+The release 1.3 layout gives the workload powers below at the typical
+corner (runs r24 and v3). The check's own figures take the SRAM enables'
+duties as independent (section 13.5), so the figures that stand add the
+access power that this leaves out (``make sram-power``).
+
+================================  ===========  ==========
+Figure                            156.25 MHz   175 MHz
+================================  ===========  ==========
+power check's own figure          75.6 mW      85.2 mW
+SRAM access left out by it        24.4 mW      27.3 mW
+workload power that stands        100.0 mW     112.5 mW
+================================  ===========  ==========
+
+The base draws 5.7 mW more than in release 1.2 by the check's figure. The
+operation flags and refill headroom of the nine buckets, 306 flops, load
+at every edge (section 14.5), and the tree that clocks them grew with
+them.
+
 14 Speed grades
 ===============
 
@@ -1681,3 +1699,33 @@ of their 156.25 MHz counterparts, 40 ps on the base and 60 ps on the
 production ECO. The SRAM clock tap is sized for 60 ps (section 8.3) and is
 kept. The link registers' skew limit of 2% shrinks to 0.11 ns, which lowers
 the minimum delay that the link inputs need (section 10.3).
+
+14.7 Results
+------------
+
+The release run of release 1.3 signed off every configuration. Its
+figures are listed below, from the sign-off runs r24 (``hts``), v3
+(``hts_fast``), e11 (``hts_eco``), v4 (``hts_eco_fast``) and m8
+(``hts_meco``), and from the project's own checks in the same run.
+
+===================================  ==========  ================  ===========  ================  ============
+Figure                               ``hts``     ``hts_fast``      ``hts_eco``  ``hts_eco_fast``  ``hts_meco``
+===================================  ==========  ================  ===========  ================  ============
+clock                                156.25 MHz  175 MHz           156.25 MHz   175 MHz           156.25 MHz
+charge rate of the workload          78.1 M/s    87.5 M/s          78.1 M/s     87.5 M/s          78.1 M/s
+setup slack, every mode and corner   +0.592 ns   +0.275 ns         +0.591 ns    +0.274 ns         +0.183 ns
+hold slack, every mode and corner    +0.019 ns   +0.019 ns         +0.021 ns    +0.021 ns         +0.020 ns
+clock gate enables, setup            +1.738 ns   +1.052 ns         +1.738 ns    +1.052 ns         +1.738 ns
+clock gate enables, hold at 60 ps    +0.318 ns   +0.318 ns         +0.318 ns    +0.318 ns         +0.318 ns
+SRAM input hold at 60 ps             +0.084 ns   +0.084 ns         +0.084 ns    +0.084 ns         +0.084 ns
+workload power, check's figure       75.6 mW     85.2 mW           75.6 mW      85.2 mW           75.6 mW
+===================================  ==========  ================  ===========  ================  ============
+
+The base's setup slack at 175 MHz is 0.317 ns less than at 156.25 MHz,
+where 0.686 ns would follow from the period alone, because the layout was
+repaired against the faster clock. Revision 3 reads -0.503 ns at 5.714 ns
+with its signed overhead, as section 14.1 expects, and is not offered at
+175 MHz. The E0 to E1 paths through the cost sum keep 2.109 ns of slack
+against the 2.2 ns laid out for the revision 3 change (section 10.7),
+0.09 ns short, where release 1.2 kept 1.872 ns.
+
