@@ -383,7 +383,7 @@ constraints                   base              production        production
 port overhead                 0 to 255 bytes    0 to 255 bytes    -128 to +127
                                                                   bytes
 cells                         as synthesized    buffers added,    as ``hts_eco``,
-                              and placed        cells resized or  40 spare gates
+                              and placed        cells resized or  48 spare gates
                                                 moved             wired in
 revision straps               0x01              bits 0 and 1      bit 0 rewired
                                                 rewired

@@ -75,6 +75,24 @@ g12  GDS, candidate     +0.24 [3]  0.00      +0.025    --               0      1
 r22  release, PASS      +0.24 [3]  0.00      +0.025    --               0      1,820,714    signoff_r22.rst
 e9   release, PASS      +0.24 [3]  0.00      +0.024    --               0      1,820,765    signoff_r22.rst
 m6   release, PASS      +0.24 [3]  0.00      +0.012    --               0      1,820,765    signoff_r22.rst
+t0   timing, 175 MHz    -0.44 [3]  -113.86   +0.025    --               --     1,820,714    speed_grade.rst
+t1   GDS, 175 MHz       -0.02 [3]  -0.05     +0.070    --               0      --           speed_grade.rst
+t2   GDS, 175 MHz       -0.09 [3]  -0.34     --        --               0      --           speed_grade.rst
+t3   GDS, 175 MHz       -0.12 [3]  -0.18     --        --               0      --           speed_grade.rst
+t4   GDS, 175 MHz       +0.27 [3]  0.00      +0.019    --               0      1,855,618    speed_grade.rst
+t5   GDS, fenced        -0.47      -1.88     +0.10     --               0      --           speed_grade.rst
+t6   GDS, fenced        -0.13      -0.48     +0.08     --               0      --           speed_grade.rst
+t7   GDS, fenced        -0.07 [3]  -0.16     +0.09     --               0      --           speed_grade.rst
+r23  release, PASS      +0.59 [3]  0.00      +0.019    --               0      1,855,618    signoff_r24.rst
+v1   release, PASS      +0.27 [3]  0.00      +0.019    --               0      1,855,618    signoff_r24.rst
+e10  release, FAIL      +0.59 [3]  0.00      +0.021    --               0      1,855,754    signoff_r24.rst
+v2   release, PASS      +0.27 [3]  0.00      +0.021    --               0      1,855,754    signoff_r24.rst
+m7   release, PASS      +0.18 [3]  0.00      +0.020    --               0      1,855,754    signoff_r24.rst
+r24  release, PASS      +0.59 [3]  0.00      +0.019    --               0      1,855,618    signoff_r24.rst
+v3   release, PASS      +0.27 [3]  0.00      +0.019    --               0      1,855,618    signoff_r24.rst
+e11  release, PASS      +0.59 [3]  0.00      +0.021    --               0      1,855,754    signoff_r24.rst
+v4   release, PASS      +0.27 [3]  0.00      +0.021    --               0      1,855,754    signoff_r24.rst
+m8   release, PASS      +0.18 [3]  0.00      +0.020    --               0      1,855,754    signoff_r24.rst
 ===  =================  =========  ========  ========  ===============  =====  ===========  ===============================
 
 [2] Judged only by sign-off's electrical, slack and clocks checks.
@@ -145,3 +163,17 @@ GDS and judged by sign-off's power, clock, slack and electrical checks;
 the release run of commit 985a904, whose layouts equal those of g12 byte for
 byte. The full DRC run d3 with the kit's extra rules passed on all three of
 them (4,808 to 4,873 s each at two threads).
+
+Release 1.3 adds the 175 MHz grade on the same layout. Runs t0 to t7 are
+in ``speed_grade.rst``: t0 times the release 1.2 layout at 5.714 ns, t1 to
+t4 take the RTL and flow to the release candidate, and t5 to t7 are the
+fenced front-end placements that missed the cost-sum reserve. Their slacks
+are sign-off's at 175 MHz where marked [3], otherwise the flow's own after
+detailed routing, and TNS is sign-off's total. Runs v1 to v4 are the
+sign-off runs of the configurations at 175 MHz (``hts_fast``,
+``hts_eco_fast``), whose slack column gives the 175 MHz figure. Runs r23,
+v1, e10, v2 and m7 are the first release attempt on commit ac61776, which
+failed only on the production ECO's committed views. Runs r24, v3, e11, v4
+and m8 are the release run of commit RELCOMMIT, and their layouts equal
+those of the attempt byte for byte.
+
