@@ -174,6 +174,6 @@ sign-off runs of the configurations at 175 MHz (``hts_fast``,
 ``hts_eco_fast``), whose slack column gives the 175 MHz figure. Runs r23,
 v1, e10, v2 and m7 are the first release attempt on commit ac61776, which
 failed only on the production ECO's committed views. Runs r24, v3, e11, v4
-and m8 are the release run of commit RELCOMMIT, and their layouts equal
+and m8 are the release run of commit 6b5996a, and their layouts equal
 those of the attempt byte for byte.
 
