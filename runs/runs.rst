@@ -175,5 +175,7 @@ sign-off runs of the configurations at 175 MHz (``hts_fast``,
 v1, e10, v2 and m7 are the first release attempt on commit ac61776, which
 failed only on the production ECO's committed views. Runs r24, v3, e11, v4
 and m8 are the release run of commit 6b5996a, and their layouts equal
-those of the attempt byte for byte.
+those of the attempt byte for byte. The full DRC run d4 with the kit's
+extra rules passed on the attempt's three layouts (4,046 to 4,056 s each at
+two threads).
 
