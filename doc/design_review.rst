@@ -169,7 +169,7 @@ R21    The link budgets leave out the  minor     A row for the derate on the    
 ================================
 
 The sign-off command's mutant check plants faults in the RTL and runs the
-bench on each. Of its 30 mutants drawn from the release 1.3 RTL (run r23),
+bench on each. Of its 30 mutants drawn from the release 1.3 RTL (run r24),
 three survive every bench run, numbered as drawn. The design is not changed
 for them, and the locked bench cannot be, so one of them is refused by a
 proof instead.

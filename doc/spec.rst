@@ -1353,7 +1353,7 @@ the E3 operation flags and refill headroom of each bucket (section 14.5).
 The groups are listed below, with the six stages of each of the four queue
 banks. Flops count the registers of one gate. The closed share is the part
 of the workload's cycles in which the gate is closed, from the activity of
-the power check on the layout of the release run (r23, at 156.25 MHz).
+the power check on the layout of the release run (r24, at 156.25 MHz).
 
 =========================  =========================  ===============================  =====  ======  ======
 Unit                       Group (gate)               Enable                           Gates  Flops   Closed

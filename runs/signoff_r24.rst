@@ -10,7 +10,7 @@ Runs r24, v3, e11, v4 and m8: Release 1.3
 =========
 
 The release run was ``make signoff SIGNOFF_FLAGS=--record`` in a clean
-clone of commit RELCOMMIT, with an empty build folder and the locked limits
+clone of commit 6b5996a, with an empty build folder and the locked limits
 and bench in place. It synthesized the RTL against the 175 MHz
 constraints, laid out the base, built the production ECO on a copy of the
 routed base and the metal ECO on a copy of the routed production ECO,
@@ -18,9 +18,19 @@ wrote the hand-off views of all three, and ran the sign-off command on the
 five configurations, the proofs and the project's own checks. All five
 ended in SIGNOFF PASS::
 
-RUNVERDICTS
+    SIGNOFF PASS hts: 30 passed; not applicable: frozen, levels, faults,
+    record
+    SIGNOFF PASS hts_fast: 29 passed; not applicable: frozen, rebuilt,
+    levels, faults, record
+    SIGNOFF PASS hts_eco: 31 passed; not applicable: levels, faults,
+    record
+    SIGNOFF PASS hts_eco_fast: 30 passed; not applicable: rebuilt, levels,
+    faults, record
+    SIGNOFF PASS hts_meco: 31 passed; not applicable: levels, faults,
+    record
 
-Every step of the target passed (RUNSTEPS steps, RUNTIME minutes): the
+Every step of the target passed (40 steps, 119 minutes, with the full DRC run
+d4 and a CI run beside it for part of the time): the
 timing figures and layout checks of the base at both clocks and their bad
 cases, the SRAM power at both clocks, the scan shift through all eight
 chains, the four-state reset check, the equivalence of the routed netlist
@@ -34,7 +44,8 @@ configuration with their bad case, and the E0 to E1 slack through the
 patch nets.
 
 An earlier run of the same target on commit ac61776 (r23, v1, e10, v2 and
-m7) gave the same layouts and figures. It failed only on ``hts_eco``'s
+m7) gave the same layouts, GDS byte for byte at all three revisions, and
+the same figures. It failed only on ``hts_eco``'s
 check of the committed views, which still held the production ECO of the
 commit before its slew repair change, and it left a third mutant that the
 bench misses (review table, section 3). The views were regenerated and the
@@ -102,7 +113,8 @@ spare reach                             341.8 um (limit 400 um); metal ECO's
 ======================
 
 The SRAMs are black boxes to DRC and LVS, density was not checked, and the
-kit's extra DRC rules ran only in the separate full DRC run d4. The IR drop
+kit's extra DRC rules ran only in the separate full DRC run d4, which
+passed on all three layouts (4,046 to 4,056 s each at two threads). The IR drop
 is fed over every TopMetal1 pin. The proofs take scan shift and the gate
 cell as given, run the queue bank proof on bank 0 alone, and the bucket
 stage proof leaves the forward select to the bench.
