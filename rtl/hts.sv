@@ -206,6 +206,7 @@ module hts #(
   logic [31:0] op_operand;
   logic [63:0] op_wdata;
   logic [7:0]  op_overhead;
+  logic [31:0] operand_e2;
 
   hts_front #(
     .SIGNED_OVERHEAD (REVISION >= hts_pkg::REVISION_SIGNED_OVERHEAD)
@@ -239,7 +240,8 @@ module hts #(
     .op_port      (op_port),
     .op_operand   (op_operand),
     .op_wdata     (op_wdata),
-    .op_overhead  (op_overhead)
+    .op_overhead  (op_overhead),
+    .operand_e2   (operand_e2)
   );
 
   // ==========================================================================
@@ -270,8 +272,8 @@ module hts #(
       .op_write   (op_write),
       .op_table   (op_table),
       .op_queue   (op_queue),
-      .op_operand (op_operand),
       .op_wdata   (op_wdata),
+      .operand_e2 (operand_e2),
       .eligible   (queue_eligible[bank]),
       .read_valid (queue_read_valid[bank]),
       .read_data  (queue_read_data[bank])
@@ -289,8 +291,8 @@ module hts #(
     .op_write   (op_write),
     .op_table   (op_table),
     .op_evc     (op_evc),
-    .op_operand (op_operand),
     .op_wdata   (op_wdata),
+    .operand_e2 (operand_e2),
     .eligible   (evc_eligible),
     .read_valid (evc_read_valid),
     .read_data  (evc_read_data)

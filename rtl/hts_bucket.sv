@@ -4,7 +4,10 @@
 
 module hts_bucket
   import hts_pkg::*;
-(
+#(
+  // Bits of the stored refill headroom, sign included
+  parameter int HEADROOM_WIDTH = 33
+) (
   input  logic          clk,
 
   // Stage clocks, each gated by the valid bit of the operation entering it
@@ -45,7 +48,8 @@ module hts_bucket
   logic [31:0]        read_data;
   logic [31:0]        result_e5;
   logic [31:0]        result_e6;
-  logic signed [32:0] headroom;
+  logic signed [HEADROOM_WIDTH-1:0] headroom;
+  logic signed [32:0]               headroom_wide;
   logic [31:0]        base;
   bucket_result_t     update;
 
@@ -67,7 +71,7 @@ module hts_bucket
 
   assign base = ({32{select[0]}} & result) | ({32{select[1]}} & result_e5) | ({32{select[2]}} & result_e6) | ({32{select[3]}} & read_data);
 
-  assign update = bucket_apply(op, base, operand, rate, limit, headroom);
+  assign update = bucket_apply(op, base, operand, rate, limit, headroom_wide);
 
   // ==========================================================================
   // Registers
@@ -83,12 +87,14 @@ module hts_bucket
     read_data <= sram_data;
   end
 
-  // The headroom loads at every edge, because under the E3 gate its hold
-  // check needs the subtraction as an invariant, which the gating proof
-  // does not find. It changes only one edge after the E2 parameters.
-  always_ff @(posedge clk) begin
-    headroom <= refill_headroom(rate_e2, limit_e2);
+  // The headroom loads with the E3 parameters, under their gate. A queue
+  // bucket's limit is below 2^24 and its rate below 2^16, so its headroom
+  // needs 25 bits.
+  always_ff @(posedge e3_clk) begin
+    headroom <= HEADROOM_WIDTH'(refill_headroom(rate_e2, limit_e2));
   end
+
+  assign headroom_wide = 33'(headroom);
 
   // Result E4
   always_ff @(posedge e4_clk) begin

@@ -17,8 +17,10 @@ module hts_evcbank
   input  logic        op_write,
   input  logic [2:0]  op_table,
   input  logic [7:0]  op_evc,
-  input  logic [31:0] op_operand,
   input  logic [63:0] op_wdata,
+
+  // Operand of the operation in E2, shared by all banks
+  input  logic [31:0] operand_e2,
 
   // EVC eligibility in E4
   output logic        eligible,
@@ -192,8 +194,6 @@ module hts_evcbank
   logic [7:0]  row_e3;
   logic [7:0]  row_e4;
   logic [7:0]  row_e5;
-  logic [31:0] operand_e1;
-  logic [31:0] operand_e2;
   logic [31:0] operand_e3;
 
   always_ff @(posedge e1_clk) begin
@@ -211,19 +211,6 @@ module hts_evcbank
     params_table_e2 <= params_table_e1;
     row_e2 <= row_e1;
     params_e2 <= params_pin;
-  end
-
-  // The charge amount skips the E1 hold multiplexer, which lengthened its
-  // E0 to E1 paths by 0.4 ns into the reserve of the revision 3 change, so
-  // its E1 register loads at every edge and E2 takes it under the E2 gate.
-  always_ff @(posedge clk) begin
-    operand_e1 <= op_operand;
-  end
-
-  always_ff @(posedge e2_clk) begin
-    if (valid_e1) begin
-      operand_e2 <= operand_e1;
-    end
   end
 
   // Bucket operation, decoded ahead of the loop

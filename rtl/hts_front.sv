@@ -45,7 +45,10 @@ module hts_front
   output logic [3:0]  op_port,
   output logic [31:0] op_operand,
   output logic [63:0] op_wdata,
-  output logic [7:0]  op_overhead
+  output logic [7:0]  op_overhead,
+
+  // Charge amount or access data of the bank operations in E2
+  output logic [31:0] operand_e2
 );
 
   // ==========================================================================
@@ -81,7 +84,6 @@ module hts_front
   logic        config_write;
   logic [2:0]  config_table;
   logic [9:0]  config_row;
-  logic [63:0] config_wdata;
 
   always_ff @(posedge clk or negedge rst_n_sync) begin
     if (!rst_n_sync) begin
@@ -122,7 +124,6 @@ module hts_front
       config_write <= cfg_write;
       config_table <= cfg_table;
       config_row <= cfg_row;
-      config_wdata <= cfg_wdata;
     end
   end
 
@@ -151,7 +152,7 @@ module hts_front
 
   always_ff @(posedge overhead_clk) begin
     if (overhead_write) begin
-      overheads[config_row[3:0]] <= config_wdata[7:0];
+      overheads[config_row[3:0]] <= cfg_wdata[7:0];
     end else if (!init_done) begin
       overheads[sweep_row[3:0]] <= 8'd0;
     end
@@ -200,7 +201,10 @@ module hts_front
   assign op_init = ~init_done;
   assign op_write = config_write;
   assign op_table = config_table;
-  assign op_wdata = config_wdata;
+  // The write data comes from the access register of the configuration
+  // side. That register loads only while no access is pending, so it still
+  // holds the data of the access in E0.
+  assign op_wdata = cfg_wdata;
   assign op_overhead = overheads[config_row[3:0]];
 
   always_comb begin
@@ -213,13 +217,28 @@ module hts_front
       op_queue = config_row;
       op_evc = config_row[7:0];
       op_port = config_row[3:0];
-      op_operand = config_wdata[31:0];
+      op_operand = cfg_wdata[31:0];
     end else begin
       op_queue = {2'd0, sweep_row};
       op_evc = sweep_row;
       op_port = sweep_row[3:0];
-      op_operand = config_wdata[31:0];
+      op_operand = cfg_wdata[31:0];
     end
+  end
+
+  // ==========================================================================
+  // Bank operand E1 and E2
+  // ==========================================================================
+
+  // One copy of the operand serves every bank, which takes it into E3 under
+  // its own gate. Both registers load at every edge, because a gate or hold
+  // multiplexer at E1 would lie in the E0 to E1 reserve of the revision 3
+  // change.
+  logic [31:0] operand_e1;
+
+  always_ff @(posedge clk) begin
+    operand_e1 <= op_operand;
+    operand_e2 <= operand_e1;
   end
 
   // ==========================================================================

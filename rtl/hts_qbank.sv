@@ -19,8 +19,10 @@ module hts_qbank
   input  logic        op_write,
   input  logic [2:0]  op_table,
   input  logic [9:0]  op_queue,
-  input  logic [31:0] op_operand,
   input  logic [63:0] op_wdata,
+
+  // Operand of the operation in E2, shared by all banks
+  input  logic [31:0] operand_e2,
 
   // Queue eligibility in E4
   output logic        eligible,
@@ -199,8 +201,6 @@ module hts_qbank
   logic [7:0]  row_e3;
   logic [7:0]  row_e4;
   logic [7:0]  row_e5;
-  logic [31:0] operand_e1;
-  logic [31:0] operand_e2;
   logic [31:0] operand_e3;
 
   always_ff @(posedge e1_clk) begin
@@ -218,19 +218,6 @@ module hts_qbank
     table_e2 <= table_e1;
     row_e2 <= row_e1;
     params_e2 <= params_pin;
-  end
-
-  // The charge amount skips the E1 hold multiplexer, which lengthened its
-  // E0 to E1 paths by 0.4 ns into the reserve of the revision 3 change, so
-  // its E1 register loads at every edge and E2 takes it under the E2 gate.
-  always_ff @(posedge clk) begin
-    operand_e1 <= op_operand;
-  end
-
-  always_ff @(posedge e2_clk) begin
-    if (valid_e1) begin
-      operand_e2 <= operand_e1;
-    end
   end
 
   // Bucket operations, decoded ahead of the loop
@@ -364,7 +351,9 @@ module hts_qbank
   );
 
   // Queue rate and burst are 16 bits, the burst in units of 256 credits
-  hts_bucket u_committed (
+  hts_bucket #(
+    .HEADROOM_WIDTH (25)
+  ) u_committed (
     .clk       (clk),
     .e3_clk    (e3_clk),
     .e4_clk    (e4_clk),
@@ -384,7 +373,9 @@ module hts_qbank
     .unchanged (committed_unchanged)
   );
 
-  hts_bucket u_peak (
+  hts_bucket #(
+    .HEADROOM_WIDTH (25)
+  ) u_peak (
     .clk       (clk),
     .e3_clk    (e3_clk),
     .e4_clk    (e4_clk),
