@@ -18,11 +18,10 @@ set db      [ord::get_db]
 # target, counting every flop as its scan twin and the spare cells that
 # placement adds. Both sides are rounded down to the row and site grid, so
 # the utilization stays at or above target. Where that outline would exceed
-# the die goal, the core takes the most rows whose die stays within it. The
-# die goal binds first since the logic was built for 175 MHz, so the start
-# may read up to 65%.
+# the die goal, the core takes the most rows whose die stays within it, and
+# the start may then read up to 62.5%.
 set utilization 0.62
-set utilization_limit 0.65
+set utilization_limit 0.625
 set aspect      1.4
 set die_limit   2.85e6
 set site_width  0.48
