@@ -245,10 +245,10 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 
 # The charge amount runs in one stage from the link register through the
-# overhead add to the E1 operand register of every bank, and the revision 3
-# change lengthens that stage by about 2 ns. Those registers take their
-# clock two buffers later than their leaf, which their copy into E2 has the
-# time for. A single weak buffer left their clock edges at 254 ps, over the
+# overhead add to the E1 operand registers of the front end and the ports,
+# and the revision 3 change lengthens that stage by about 2 ns. Those
+# registers take their clock two buffers later than their leaf, which the
+# stage behind them has the time for. A single weak buffer left their clock edges at 254 ps, over the
 # 150 ps that sign-off allows at the typical corner, so each stage is a
 # sg13g2_buf_4. The ports' E2 eligibility flag takes the same later clock:
 # its one-cycle update starts at the E1 registers behind their gate, about
@@ -308,6 +308,11 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Setup repair keeps every buffer, because it took out the buffer of an
 # input port, which sign-off wants at every port.
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+
+# Scan shift takes the link inputs with no minimum delay, 0.15 ns below the
+# functional mode that this flow times, and sign-off read a link register's
+# hold there at -0.005 ns. Hold repair takes them at the shift minimum.
+set_input_delay -min 0.0 {*}[at_mean_arrival clk] [get_ports {chg_valid chg_queue[*] chg_evc[*] chg_port[*] chg_len[*]}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -69,6 +69,11 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 # Setup repair places its buffers by timing alone, and one such buffer took
 # an SRAM read-data pin to 70 fF, so the limits are repaired once more.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# Scan shift takes the link inputs with no minimum delay, 0.15 ns below the
+# functional mode that this flow times, and sign-off read a link register's
+# hold there at -0.005 ns. Hold repair takes them at the shift minimum.
+set_input_delay -min 0.0 {*}[at_mean_arrival clk] [get_ports {chg_valid chg_queue[*] chg_evc[*] chg_port[*] chg_len[*]}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
