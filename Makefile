@@ -289,8 +289,8 @@ $(HANDOFF)/$(1)/$(1)_shift.sdc: $(4) $(HANDOFF)/$(1)/$(1)_slow.spef flow/views.t
 $(HANDOFF)/$(1)/$(1)_fast.sdc: $(5) $(HANDOFF)/$(1)/$(1)_slow.spef flow/views.tcl
 	$$(call mode_sdc,$(1),$(2),$(5),fast)
 
-$(HANDOFF)/$(1)/figures.json: $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(c).lib) $(HANDOFF)/$(1)/$(1).lef scripts/handoff_figures.py
-	python3 scripts/handoff_figures.py measure --def $(2)/final.def --lef $(HANDOFF)/$(1)/$(1).lef --netlist $(2)/final.v \
+$(HANDOFF)/$(1)/figures.json: $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(c).lib) $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).gds scripts/handoff_figures.py
+	python3 scripts/handoff_figures.py measure --def $(2)/final.def --lef $(HANDOFF)/$(1)/$(1).lef --netlist $(2)/final.v --gds $(HANDOFF)/$(1)/$(1).gds \
 	    $(foreach c,$(VIEW_CORNERS),--lib $(c)=$(HANDOFF)/$(1)/$(1)_$(c).lib) -o $$@
 endef
 
@@ -340,7 +340,7 @@ test-handoff-figures: handoff-hts
 	@mkdir -p $(dir $(MIXED_VIEW))
 	python3 tests/cases/view_corner_mix.py $(HANDOFF)/hts/hts_slow.lib $(HANDOFF)/hts/hts_fast.lib $(MIXED_VIEW)
 	$(call refuses,handoff_figures,python3 scripts/handoff_figures.py measure --def $(BUILD)/final.def \
-	    --lef $(HANDOFF)/hts/hts.lef --netlist $(BUILD)/final.v --lib slow=$(HANDOFF)/hts/hts_slow.lib \
+	    --lef $(HANDOFF)/hts/hts.lef --netlist $(BUILD)/final.v --gds $(HANDOFF)/hts/hts.gds --lib slow=$(HANDOFF)/hts/hts_slow.lib \
 	    --lib typ=$(HANDOFF)/hts/hts_typ.lib --lib fast=$(MIXED_VIEW) -o $(dir $(MIXED_VIEW))figures.json,the fast view is not faster)
 
 # The committed LEF and Liberty views are refreshed from the built ones.

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import hashlib
 import json
 import re
 import sys
@@ -287,7 +288,11 @@ def measure(args):
             sys.exit(f"{label}: the fast view is not faster than the slow one "
                      f"({' / '.join(f'{v:.3f}' for v in values)} ns at {' / '.join(CORNERS)})")
 
-    figures = {"layout": str(Path(args.def_file).parent), "die_um": layout["die_um"], "lef_size_um": lef["size_um"],
+    gds = Path(args.gds)
+    if not gds.is_file():
+        sys.exit(f"{gds}: no GDS")
+    figures = {"layout": str(Path(args.def_file).parent), "gds_sha256": hashlib.sha256(gds.read_bytes()).hexdigest(),
+               "die_um": layout["die_um"], "lef_size_um": lef["size_um"],
                "obstruction_layers": lef["obstruction_layers"], "topmetal2_shapes": layout["topmetal2_shapes"],
                "pin_groups": pin_groups(layout), "signal_pins": len(layout["pins"]),
                "supplies": supply_stripes(layout), "cells": cell_counts(args.netlist), "corners": corners}
@@ -405,7 +410,12 @@ def revisions_rst(base, later):
         rows.append([f"{name} input hold, fast (ns)", *[ns(key(f)) for f in [base, *later]]])
         key = lambda f: f["corners"]["fast"]["ports"][name]["outputs"]["output_early_ns"]
         rows.append([f"{name} early clock to output, fast (ns)", *[ns(key(f)) for f in [base, *later]]])
-    return text + table(["Figure", *[f"{n}" for n in ["hts", *[r for r in ("hts_eco", "hts_meco")][:len(later)]]]], rows)
+    names = ["hts", *[r for r in ("hts_eco", "hts_meco")][:len(later)]]
+    text += table(["Figure", *names], rows)
+    text += paragraph("The SHA-256 of each revision's GDS is listed below, so that a rebuild of a release can be "
+                      "compared with the files that were handed over.")
+    return text + table(["Revision", "GDS SHA-256"], [[f"``{n}.gds``", f"``{f['gds_sha256']}``"]
+                                                    for n, f in zip(names, [base, *later])])
 
 
 def tables(args):
@@ -476,6 +486,7 @@ measuring = commands.add_parser("measure")
 measuring.add_argument("--def", dest="def_file", required=True)
 measuring.add_argument("--lef", required=True)
 measuring.add_argument("--netlist", required=True)
+measuring.add_argument("--gds", required=True)
 measuring.add_argument("--lib", action="append", required=True, help="CORNER=FILE")
 measuring.add_argument("-o", "--output", required=True)
 tabling = commands.add_parser("tables")
