@@ -360,16 +360,20 @@ early: $(BUILD)/place.def
 early-fast: $(BUILD)/place.def
 	signoff run signoff/hts_fast.toml --early $(BUILD)/place.def --out $(BUILD)/early_fast
 
+FLOORPLAN_REPORT := $(REPORTS)/floorplan.rpt
+
 check-floorplan: $(BUILD)/place.def
-	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --lef $(SC_LEF) $(MACRO_LEFS)
+	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --floorplan $(FLOORPLAN_REPORT) --lef $(SC_LEF) $(MACRO_LEFS)
 
 # The check must refuse a copy of the placement with one SRAM turned away
-# from its channel, and one with a spare group missing.
+# from its channel, one with a spare group missing, and the floorplan report
+# of release 1.3, whose start of 63.5% is over the bound.
 test-check-floorplan: $(BUILD)/place.def
 	python3 tests/cases/floorplan_damage.py $(BUILD)/place.def $(BUILD)/floorplan_damaged.def
-	$(call refuses,check_floorplan,python3 scripts/check_floorplan.py --def $(BUILD)/floorplan_damaged.def --lef $(SC_LEF) $(MACRO_LEFS),facing away from its channel)
+	$(call refuses,check_floorplan,python3 scripts/check_floorplan.py --def $(BUILD)/floorplan_damaged.def --floorplan $(FLOORPLAN_REPORT) --lef $(SC_LEF) $(MACRO_LEFS),facing away from its channel)
 	python3 tests/cases/spare_group_damage.py $(BUILD)/place.def $(BUILD)/spare_group_damaged.def
-	$(call refuses,check_floorplan,python3 scripts/check_floorplan.py --def $(BUILD)/spare_group_damaged.def --lef $(SC_LEF) $(MACRO_LEFS),spare group bank_01_3 is missing)
+	$(call refuses,check_floorplan,python3 scripts/check_floorplan.py --def $(BUILD)/spare_group_damaged.def --floorplan $(FLOORPLAN_REPORT) --lef $(SC_LEF) $(MACRO_LEFS),spare group bank_01_3 is missing)
+	$(call refuses,check_floorplan,python3 scripts/check_floorplan.py --def $(BUILD)/place.def --floorplan tests/cases/floorplan_start_over.rpt --lef $(SC_LEF) $(MACRO_LEFS),over the 62.5% bound)
 
 # Global-route congestion over the macros, after placement and after the
 # clock tree's global route, for the run records

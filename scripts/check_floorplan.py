@@ -11,6 +11,7 @@ from collections import defaultdict
 
 ASPECT = 1.4
 UTILIZATION = 0.62
+START_LIMIT = 62.5
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 CHAINS = {"clk": range(0, 7), "hclk": range(7, 8)}
 LINK_DEPTH = 120.0
@@ -133,6 +134,17 @@ def check_outline(problems, die, rows, components, sizes, limits):
     if utilization > UTILIZATION + 0.10:
         fail(problems, f"utilization {100 * utilization:.1f}% is far over the {100 * UTILIZATION:.0f}% start")
     return core
+
+
+def check_start(problems, path):
+    match = re.search(r"^utilization\s+([0-9.]+) %", open(path).read(), re.M)
+    if not match:
+        fail(problems, f"{path} has no utilization line")
+        return
+    start = float(match.group(1))
+    print(f"start {start:.1f}% at the floorplan")
+    if start > START_LIMIT:
+        fail(problems, f"the start of {start:.1f}% is over the {START_LIMIT}% bound")
 
 
 def macro_box(components, sizes, name):
@@ -592,6 +604,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--floorplan", required=True, help="the floorplan stage's report")
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--limits", default="signoff/hts.limits.toml")
     args = parser.parse_args()
@@ -605,6 +618,7 @@ def main():
 
     problems = []
     core = check_outline(problems, die, rows, components, sizes, limits)
+    check_start(problems, args.floorplan)
     macros = check_macros(problems, core, components, sizes, blocks, plan)
     check_keepouts(problems, components, sizes, blocks, macros)
     check_hold_room(problems, components, sizes, nets, 4.32)
