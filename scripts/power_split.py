@@ -10,6 +10,10 @@ import re
 import sys
 from pathlib import Path
 
+from area_table import rst_table
+from netlist_units import (ATTRIBUTION_RULE, NetlistError, attribute, check_cells, read_liberty, read_netlist,
+                           unit_order)
+
 # Kind of a cell, by its library name
 SRAM_CELL = re.compile(r"^RM_IHPSG13_")
 FLOP_CELL = re.compile(r"^sg13g2_(s?dfr|sdf|dfr)")
@@ -19,17 +23,10 @@ GATE_CELL = re.compile(r"^sg13g2_(s?lgcp)")
 # delay buffers ahead of the register tree
 CLOCK_NAME = re.compile(r"^(clkbuf|clkload|sram_tap|sram_leaf|clk_tap_delay)")
 
-UNITS = ["g_bank[0]", "g_bank[1]", "g_bank[2]", "g_bank[3]", "u_evcbank", "u_ports", "u_status",
-         "u_front", "u_cfg", "u_cfg_cdc", "u_ahb", "u_sweep", "u_init", "u_reset_sync"]
+KINDS = ["SRAM", "flop", "clock network", "logic"]
 
-
-def unit_of(instance):
-    head = instance.split(".", 1)[0]
-    if "." in instance and head in UNITS:
-        return head
-    if CLOCK_NAME.match(instance):
-        return "clock tree"
-    return "logic outside units"
+# Sum of the instance table against the run's own figure
+TOTAL_TOLERANCE_MW = 0.05
 
 
 def kind_of(instance, cell):
@@ -42,25 +39,24 @@ def kind_of(instance, cell):
     return "logic"
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Split a sign-off run's workload power by kind and unit.")
-    parser.add_argument("run", help="sign-off output folder (holds report.json and power/instances.tsv)")
-    parser.add_argument("--csv", help="write the unit table here as well")
-    args = parser.parse_args()
-
-    run = Path(args.run)
+def split_run(run, liberty):
     report_path = run / "report.json"
     table_path = run / "power" / "instances.tsv"
-    for path in (report_path, table_path):
+    netlist_path = run / "layout" / "final.v"
+    for path in (report_path, table_path, netlist_path):
         if not path.is_file():
-            sys.exit(f"power_split: {path} is missing")
+            raise NetlistError(f"{path} is missing")
 
     figures = json.loads(report_path.read_text()).get("figures", {})
     if "power_mw" not in figures:
-        sys.exit(f"power_split: {report_path} has no power figure")
+        raise NetlistError(f"{report_path} has no power figure")
 
-    units = {}
-    kinds = {}
+    netlist = read_netlist(netlist_path)
+    check_cells(netlist, liberty, {instance.cell for instance in netlist.instances if SRAM_CELL.match(instance.cell)})
+    units, _ = attribute(netlist, liberty)
+    unit_by_name = {instance.name: unit for instance, unit in zip(netlist.instances, units)}
+
+    split = {}
     flops = {}
     gates = 0
     sram_rows = []
@@ -69,22 +65,27 @@ def main():
         reader = csv.reader(handle, delimiter="\t")
         head = next(reader)
         if head[:2] != ["instance", "cell"] or head[-1] != "total_w":
-            sys.exit(f"power_split: unexpected columns in {table_path}: {head}")
+            raise NetlistError(f"unexpected columns in {table_path}: {head}")
         for number, row in enumerate(reader, start=2):
             if len(row) != len(head):
-                sys.exit(f"power_split: line {number} of {table_path} has {len(row)} fields")
+                raise NetlistError(f"line {number} of {table_path} has {len(row)} fields")
             instance, cell = row[0], row[1]
             try:
-                watts = float(row[-1])
+                milliwatts = float(row[-1]) * 1e3
             except ValueError:
-                sys.exit(f"power_split: line {number} of {table_path}: no power figure")
-            milliwatts = watts * 1e3
+                raise NetlistError(f"line {number} of {table_path}: no power figure")
             total += milliwatts
-            unit = unit_of(instance)
+
+            # Fill cells are left out of the netlist and draw nothing.
+            if instance not in unit_by_name:
+                if milliwatts != 0.0:
+                    raise NetlistError(f"line {number} of {table_path}: {instance} draws power but is not "
+                                       f"in {netlist_path}")
+                continue
+            unit = unit_by_name[instance]
             kind = kind_of(instance, cell)
-            units.setdefault(unit, {})
-            units[unit][kind] = units[unit].get(kind, 0.0) + milliwatts
-            kinds[kind] = kinds.get(kind, 0.0) + milliwatts
+            split.setdefault(unit, {})
+            split[unit][kind] = split[unit].get(kind, 0.0) + milliwatts
             if kind == "flop":
                 flops[unit] = flops.get(unit, 0) + 1
             if GATE_CELL.match(cell):
@@ -92,35 +93,123 @@ def main():
             if kind == "SRAM":
                 sram_rows.append((instance, cell, milliwatts))
 
-    print(f"run {run}")
-    print(f"power_mw {figures['power_mw']:.2f} (sum of instances {total:.2f})")
+    if abs(total - figures["power_mw"]) > TOTAL_TOLERANCE_MW:
+        raise NetlistError(f"{table_path} adds up to {total:.3f} mW against {figures['power_mw']:.3f} mW "
+                           f"in {report_path}")
+    return {"figures": figures, "split": split, "flops": flops, "gates": gates, "sram": sram_rows, "total": total}
+
+
+def print_run(label, run, result):
+    figures = result["figures"]
+    split, flops = result["split"], result["flops"]
+    print(f"run {label} ({run})")
+    print(f"power_mw {figures['power_mw']:.2f} (sum of instances {result['total']:.2f})")
     for key in ("macro_power_mw", "sequential_power_mw", "clock_power_mw", "combinational_power_mw"):
         print(f"{key:24s} {figures.get(key, float('nan')):8.2f}")
-    print(f"clock gates {gates}")
+    print(f"clock gates {result['gates']}")
     print()
     print(f"{'unit':22s} {'total':>8s} {'SRAM':>8s} {'flops':>8s} {'count':>6s} {'clock':>8s} {'logic':>8s}")
-    order = [unit for unit in UNITS if unit in units] + [unit for unit in ("clock tree", "logic outside units") if unit in units]
-    rows = []
-    for unit in order:
-        split = units[unit]
-        row = [unit, sum(split.values()), split.get("SRAM", 0.0), split.get("flop", 0.0), flops.get(unit, 0),
-               split.get("clock network", 0.0), split.get("logic", 0.0)]
-        rows.append(row)
-        print(f"{row[0]:22s} {row[1]:8.2f} {row[2]:8.2f} {row[3]:8.2f} {row[4]:6d} {row[5]:8.2f} {row[6]:8.2f}")
+    for unit in unit_order(split):
+        row = split[unit]
+        print(f"{unit:22s} {sum(row.values()):8.2f} {row.get('SRAM', 0.0):8.2f} {row.get('flop', 0.0):8.2f} "
+              f"{flops.get(unit, 0):6d} {row.get('clock network', 0.0):8.2f} {row.get('logic', 0.0):8.2f}")
     print()
-    print(f"{'kind':22s} {'mW':>8s}")
-    for kind in ("SRAM", "flop", "clock network", "logic"):
-        print(f"{kind:22s} {kinds.get(kind, 0.0):8.2f}")
-    print()
-    for instance, cell, milliwatts in sorted(sram_rows):
+    for instance, cell, milliwatts in sorted(result["sram"]):
         print(f"{instance:48s} {cell:34s} {milliwatts:6.2f}")
+    print()
+
+
+# ----------------------------------------------------------------------------
+# Comparison tables
+# ----------------------------------------------------------------------------
+
+def milliwatts(value, signed=False):
+    if signed:
+        return f"{value:+.2f}" if abs(value) >= 0.005 else "0.00"
+    return f"{value:.2f}"
+
+
+def print_comparison(results):
+    labels = [label for label, _ in results]
+    pairs = list(zip(results, results[1:]))
+    order = unit_order([unit for _, result in results for unit in result["split"]])
+
+    def unit_total(result, unit):
+        return sum(result["split"].get(unit, {}).values())
+
+    def kind_total(result, kind):
+        return sum(row.get(kind, 0.0) for row in result["split"].values())
+
+    difference_heads = [f"{new} - {old}" for (old, _), (new, _) in pairs]
+    header = ["Unit"] + [f"{label} mW" for label in labels] + [f"{head} mW" for head in difference_heads]
+    rows = []
+    for unit in order + ["total"]:
+        values = [result["total"] if unit == "total" else unit_total(result, unit) for _, result in results]
+        rows.append([unit] + [milliwatts(value) for value in values]
+                    + [milliwatts(new - old, True) for old, new in zip(values, values[1:])])
+    print(rst_table("Workload power by unit:", header, rows))
+
+    header = ["Kind"] + header[1:]
+    rows = []
+    for kind in KINDS + ["total"]:
+        values = [result["total"] if kind == "total" else kind_total(result, kind) for _, result in results]
+        rows.append([kind] + [milliwatts(value) for value in values]
+                    + [milliwatts(new - old, True) for old, new in zip(values, values[1:])])
+    print(rst_table("Workload power by kind:", header, rows))
+
+    for (old_label, old), (new_label, new) in pairs:
+        header = ["Unit"] + [f"{kind} mW" for kind in KINDS] + ["total mW", "flops"]
+        rows = []
+        for unit in order + ["total"]:
+            if unit == "total":
+                values = [kind_total(new, kind) - kind_total(old, kind) for kind in KINDS]
+                count = sum(new["flops"].values()) - sum(old["flops"].values())
+            else:
+                values = [new["split"].get(unit, {}).get(kind, 0.0) - old["split"].get(unit, {}).get(kind, 0.0)
+                          for kind in KINDS]
+                count = new["flops"].get(unit, 0) - old["flops"].get(unit, 0)
+            rows.append([unit] + [milliwatts(value, True) for value in values]
+                        + [milliwatts(sum(values), True), f"{count:+d}" if count else "0"])
+        print(rst_table(f"Change of workload power from {old_label} to {new_label} by unit and kind:", header, rows))
+    print(f"Unit: {ATTRIBUTION_RULE}")
+    print()
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Split a sign-off run's workload power by kind and unit.")
+    parser.add_argument("runs", nargs="+", metavar="[LABEL=]RUN",
+                        help="sign-off output folder (holds report.json, power/instances.tsv and layout/final.v)")
+    parser.add_argument("--liberty", required=True, help="standard-cell Liberty, for pin directions")
+    parser.add_argument("--csv", help="write the unit table of the first run here as well")
+    parser.add_argument("--rst", action="store_true", help="print tables comparing the runs in order")
+    args = parser.parse_args()
+
+    try:
+        liberty = read_liberty([args.liberty])
+        results = []
+        for argument in args.runs:
+            label, _, folder = argument.rpartition("=")
+            run = Path(folder)
+            results.append((label or folder, run, split_run(run, liberty)))
+    except (NetlistError, OSError) as error:
+        sys.exit(f"power_split: {error}\npower_split: FAIL")
+
+    if args.rst:
+        print_comparison([(label, result) for label, _, result in results])
+    else:
+        for label, run, result in results:
+            print_run(label, run, result)
 
     if args.csv:
+        label, run, result = results[0]
         with open(args.csv, "w", newline="") as handle:
             writer = csv.writer(handle)
             writer.writerow(["unit", "total_mw", "sram_mw", "flop_mw", "flops", "clock_mw", "logic_mw"])
-            for row in rows:
-                writer.writerow([row[0]] + [f"{value:.3f}" if isinstance(value, float) else value for value in row[1:]])
+            for unit in unit_order(result["split"]):
+                row = result["split"][unit]
+                writer.writerow([unit, f"{sum(row.values()):.3f}", f"{row.get('SRAM', 0.0):.3f}",
+                                 f"{row.get('flop', 0.0):.3f}", result["flops"].get(unit, 0),
+                                 f"{row.get('clock network', 0.0):.3f}", f"{row.get('logic', 0.0):.3f}"])
 
 
 if __name__ == "__main__":
