@@ -105,7 +105,7 @@ $(eval $(call stamp_rule,grt,$(BUILD)/cts.odb $(FLOW_COMMON) flow/global_route.t
 $(eval $(call stamp_rule,route,$(BUILD)/grt.odb $(FLOW_COMMON) flow/detail_route.tcl,$(LAYOUT_DONT_USE),$(BUILD)/grt.odb))
 $(eval $(call stamp_rule,final,$(BUILD)/route.odb $(FLOW_COMMON) flow/final.tcl flow/stream_gds.py,$(GDS_FILES),$(BUILD)/route.def))
 
-.PHONY: FORCE figures-fast sram-power early-fast all synth synth-rev2 synth-rev3 revision floorplan place cts global-route route final handoff handoff-hts handoff-hts_eco handoff-hts_meco handoff-readback test-handoff-figures views-update figures layout-checks test-layout-checks signoff early patch-slack worst-slew picture check-floorplan test-check-floorplan elab ci versions clean
+.PHONY: FORCE figures-fast sram-power power-split area-table early-fast all synth synth-rev2 synth-rev3 revision floorplan place cts global-route route final handoff handoff-hts handoff-hts_eco handoff-hts_meco handoff-readback test-handoff-figures views-update figures layout-checks test-layout-checks signoff early patch-slack worst-slew picture check-floorplan test-check-floorplan elab ci versions clean
 
 all: place
 
@@ -422,6 +422,16 @@ POWER_MHZ ?= 156.25
 
 sram-power:
 	python3 scripts/sram_power.py $(POWER_RUN) --clock-mhz $(POWER_MHZ) --liberty $(MACRO_LIBS_TYP) | tail -4
+
+# Workload power of a sign-off run by unit and cell kind
+power-split:
+	python3 scripts/power_split.py $(POWER_RUN) --liberty $(LIB_TYP)
+
+# Standard-cell area of the synthesized netlist by unit and cell kind, which
+# must add up to the synthesis report's area less the macros
+area-table: $(BUILD)/synth.v
+	python3 scripts/area_table.py --run "the current build" $(BUILD)/synth.v $(REPORTS)/synth_area.rpt \
+	    --liberty $(LIB_SLOW) $(MACRO_LIBS_SLOW) --lef $(CELL_LEFS) --twins flow/setup.tcl
 
 # FIGURES may name the fast grade's figures.
 layout-checks:
