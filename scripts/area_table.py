@@ -145,8 +145,6 @@ def rst_table(title, header, rows):
                        for column, cell in enumerate(header)).rstrip(),
              rule]
     for row in rows:
-        if row[0] == "total":
-            lines.append(rule)
         lines.append("  ".join(f"{cell:<{widths[0]}}" if column == 0 else f"{cell:>{widths[column]}}"
                                for column, cell in enumerate(row)).rstrip())
     lines += [rule, ""]
