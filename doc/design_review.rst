@@ -13,9 +13,11 @@ Specification and the HTS Shaper Interface Specification describe the design
 as fixed. Findings R12 and R13 come from a second review of the same plan,
 R14 to R21 from the review of the outline change at RTL freeze (section 2),
 R22 to R26 from the review of the plan of release 1.1 (section 4), R27 to
-R30 from that of release 1.2 (section 5), and R31 to R35 from that of
-release 1.3 (section 6). R36 in section 6 comes from the timing of the
-release 1.2 layout at the faster clock, not from a review.
+R30 from that of release 1.2 (section 5), R31 to R35 from that of
+release 1.3 (section 6), and R37 to R41 from that of release 1.4
+(section 7). R36 in section 6 comes from the timing of the release 1.2
+layout at the faster clock, and R42 in section 7 from the floorplan report
+of release 1.3, not from a review.
 
 1 Findings
 ==========
@@ -436,3 +438,80 @@ consecutive cycles once every 32 cycles. It worked cases that held: the
 tap's read budget, the paths into the macros, the link at both ends, the
 clock gate enables, the E0 to E1 reserve, which binds before the period, and
 hold at both corners.
+
+7 Release 1.4
+=============
+
+Release 1.3 keeps the release 1.2 outline and reads a start of 63.5% in its
+floorplan report (run r24), over the 62% of the requirements, because its
+logic grew for the 175 MHz grade. Release 1.4 takes the logic back under the
+floorplan's 62.5% bound on the same outline, with both grades and all five
+configurations kept (Design 15). The first plan grew the outline instead and
+set a power target from gating the E3 flops. One reviewer checked it against
+its budgets and arithmetic, by reading. The findings are R37 to R41 below,
+and R42 records the RTL change after freeze in the same form.
+
+=====  ==============================  ========  ==============================  ==========================
+ID     Failing case                    Severity  Fix                             Covered by
+=====  ==============================  ========  ==============================  ==========================
+R37    An outline grown to 62% of      serious   The outline and the 2.85 mm2    floorplan report and
+       release 1.3's netlist (die                die goal stay. The floorplan's  ``make check-floorplan``
+       2,907,995 um2, clock pin                  bound returns to 62.5%, so at   with the 62.5% bound and
+       11.34 um higher on the west               least 27.0k um2 of cells and    its bad case; die area of
+       edge) moves the die, LEF and              scan twins come out (``A`` at   all five configurations
+       pins that chip integration                most 1,744,254 um2 on the
+       holds, so the production                  2,790,807 um2 core, Design
+       stepping and revision 3 could             15.1).
+       no longer follow samples
+       built on the release 1.3
+       base.
+R38    With a grown outline the        serious   Removed with R37, because the   SIGNOFF PASS of
+       three ECO configurations,                 outline does not move.          ``hts_eco``,
+       which keep the 2,850,000 um2                                              ``hts_eco_fast`` and
+       die goal and a frozen                                                     ``hts_meco``
+       outline, fail on die area.
+R39    A 95.0 mW target cannot come    serious   No figure is taken from the     power split of runs r22
+       from gating the E3 flops.                 gating. Release 1.3's rise is   and r24 by unit and kind
+       At about 6.1 uW of clock-pin              split by unit and kind first    (Design 15.4); ``make
+       power per flop, the 272 queue             and the statement is corrected  sram-power`` on the
+       bucket flops closed in 37% of             to the split. Power stays at    release run
+       cycles save about 0.6 mW, and             or under release 1.3's
+       all 306 flops draw about                  100.0 mW (Design 15.4).
+       3.1 mW, so the statement that
+       they cause most of the 5.7 mW
+       rise is not supported.
+R40    The operation flags cannot go   serious   Only the headroom is gated.     gating proofs of both
+       under the E3 gate. With a                 The flags stay on the free      bank kinds with the
+       refill in E2 at cycle n and no            clock. The gating proof         headroom lemma, and their
+       operation at n+1 (37% of                  carries the lemma that the      bad cases (headroom under
+       cycles) the gate is closed and            headroom equals the bucket's    the E4 gate, headroom from
+       a flag holds 1 where it must              E3 limit less its E3 rate, all  the wrong parameter field)
+       clear, and without the valid              loaded under one gate, armed
+       qualification a stale refill              at the first load since the
+       would add the rate to the held            registers have no reset
+       result.                                   (Design 15.3).
+R41    A wider core given to the       moderate  Removed with R37. The patch     ``make patch-slack`` on
+       west band would not restore               reserve stays open unless a     the release run
+       the 2.2 ns patch reserve. Runs            layout with a named cause
+       t5 to t7 show that the wire               gains it (Design 15.2).
+       after the adder across the
+       EVC SRAM column sets it, the
+       bands are 36.6% and 15.5%
+       dense, and a wider core adds
+       about 8 ps.
+R42    Release 1.3 starts at 63.5%,    serious   RTL change after freeze. One    equality proofs of the
+       over the 62% target, and                  pair of operand registers in    queue bank, EVC bank,
+       synthesis settings recover                the front end serves every      front end and ports'
+       at most 0.6k of the 27.0k um2             bank, the front end takes the   operand contract against
+       needed (run u1), because the              write data from the             release 1.3, the gating
+       logic's area does not depend              configuration side's access     proofs, and the locked
+       on the clock. The growth is               register, and the queue         bench at both periods
+       in registers.                             buckets' headroom is 25 bits.
+                                                 Every port's cycle behaviour
+                                                 is unchanged (Design 15.2).
+=====  ==============================  ========  ==============================  ==========================
+
+The reviewer also worked cases that held: the outline arithmetic of the
+first plan, the SRAM arrangement in a taller core, the SRAM read at
+5.714 ns (0.344 ns left for the wire), the link budgets at 175 MHz, the
+spare reach, and that no other part of the plan relaxed a requirement.
