@@ -71,7 +71,7 @@ SDC_LAYOUT := $(SDC_FAST)
 
 FLOW_COMMON    := flow/setup.tcl $(SDC_LAYOUT) constraints/hts_patch_reserve.sdc tools/tools.mk
 FLOORPLAN_TCL  := flow/floorplan.tcl flow/macros.tcl flow/spare_plan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_TCL      := flow/place.tcl flow/spares.tcl flow/spares_front.tcl flow/gates_place.tcl flow/capture_place.tcl flow/spare_plan.tcl flow/macros.tcl flow/scan_stitch.tcl
+PLACE_TCL      := flow/place.tcl flow/reset_tree.tcl flow/spares.tcl flow/spares_front.tcl flow/gates_place.tcl flow/capture_place.tcl flow/spare_plan.tcl flow/macros.tcl flow/scan_stitch.tcl
 CTS_TCL        := flow/cts.tcl flow/macros.tcl $(SDC_SHIFT)
 
 export THREADS PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW MACRO_LEFS MACRO_LIBS_SLOW SDC_FUNC SDC_SHIFT SYNTH_EFFORT

@@ -144,6 +144,9 @@ global_placement -density $density
 source flow/spares.tcl
 source flow/scan_stitch.tcl
 
+# Core reset tree
+source flow/reset_tree.tcl
+
 # ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
@@ -157,7 +160,7 @@ source flow/capture_place.tcl
 
 estimate_parasitics -placement
 
-# Buffers the high-fanout nets, scan_en and the resets among them.
+# Buffers the high-fanout nets, scan_en and the fabric reset among them.
 repair_design
 
 detailed_placement
