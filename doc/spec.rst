@@ -677,7 +677,8 @@ and the write-drop logic (section 13.4), 12,549 um2 of cells at its first
 synthesis. A core rounded down to 62% would then give a die of
 2,853,892 um2, over the goal, so where the goal binds the core takes the
 most rows whose die stays within it, as long as the utilization stays
-under 62.5%. The figures of release 1.2 are listed below.
+under 62.5%. The figures of release 1.2 are listed below, and those of
+release 1.4, on the same core, in section 15.1.
 
 ======================================  ==================================  ============
 Figure                                  Derivation                          Value
@@ -1088,11 +1089,12 @@ that integration receives.
 The change clears every cost bit while bits 14:8 of the sum are zero, so
 each of bits 7:0 then leaves as late as the top of the sum, about 1.2 ns
 after bit 0 at the slow corner. The paths through bits 7:0 are therefore
-held to 3.0 ns. The E1 operand registers of the banks, the EVC bank and the
-ports load at every edge, without a gate or hold multiplexer in the stage,
-and take their clock two ``sg13g2_buf_4`` after their leaf of the tree. The
-ports' E2 eligibility flag takes the same later clock, because its
-one-cycle update starts at E1 registers behind their gate.
+held to 3.0 ns. The E1 operand registers of the front end, which serve
+every bank from release 1.4 (section 15.2), and of the ports load at every
+edge, without a gate or hold multiplexer in the stage, and take their clock
+two ``sg13g2_buf_4`` after their leaf of the tree. The ports' E2
+eligibility flag takes the same later clock, because its one-cycle update
+starts at E1 registers behind their gate.
 
 The base layout keeps the same reserve in the fast grade, where it binds
 before the period (section 14.4). The change itself does not fit the
@@ -1347,8 +1349,11 @@ operation bus, the configuration fields, write data) and holds an explicit
 load condition in front of each register, the same condition that enables
 its gate. Valid flags, the forward selects, the dropped-write flags and the
 other control flops stay on the free-running clock, and so do the E1
-operand registers, the link register (section 10.7), and from release 1.3
-the E3 operation flags and refill headroom of each bucket (section 14.5).
+and E2 operand registers of the front end, the ports' E1 operand register,
+the link register (section 10.7), and from release 1.3 the E3 operation
+flags of each bucket (section 14.5). The refill headroom loaded at every
+edge in release 1.3 and is under the E3 gate from release 1.4
+(section 15.3).
 
 The groups are listed below, with the six stages of each of the four queue
 banks. Flops count the registers of one gate. The closed share is the part
@@ -1658,8 +1663,9 @@ The bucket datapath of the queue banks and the EVC bank is split so that
 less of it stays in the same-row loop. During E2 to E3 the operation is
 decoded into four flags (charge, refill, set and clear, all low without a
 valid operation), and the refill headroom (burst limit less rate, in 33
-bits) is formed from the parameters read at E2. Both are registered at E3
-on the free-running clock, beside the row match. The loop from E3 to E4
+bits) is formed from the parameters read at E2. Both are registered at E3,
+beside the row match, the flags on the free-running clock and the headroom
+under the E3 gate from release 1.4 (section 15.3). The loop from E3 to E4
 then holds the forward mux, one add and the saturation select. A charge
 adds the inverted amount with a carry in, so the addend is a single AND-OR
 of registers beside the forward mux. The charge floor is decided from the

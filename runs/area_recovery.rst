@@ -128,5 +128,57 @@ patch nets E0 to E1 (ns)   2.109         2.428         2.319         2.2
 metal ECO setup (ns)       +0.183        --            +0.677        0 min
 =========================  ============  ============  ============  ============
 
-Not checked in these runs: the full sign-off, which the release run does
+4 Planned core reset tree (u4)
+==============================
+
+The core reset left the synchronizer's test mode multiplexer on one net to
+197 reset pins (82 in the core-side access, 36 in the status merge, 13 in
+each queue bank, the rest in the EVC bank, the sweep, the front end and the
+ports). Design repair had grown it into 62 buffers, the deepest branch 15
+repair buffers in series (mostly ``sg13g2_buf_1``) to
+``g_bank[2].u_qbank.committed_op_e3[3]``, 3.36 ns from the synchronizer at
+the slow corner. Run u4 builds a tree instead, after the first placement
+and ahead of the timing-driven one (``flow/reset_tree.tcl``): leaves of at
+most eight pins within 400 um, middles over leaves within 700 um, trunks
+only where the root net would run over 1 mm, and a root at the
+multiplexer, all kept from repair. A first tree of 25 leaves and 4 middles
+drew the repair's crosstalk warning on a 1.6 mm middle net, and a root net
+left to repair grew 24 buffers in series, so the kept version bounds each
+net's span and drives the long ones with strong buffers.
+
+==================================  ============  ============
+Core reset                          u3            u4
+==================================  ============  ============
+buffers on the net                  62            36
+levels behind the multiplexer       15            4
+longest chain, slow (ns)            3.36          1.15
+longest chain, fast (ns)            1.39          0.51
+recovery slack, slow (ns)           +1.42         +3.64
+removal slack, fast (ns)            +0.38         +0.49
+==================================  ============  ============
+
+In scan shift the pin's reset passes the same tree. The worst removal is
+still the synchronizer's own reset pin (+0.037 ns in shift at the fast
+corner), which the tree does not touch. Sign-off's slack and electrical
+checks passed on both grades of the base, with setup +0.459 ns at
+156.25 MHz and +0.219 ns at 175 MHz and hold +0.037 ns. The setup figures
+are 0.22 and 0.08 ns under u3's, on paths that no tree buffer stands within
+150 um of: the functional-mode output of scan chain 6 (``u_cfg.xfer_rdata[38]``
+to ``scan_out[6]``), whose last flop the chain stitching chose anew, and
+the ports' update. Through the patch nets the E0 to E1 paths keep 2.221 ns.
+The tree is kept, because it is shorter and smaller and every figure still
+meets its limit.
+
+=========================  ============  ============  ============  ============  ============
+Figure                     r24 (1.3)     u2            u3            u4            target
+=========================  ============  ============  ============  ============  ============
+``A`` (um2)                1,771,256     1,741,716     1,741,716     1,741,716     1,744,254
+start                      63.5%         62.4%         62.4%         62.4%         62.5% max
+setup, 156.25 MHz (ns)     +0.592        +0.718        +0.678        +0.459        0 min
+setup, 175 MHz (ns)        +0.275        +0.264        +0.299        +0.219        0 min
+hold (ns)                  +0.019        -0.005        +0.049        +0.037        0 min
+patch nets E0 to E1 (ns)   2.109         2.428         2.319         2.221         2.2
+=========================  ============  ============  ============  ============  ============
+
+Not checked in these runs: the rest of sign-off, which the release run does
 (``runs/signoff_r25.rst``).

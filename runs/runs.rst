@@ -93,6 +93,10 @@ v3   release, PASS      +0.27 [3]  0.00      +0.019    --               0      1
 e11  release, PASS      +0.59 [3]  0.00      +0.021    --               0      1,855,754    signoff_r24.rst
 v4   release, PASS      +0.27 [3]  0.00      +0.021    --               0      1,855,754    signoff_r24.rst
 m8   release, PASS      +0.18 [3]  0.00      +0.020    --               0      1,855,754    signoff_r24.rst
+u1   synthesis          --         --        --        --               --     1,694,204    area_recovery.rst
+u2   GDS, 62.4% start   +0.26 [5]  0.00      -0.005    --               0      --           area_recovery.rst
+u3   GDS, shift hold    +0.30 [3]  0.00      +0.049    --               0      --           area_recovery.rst
+u4   GDS, reset tree    +0.22 [3]  0.00      +0.037    --               0      1,818,020    area_recovery.rst
 ===  =================  =========  ========  ========  ===============  =====  ===========  ===============================
 
 [2] Judged only by sign-off's electrical, slack and clocks checks.
@@ -127,6 +131,13 @@ Run r12 is the whole sign-off run on the a2 layout.
 
 [4] Judged by sign-off's ``slack`` and ``electrical`` groups and some
 others, under the ECO's configuration ``signoff/hts_eco.toml``.
+
+[5] Sign-off's slack check failed on hold in scan shift, at three link
+endpoints by -0.005 ns at the fast corner.
+
+Runs u1 to u4 are the area recovery of release 1.4 (``runs/area_recovery.rst``).
+Run u1 gives the synthesis area with the SRAMs at the release 1.3 RTL, and
+u2 to u4 sign-off's slacks of the worse grade (175 MHz).
 
 Runs e0 to e5 belong to the production ECO, e0 to e4 on the first pass's
 layout and e5 on the r12 layout. Runs r13 and e6 are the two sign-off runs
