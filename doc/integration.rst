@@ -410,7 +410,9 @@ The pin view of ``hts_meco`` keeps the outline, pins and supply stripes of
 ``hts`` and ``hts_eco``. The Liberty cell is ``hts`` in all
 three and only the library names differ, so a chip selects a revision by the
 views and netlist that it reads, and the chip floorplan and grid serve all
-three. The figures of the three layouts are compared below.
+three. The figures of the three layouts are compared below, with the
+SHA-256 of each revision's GDS, so that a rebuild of a release commit can be
+checked against the files handed over.
 
 .. include:: handoff/revisions.rst
 
