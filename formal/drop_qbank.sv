@@ -13,8 +13,8 @@ module drop_qbank (
   input  logic        op_write,
   input  logic [2:0]  op_table,
   input  logic [9:0]  op_queue,
-  input  logic [31:0] op_operand,
   input  logic [63:0] op_wdata,
+  input  logic [31:0] operand_e2,
   output logic        eligible,
   output logic        read_valid,
   output logic [63:0] read_data

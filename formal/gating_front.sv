@@ -32,7 +32,8 @@ module gating_front (
   output logic [3:0]  op_port,
   output logic [31:0] op_operand,
   output logic [63:0] op_wdata,
-  output logic [7:0]  op_overhead
+  output logic [7:0]  op_overhead,
+  output logic [31:0] operand_e2
 );
 
   hts_front dut (
