@@ -2,7 +2,9 @@
 // gating_qbank.sv  Gating proof harness of one queue bank
 // ============================================================================
 
-module gating_qbank (
+module gating_qbank
+  import hts_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n_sync,
   input  logic        scan_en,
@@ -13,12 +15,37 @@ module gating_qbank (
   input  logic        op_write,
   input  logic [2:0]  op_table,
   input  logic [9:0]  op_queue,
-  input  logic [31:0] op_operand,
   input  logic [63:0] op_wdata,
+  input  logic [31:0] operand,
   output logic        eligible,
   output logic        read_valid,
   output logic [63:0] read_data
 );
+
+  // Update of a bucket that holds its base
+  function automatic bucket_result_t idle_update(input logic [31:0] base);
+    bucket_result_t update;
+
+    update.unchanged = 1'b0;
+    update.eligible = ~base[31] & (base != 32'd0);
+    update.credit = base;
+    return update;
+  endfunction
+
+  // Bank operand
+  // The front end's operand pair loads at every edge, but a bank reads it
+  // only into E3 of its own operation. The harness holds it while no
+  // operation is in E2, so that operand_e3 loads the value it already
+  // holds when the E3 gate is closed. The idle checks below show that the
+  // bucket ignores operand_e3 without a valid operation in E3.
+  logic [31:0] operand_e2;
+  logic [31:0] operand_held;
+
+  assign operand_e2 = dut.valid_e2 ? operand : operand_held;
+
+  always_ff @(posedge clk) begin
+    operand_held <= operand_e2;
+  end
 
   hts_qbank #(
     .BANK (0)
@@ -73,5 +100,34 @@ module gating_qbank (
   assign valid_e4 = dut.valid_e4 | (dut.valid_e3 & select[0]);
   assign valid_e5 = dut.valid_e5 | (dut.valid_e3 & select[1]);
   assign valid_e6 = dut.valid_e3 & select[2];
+
+  // Bucket idle without E3
+  always_comb begin
+    if (!dut.valid_e3) begin
+      committed_idle: assert (dut.committed_op_e3 == '0 && dut.u_committed.update == idle_update(dut.u_committed.base));
+      peak_idle: assert (dut.peak_op_e3 == '0 && dut.u_peak.update == idle_update(dut.u_peak.base));
+    end
+  end
+
+  // Headroom lemma
+  // The headroom has no reset and loads under the E3 gate with the
+  // parameters of the E3 rate and limit, so it is armed by the first load
+  // of E3 after a reset, as the copy checks are.
+  logic headroom_armed;
+
+  always_ff @(posedge clk or negedge arm_reset_n) begin
+    if (!arm_reset_n) begin
+      headroom_armed <= 1'b0;
+    end else if (dut.e3_enable) begin
+      headroom_armed <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (headroom_armed) begin
+      committed_headroom: assert (dut.u_committed.headroom == 25'(refill_headroom(dut.u_committed.rate, dut.u_committed.limit)));
+      peak_headroom: assert (dut.u_peak.headroom == 25'(refill_headroom(dut.u_peak.rate, dut.u_peak.limit)));
+    end
+  end
 
 endmodule
