@@ -163,9 +163,11 @@ module bucket_stage
   end
 
   // ==========================================================================
-  // Bucket
+  // Buckets
   // ==========================================================================
 
+  // The EVC bank's form, with rate and limit free over the full width of
+  // the ports
   logic [31:0] result;
   logic        eligible;
   logic        unchanged;
@@ -190,6 +192,43 @@ module bucket_stage
     .unchanged (unchanged)
   );
 
+  // The queue banks' form, with a 16-bit rate, a 16-bit burst in units of
+  // 256 and a 25-bit headroom
+  logic [23:0] queue_rate_e2;
+  logic [31:0] queue_limit_e2;
+  logic [23:0] queue_rate_e3;
+  logic [31:0] queue_limit_e3;
+  logic [31:0] queue_result;
+  logic        queue_eligible;
+  logic        queue_unchanged;
+
+  assign queue_rate_e2 = {8'd0, rate_e2[15:0]};
+  assign queue_limit_e2 = {8'd0, limit_e2[23:8], 8'd0};
+  assign queue_rate_e3 = {8'd0, rate_e3[15:0]};
+  assign queue_limit_e3 = {8'd0, limit_e3[23:8], 8'd0};
+
+  hts_bucket #(
+    .HEADROOM_WIDTH (25)
+  ) queue_dut (
+    .clk       (clk),
+    .e3_clk    (e3_clk),
+    .e4_clk    (e4_clk),
+    .e5_clk    (e5_clk),
+    .e6_clk    (e6_clk),
+    .valid_e2  (valid_e2),
+    .match     (match),
+    .rate_e2   (queue_rate_e2),
+    .limit_e2  (queue_limit_e2),
+    .op        (flags_e3),
+    .operand   (operand_e3),
+    .rate      (queue_rate_e3),
+    .limit     (queue_limit_e3),
+    .sram_data (sram_data),
+    .result    (queue_result),
+    .eligible  (queue_eligible),
+    .unchanged (queue_unchanged)
+  );
+
   // ==========================================================================
   // Comparison
   // ==========================================================================
@@ -199,15 +238,21 @@ module bucket_stage
   // with no valid operation in E3.
   bucket_op_t  active_op_e3;
   logic [31:0] base_e3;
+  logic [31:0] queue_base_e3;
   logic [32:0] expected_e4;
   logic        expected_unchanged_e4;
+  logic [32:0] queue_expected_e4;
+  logic        queue_expected_unchanged_e4;
 
   assign active_op_e3 = valid_e3 ? op_e3 : BUCKET_HOLD;
   assign base_e3 = dut.base;
+  assign queue_base_e3 = queue_dut.base;
 
   always_ff @(posedge clk) begin
     expected_e4 <= reference_bucket_update(active_op_e3, base_e3, operand_e3, rate_e3, limit_e3);
     expected_unchanged_e4 <= (active_op_e3 == BUCKET_REFILL) & reference_refill_unchanged(base_e3, rate_e3, limit_e3);
+    queue_expected_e4 <= reference_bucket_update(active_op_e3, queue_base_e3, operand_e3, queue_rate_e3, queue_limit_e3);
+    queue_expected_unchanged_e4 <= (active_op_e3 == BUCKET_REFILL) & reference_refill_unchanged(queue_base_e3, queue_rate_e3, queue_limit_e3);
   end
 
   always_comb begin
@@ -215,6 +260,9 @@ module bucket_stage
       result_equal: assert (result == expected_e4[31:0]);
       eligible_equal: assert (eligible == expected_e4[32]);
       unchanged_equal: assert (unchanged == expected_unchanged_e4);
+      queue_result_equal: assert (queue_result == queue_expected_e4[31:0]);
+      queue_eligible_equal: assert (queue_eligible == queue_expected_e4[32]);
+      queue_unchanged_equal: assert (queue_unchanged == queue_expected_unchanged_e4);
     end
   end
 

@@ -64,5 +64,5 @@ test-proofs:
 	$(call refuses,drop_evcbank,$(call proof_case,drop_any_operation,drop_evcbank),failed assertion drop_evcbank\.credit_dropped )
 	$(call refuses,drop_qbank,$(call proof_case,drop_rate_bit_ignored,drop_qbank),failed assertion drop_qbank\.[a-z]*_dropped )
 	$(call refuses,bucket,$(call proof_case,bucket_zero_carry_lost,bucket),failed assertion bucket_update\.eligible_equal )
-	$(call refuses,bucket_stage,$(call proof_case,bucket_headroom_bit_inverted,bucket_stage),failed assertion bucket_stage\.result_equal )
+	$(call refuses,bucket_stage,$(call proof_case,bucket_headroom_bit_inverted,bucket_stage),failed assertion bucket_stage\.[a-z_]*result_equal )
 	$(call refuses,ports_equal,$(call proof_case,ports_forward_wrong_port,ports_equal),failed assertion ports_equal\.credit_e1_equal )
