@@ -184,13 +184,23 @@ proc center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# A patch input that the base leaves without a load has no wire, so its
+# driver's output was as open to the base's routing as a spare's.
 set input_nets [dict create]
 set anchors [dict create]
 set reader_places [dict create]
+set open_drivers {}
 dict for {symbol name} $patch_inputs {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         error "MECO: patch input $name is not in the layout"
+    }
+    if {[$net getWire] eq "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend open_drivers [[$iterm getInst] getName]
+            }
+        }
     }
     dict set input_nets $symbol $net
     dict set reader_places $symbol {}
@@ -376,4 +386,7 @@ puts "MECO: [dict size $patch_cells] spares used, [llength $touched] nets to rou
 write_def $out.def
 set listing [open $out.nets w]
 puts $listing [join [lsort $touched] \n]
+close $listing
+set listing [open $out.open w]
+puts $listing [join [lsort $open_drivers] \n]
 close $listing

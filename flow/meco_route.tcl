@@ -38,16 +38,24 @@ close $listing
 
 # The base routed freely over the spares, whose outputs were open, so a
 # held wire on Metal2 or a Via1 cut over the output of a spare now in use
-# would shut it in. Such nets are routed again with the patch, on the layers
-# that the patch changes anyway. Clock nets never are, and the spares under
-# them were left out when the patch was mapped.
+# would shut it in. The same holds for the driver of a patch input that the
+# base left without a load. Such nets are routed again with the patch, on
+# the layers that the patch changes anyway. Clock nets never are, and the
+# spares under them were left out when the patch was mapped.
 source flow/meco_clock.tcl
 set clock_nets [clock_tree_nets $block]
+
+set open_drivers [dict create]
+set listing [open $::env(MECO_OPEN_DRIVERS)]
+foreach name [split [string trim [read $listing]] \n] {
+    dict set open_drivers $name 1
+}
+close $listing
 
 set margin 300
 set used_pins {}
 foreach inst [$block getInsts] {
-    if {![string match spare_* [$inst getName]]} {
+    if {![string match spare_* [$inst getName]] && ![dict exists $open_drivers [$inst getName]]} {
         continue
     }
     foreach iterm [$inst getITerms] {

@@ -54,7 +54,8 @@ $(MECO)/final.def: $(MECO_STAMP)/meco.sha
 	$(MECO_ENV) FLOW_DB=$(MECO)/start.odb FLOW_OUT=$(MECO)/patched \
 	    MECO_SPEF_SLOW=$(MECO_START)/parasitics/$(SPEF_SLOW) MECO_SPEF_FAST=$(MECO_START)/parasitics/$(SPEF_FAST) \
 	    $(call ECO_LAYOUT_CMD,flow/meco.tcl,$(MECO_LOGS)/meco.log) > /dev/null || { tail -30 $(MECO_LOGS)/meco.log; exit 1; }
-	$(MECO_ENV) MECO_PATCHED_DEF=$(MECO)/patched.def MECO_TOUCHED=$(MECO)/patched.nets FLOW_OUT=$(MECO)/routed \
+	$(MECO_ENV) MECO_PATCHED_DEF=$(MECO)/patched.def MECO_TOUCHED=$(MECO)/patched.nets MECO_OPEN_DRIVERS=$(MECO)/patched.open \
+	    FLOW_OUT=$(MECO)/routed \
 	    $(call ECO_LAYOUT_CMD,flow/meco_route.tcl,$(MECO_LOGS)/meco_route.log) > /dev/null || { tail -30 $(MECO_LOGS)/meco_route.log; exit 1; }
 	python3 scripts/meco_splice.py --patched $(MECO)/patched.def --routed $(MECO)/routed.def --nets $(MECO)/routed.nets \
 	    -o $(MECO)/spliced.def
