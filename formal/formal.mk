@@ -13,6 +13,10 @@ PROOFS        := $(GATING_PROOFS) $(DROP_PROOFS) bucket bucket_stage ports_equal
 
 PROOF_FILE = $(if $(filter drop_%,$(1)),drop.sby $(patsubst drop_%,%,$(1)),$(1).sby)
 
+# Release 1.4 units against their release 1.3 references
+EQUAL_PROOFS := qbank_equal evcbank_equal
+PROOFS       += $(EQUAL_PROOFS)
+
 .PHONY: proofs test-proofs $(addprefix proof-,$(PROOFS))
 
 # Every proof must end in PASS. A failure, a time-out or an induction that
@@ -62,3 +66,5 @@ test-proofs:
 	$(call refuses,bucket,$(call proof_case,bucket_zero_carry_lost,bucket),failed assertion bucket_update\.eligible_equal )
 	$(call refuses,bucket_stage,$(call proof_case,bucket_headroom_bit_inverted,bucket_stage),failed assertion bucket_stage\.result_equal )
 	$(call refuses,ports_equal,$(call proof_case,ports_forward_wrong_port,ports_equal),failed assertion ports_equal\.credit_e1_equal )
+	$(call refuses,qbank_equal,$(call proof_case,bank_headroom_narrow,qbank_equal),failed assertion qbank_equal\.\(committed_write_data\|eligible\)_equal )
+	$(call refuses,evcbank_equal,$(call proof_case,evc_clear_takes_wdata,evcbank_equal),failed assertion evcbank_equal\.params_write_data_equal )
