@@ -14,7 +14,7 @@ PROOFS        := $(GATING_PROOFS) $(DROP_PROOFS) bucket bucket_stage ports_equal
 PROOF_FILE = $(if $(filter drop_%,$(1)),drop.sby $(patsubst drop_%,%,$(1)),$(1).sby)
 
 # Release 1.4 units against their release 1.3 references
-EQUAL_PROOFS := qbank_equal evcbank_equal front_equal
+EQUAL_PROOFS := qbank_equal evcbank_equal front_equal ports_operand
 PROOFS       += $(EQUAL_PROOFS)
 
 .PHONY: proofs test-proofs $(addprefix proof-,$(PROOFS))
@@ -69,3 +69,4 @@ test-proofs:
 	$(call refuses,qbank_equal,$(call proof_case,bank_headroom_narrow,qbank_equal),failed assertion qbank_equal\.\(committed_write_data\|eligible\)_equal )
 	$(call refuses,evcbank_equal,$(call proof_case,evc_clear_takes_wdata,evcbank_equal),failed assertion evcbank_equal\.params_write_data_equal )
 	$(call refuses,front_equal,$(call proof_case,cfg_start_while_pending,front_equal),failed assertion front_equal\.\(wdata\|operand\)_equal )
+	$(call refuses,ports_operand,$(call proof_case,ports_clear_takes_operand,ports_operand),failed assertion ports_operand\..*params_equal )
