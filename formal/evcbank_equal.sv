@@ -195,4 +195,79 @@ module evcbank_equal
     end
   end
 
+  // ==========================================================================
+  // Invariants
+  // ==========================================================================
+
+  // Stages that hold a charge or an access, whose operands agree
+  logic defined_e1 = 1'b0;
+  logic defined_e2 = 1'b0;
+  logic defined_e3 = 1'b0;
+
+  always_ff @(posedge clk) begin
+    defined_e1 <= op_charge | op_cfg;
+    defined_e2 <= defined_e1;
+    defined_e3 <= defined_e2;
+  end
+
+  always_comb begin
+    valid_equal: assert (dut.valid_e1 == reference.valid_e1
+                         && dut.valid_e2 == reference.valid_e2
+                         && dut.valid_e3 == reference.valid_e3
+                         && dut.valid_e4 == reference.valid_e4
+                         && dut.valid_e5 == reference.valid_e5);
+    stage_e1_equal: assert (dut.kind_e1 == reference.kind_e1
+                            && dut.write_e1 == reference.write_e1
+                            && dut.params_table_e1 == reference.params_table_e1
+                            && dut.row_e1 == reference.row_e1);
+    stage_e2_equal: assert (dut.kind_e2 == reference.kind_e2
+                            && dut.write_e2 == reference.write_e2
+                            && dut.params_table_e2 == reference.params_table_e2
+                            && dut.row_e2 == reference.row_e2
+                            && dut.params_e2 == reference.params_e2);
+    stage_e3_equal: assert (dut.bucket_op_e3 == reference.bucket_op_e3
+                            && dut.read_credit_e3 == reference.read_credit_e3
+                            && dut.read_params_e3 == reference.read_params_e3
+                            && dut.row_e3 == reference.row_e3
+                            && dut.params_e3 == reference.params_e3);
+    stage_e4_equal: assert (dut.read_credit_e4 == reference.read_credit_e4
+                            && dut.row_e4 == reference.row_e4
+                            && dut.row_e5 == reference.row_e5);
+    bucket_equal: assert (dut.u_bucket.select == reference.u_bucket.select
+                          && dut.u_bucket.unchanged == reference.u_bucket.unchanged
+                          && dut.u_bucket.read_data == reference.u_bucket.read_data
+                          && dut.u_bucket.result == reference.u_bucket.result
+                          && dut.u_bucket.eligible == reference.u_bucket.eligible
+                          && dut.u_bucket.result_e5 == reference.u_bucket.result_e5
+                          && dut.u_bucket.result_e6 == reference.u_bucket.result_e6);
+    memory_equal: assert (dut.u_credit.u_macro.tracked_row == reference.u_credit.u_macro.tracked_row
+                          && dut.u_credit.u_macro.tracked_value == reference.u_credit.u_macro.tracked_value
+                          && dut.u_credit.u_macro.A_DOUT == reference.u_credit.u_macro.A_DOUT
+                          && dut.u_params.u_macro.tracked_row == reference.u_params.u_macro.tracked_row
+                          && dut.u_params.u_macro.tracked_value == reference.u_params.u_macro.tracked_value
+                          && dut.u_params.u_macro.A_DOUT == reference.u_params.u_macro.A_DOUT);
+    if (started) begin
+      headroom_equal: assert (dut.u_bucket.headroom == reference.u_bucket.headroom);
+    end
+  end
+
+  // Operands along the pipeline
+  always_comb begin
+    if (dut.valid_e1 && (dut.kind_e1 == KIND_CHARGE || dut.kind_e1 == KIND_CONFIG)) begin
+      defined_e1_held: assert (defined_e1);
+    end
+    if (dut.valid_e2 && (dut.kind_e2 == KIND_CHARGE || dut.kind_e2 == KIND_CONFIG)) begin
+      defined_e2_held: assert (defined_e2);
+    end
+    if (defined_e1) begin
+      operand_e1_equal: assert (operand_e1 == reference.operand_e1);
+    end
+    if (defined_e2 && dut.valid_e2) begin
+      operand_e2_equal: assert (operand_e2 == reference.operand_e2);
+    end
+    if (dut.bucket_op_e3.charge || dut.bucket_op_e3.set) begin
+      operand_e3_equal: assert (defined_e3 && dut.operand_e3 == reference.operand_e3);
+    end
+  end
+
 endmodule

@@ -66,7 +66,7 @@ test-proofs:
 	$(call refuses,bucket,$(call proof_case,bucket_zero_carry_lost,bucket),failed assertion bucket_update\.eligible_equal )
 	$(call refuses,bucket_stage,$(call proof_case,bucket_headroom_bit_inverted,bucket_stage),failed assertion bucket_stage\.result_equal )
 	$(call refuses,ports_equal,$(call proof_case,ports_forward_wrong_port,ports_equal),failed assertion ports_equal\.credit_e1_equal )
-	$(call refuses,qbank_equal,$(call proof_case,bank_headroom_narrow,qbank_equal),failed assertion qbank_equal\.\(committed_write_data\|eligible\)_equal )
+	$(call refuses,qbank_equal,$(call proof_case,bank_headroom_narrow,qbank_equal),failed assertion qbank_equal\.headroom_equal )
 	$(call refuses,evcbank_equal,$(call proof_case,evc_clear_takes_wdata,evcbank_equal),failed assertion evcbank_equal\.params_write_data_equal )
 	$(call refuses,front_equal,$(call proof_case,cfg_start_while_pending,front_equal),failed assertion front_equal\.\(wdata\|operand\)_equal )
 	$(call refuses,ports_operand,$(call proof_case,ports_clear_takes_operand,ports_operand),failed assertion ports_operand\..*params_equal )

@@ -225,4 +225,94 @@ module qbank_equal
     end
   end
 
+
+  // ==========================================================================
+  // Invariants
+  // ==========================================================================
+
+  // Stages that hold a charge or an access, whose operands agree
+  logic defined_e1 = 1'b0;
+  logic defined_e2 = 1'b0;
+  logic defined_e3 = 1'b0;
+
+  always_ff @(posedge clk) begin
+    defined_e1 <= op_charge | op_cfg;
+    defined_e2 <= defined_e1;
+    defined_e3 <= defined_e2;
+  end
+
+  always_comb begin
+    valid_equal: assert (dut.valid_e1 == reference.valid_e1
+                         && dut.valid_e2 == reference.valid_e2
+                         && dut.valid_e3 == reference.valid_e3
+                         && dut.valid_e4 == reference.valid_e4
+                         && dut.valid_e5 == reference.valid_e5);
+    stage_e1_equal: assert (dut.kind_e1 == reference.kind_e1
+                            && dut.write_e1 == reference.write_e1
+                            && dut.table_e1 == reference.table_e1
+                            && dut.row_e1 == reference.row_e1);
+    stage_e2_equal: assert (dut.kind_e2 == reference.kind_e2
+                            && dut.write_e2 == reference.write_e2
+                            && dut.table_e2 == reference.table_e2
+                            && dut.row_e2 == reference.row_e2
+                            && dut.params_e2 == reference.params_e2);
+    stage_e3_equal: assert (dut.committed_op_e3 == reference.committed_op_e3
+                            && dut.peak_op_e3 == reference.peak_op_e3
+                            && dut.read_committed_e3 == reference.read_committed_e3
+                            && dut.read_peak_e3 == reference.read_peak_e3
+                            && dut.read_params_e3 == reference.read_params_e3
+                            && dut.row_e3 == reference.row_e3
+                            && dut.params_e3 == reference.params_e3);
+    stage_e4_equal: assert (dut.read_committed_e4 == reference.read_committed_e4
+                            && dut.read_peak_e4 == reference.read_peak_e4
+                            && dut.row_e4 == reference.row_e4
+                            && dut.row_e5 == reference.row_e5);
+    committed_equal: assert (dut.u_committed.select == reference.u_committed.select
+                             && dut.u_committed.unchanged == reference.u_committed.unchanged
+                             && dut.u_committed.read_data == reference.u_committed.read_data
+                             && dut.u_committed.result == reference.u_committed.result
+                             && dut.u_committed.eligible == reference.u_committed.eligible
+                             && dut.u_committed.result_e5 == reference.u_committed.result_e5
+                             && dut.u_committed.result_e6 == reference.u_committed.result_e6);
+    peak_equal: assert (dut.u_peak.select == reference.u_peak.select
+                        && dut.u_peak.unchanged == reference.u_peak.unchanged
+                        && dut.u_peak.read_data == reference.u_peak.read_data
+                        && dut.u_peak.result == reference.u_peak.result
+                        && dut.u_peak.eligible == reference.u_peak.eligible
+                        && dut.u_peak.result_e5 == reference.u_peak.result_e5
+                        && dut.u_peak.result_e6 == reference.u_peak.result_e6);
+    memory_equal: assert (dut.u_committed_credit.u_macro.tracked_row == reference.u_committed_credit.u_macro.tracked_row
+                          && dut.u_committed_credit.u_macro.tracked_value == reference.u_committed_credit.u_macro.tracked_value
+                          && dut.u_committed_credit.u_macro.A_DOUT == reference.u_committed_credit.u_macro.A_DOUT
+                          && dut.u_peak_credit.u_macro.tracked_row == reference.u_peak_credit.u_macro.tracked_row
+                          && dut.u_peak_credit.u_macro.tracked_value == reference.u_peak_credit.u_macro.tracked_value
+                          && dut.u_peak_credit.u_macro.A_DOUT == reference.u_peak_credit.u_macro.A_DOUT
+                          && dut.u_params.u_macro.tracked_row == reference.u_params.u_macro.tracked_row
+                          && dut.u_params.u_macro.tracked_value == reference.u_params.u_macro.tracked_value
+                          && dut.u_params.u_macro.A_DOUT == reference.u_params.u_macro.A_DOUT);
+    if (started) begin
+      headroom_equal: assert (33'(dut.u_committed.headroom) == reference.u_committed.headroom
+                              && 33'(dut.u_peak.headroom) == reference.u_peak.headroom);
+    end
+  end
+
+  // Operands along the pipeline
+  always_comb begin
+    if (dut.valid_e1 && (dut.kind_e1 == KIND_CHARGE || dut.kind_e1 == KIND_CONFIG)) begin
+      defined_e1_held: assert (defined_e1);
+    end
+    if (dut.valid_e2 && (dut.kind_e2 == KIND_CHARGE || dut.kind_e2 == KIND_CONFIG)) begin
+      defined_e2_held: assert (defined_e2);
+    end
+    if (defined_e1) begin
+      operand_e1_equal: assert (operand_e1 == reference.operand_e1);
+    end
+    if (defined_e2 && dut.valid_e2) begin
+      operand_e2_equal: assert (operand_e2 == reference.operand_e2);
+    end
+    if (dut.committed_op_e3.charge || dut.committed_op_e3.set || dut.peak_op_e3.charge || dut.peak_op_e3.set) begin
+      operand_e3_equal: assert (defined_e3 && dut.operand_e3 == reference.operand_e3);
+    end
+  end
+
 endmodule
