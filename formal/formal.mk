@@ -69,4 +69,5 @@ test-proofs:
 	$(call refuses,qbank_equal,$(call proof_case,bank_headroom_narrow,qbank_equal),failed assertion qbank_equal\.headroom_equal )
 	$(call refuses,evcbank_equal,$(call proof_case,evc_clear_takes_wdata,evcbank_equal),failed assertion evcbank_equal\.params_write_data_equal )
 	$(call refuses,front_equal,$(call proof_case,cfg_start_while_pending,front_equal),failed assertion front_equal\.\(wdata\|operand\)_equal )
+	$(call refuses,front_equal,$(call proof_case,front_operand_early,front_equal),failed assertion front_equal\.operand_e2_delay )
 	$(call refuses,ports_operand,$(call proof_case,ports_clear_takes_operand,ports_operand),failed assertion ports_operand\..*params_equal )
