@@ -20,15 +20,6 @@ module drop_qbank (
   output logic [63:0] read_data
 );
 
-  // Operand registers of the front end
-  logic [31:0] operand_e1;
-  logic [31:0] operand_e2;
-
-  always_ff @(posedge clk) begin
-    operand_e1 <= op_operand;
-    operand_e2 <= operand_e1;
-  end
-
   hts_qbank #(
     .BANK (0)
   ) dut (
