@@ -71,12 +71,12 @@ reason = "a register slave answers every burst type and protection level alike, 
 # the arm that keeps their value is not reached by the bench.
 [[coverage.exclude]]
 module = "hts_qbank"
-text   = ["if (in_valid) begin", "if (valid_e1) begin"]
+text   = ["if (in_valid) begin"]
 reason = "the clock gate of these registers opens exactly when this condition holds, so the arm that keeps their value runs only in scan shift"
 
 [[coverage.exclude]]
 module = "hts_evcbank"
-text   = ["if (in_valid) begin", "if (valid_e1) begin"]
+text   = ["if (in_valid) begin"]
 reason = "the clock gate of these registers opens exactly when this condition holds, so the arm that keeps their value runs only in scan shift"
 
 [[coverage.exclude]]
