@@ -8,12 +8,12 @@ shortest and longest, at an ideal edge on the clock pin.
 ========  ==================  ======================
 Clock     Figure              ns (slow / typ / fast)
 ========  ==================  ======================
-``clk``   mean arrival        1.571 / 1.032 / 0.721
-``clk``   shortest tree path  0.635 / 0.430 / 0.308
-``clk``   longest tree path   2.007 / 1.300 / 0.902
-``hclk``  mean arrival        0.715 / 0.462 / 0.316
-``hclk``  shortest tree path  0.651 / 0.410 / 0.270
-``hclk``  longest tree path   0.729 / 0.475 / 0.328
+``clk``   mean arrival        1.585 / 1.025 / 0.703
+``clk``   shortest tree path  0.591 / 0.398 / 0.286
+``clk``   longest tree path   1.956 / 1.259 / 0.866
+``hclk``  mean arrival        0.726 / 0.470 / 0.323
+``hclk``  shortest tree path  0.605 / 0.384 / 0.257
+``hclk``  longest tree path   0.746 / 0.484 / 0.333
 ========  ==================  ======================
 
 The port figures below hold for the worst bit of each group at an ideal edge
@@ -24,19 +24,19 @@ pin.
 ==============  ========  ======================  ========================
 Ports           Clock     Figure                  ns (slow / typ / fast)
 ==============  ========  ======================  ========================
-scheduler link  ``clk``   setup                   -0.792 / -0.554 / -0.408
-scheduler link  ``clk``   hold                    1.310 / 0.863 / 0.613
-scheduler link  ``clk``   clock to output, late   2.346 / 1.498 / 1.014
-scheduler link  ``clk``   clock to output, early  2.058 / 1.340 / 0.928
-core reset      ``clk``   setup                   -0.930 / -0.634 / -0.460
-AHB-Lite        ``hclk``  setup                   1.836 / 1.096 / 0.669
-AHB-Lite        ``hclk``  hold                    0.220 / 0.127 / 0.098
-AHB-Lite        ``hclk``  clock to output, late   1.547 / 0.962 / 0.631
-AHB-Lite        ``hclk``  clock to output, early  1.280 / 0.811 / 0.540
-fabric reset    ``hclk``  setup                   1.089 / 0.652 / 0.409
-fabric reset    ``hclk``  hold                    0.334 / 0.229 / 0.159
-test            ``clk``   setup                   -0.047 / -0.044 / -0.048
-test            ``clk``   hold                    1.119 / 0.758 / 0.552
-test            ``clk``   clock to output, late   2.964 / 1.936 / 1.350
-test            ``clk``   clock to output, early  1.309 / 0.807 / 0.523
+scheduler link  ``clk``   setup                   -0.562 / -0.398 / -0.303
+scheduler link  ``clk``   hold                    1.194 / 0.791 / 0.556
+scheduler link  ``clk``   clock to output, late   2.472 / 1.572 / 1.058
+scheduler link  ``clk``   clock to output, early  2.099 / 1.356 / 0.925
+core reset      ``clk``   setup                   -0.982 / -0.659 / -0.465
+AHB-Lite        ``hclk``  setup                   1.450 / 0.838 / 0.538
+AHB-Lite        ``hclk``  hold                    0.212 / 0.139 / 0.113
+AHB-Lite        ``hclk``  clock to output, late   1.521 / 0.951 / 0.628
+AHB-Lite        ``hclk``  clock to output, early  1.261 / 0.784 / 0.519
+fabric reset    ``hclk``  setup                   1.144 / 0.682 / 0.430
+fabric reset    ``hclk``  hold                    0.299 / 0.215 / 0.154
+test            ``clk``   setup                   -0.136 / -0.098 / -0.082
+test            ``clk``   hold                    1.144 / 0.770 / 0.549
+test            ``clk``   clock to output, late   3.109 / 1.968 / 1.321
+test            ``clk``   clock to output, early  1.244 / 0.774 / 0.511
 ==============  ========  ======================  ========================
