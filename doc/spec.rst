@@ -1497,10 +1497,10 @@ SRAM access left out by it        24.4 mW      27.3 mW
 workload power that stands        100.0 mW     112.5 mW
 ================================  ===========  ==========
 
-The base draws 5.7 mW more than in release 1.2 by the check's figure. The
-operation flags and refill headroom of the nine buckets, 306 flops, load
-at every edge (section 14.5), and the tree that clocks them grew with
-them.
+The base draws 5.7 mW more than in release 1.2 by the check's figure.
+Split by unit and kind (section 15.4), the 306 E3 flops of the nine buckets
+and their clock subtrees cause about half of it (2.9 mW), the ports' E1
+registers and their logic 1.25 mW, and the shared tree and logic 0.76 mW.
 
 14 Speed grades
 ===============
@@ -1735,3 +1735,201 @@ with its signed overhead, as section 14.1 expects, and is not offered at
 against the 2.2 ns laid out for the revision 3 change (section 10.7),
 0.09 ns short, where release 1.2 kept 1.872 ns.
 
+15 Area recovery
+================
+
+Release 1.3 built the logic for 5.714 ns on the release 1.2 outline, and
+its floorplan report reads a start of 63.5% (run r24), over the 62% of the
+requirements. Release 1.4 takes the logic back under the floorplan's 62.5%
+bound on the same outline. The samples, the production stepping and
+revision 3 are steppings of one die, and chip integration holds its outline,
+LEF and pin places, so the die, the core and the pins stay as they are. The
+die goal stays 2,850,000 um2. Function and cycle behaviour at every port are
+unchanged, and both grades and all five configurations of section 14.1 are
+kept.
+
+15.1 Area by unit and kind
+--------------------------
+
+On the release 1.3 core of 1,411.68 x 1,976.94 um (2,790,807 um2) a start of
+62.5% allows ``A`` up to 1,744,254 um2. Release 1.3 has ``A`` =
+1,771,256 um2, so at least 27.0k um2 of cells and scan twins must come out.
+The standard-cell area of the three releases' synthesized netlists is split
+below by cell kind (``make area-table``). A cell named within a unit
+belongs to it, and an unnamed cell of logic belongs to the units of the
+named cells that its outputs reach first, or to ``shared`` where those are
+several. Adders are the XOR and XNOR cells and the carry cells that feed
+them, multiplexers the mux cells and the a22oi and a221oi cells. Areas are
+the Liberty's, so the totals are about 140 um2 under the floorplan's LEF
+figures. Scan twins are each flop's twin less the flop, as the floorplan
+counts them, and are not part of the total.
+
+==============  ==========  ==========  ==========
+Kind            1.2 (um2)   1.3 (um2)   1.4 (um2)
+==============  ==========  ==========  ==========
+flops           225,011     243,191     224,360
+clock gates     2,498       2,529       2,529
+adders          14,533      17,235      17,863
+multiplexers    42,350      45,439      43,802
+buffers         22,355      24,249      23,848
+other logic     54,017      51,589      47,868
+total           360,764     384,233     360,270
+flops (count)   4,592       4,963       4,579
+scan twins      66,654      72,039      66,465
+==============  ==========  ==========  ==========
+
+By unit the same netlists split as below. The figures of the four queue
+banks are their sum.
+
+====================  ==========  ==========  ==========  ================================
+Unit                  1.2 (um2)   1.3 (um2)   1.4 (um2)   Source of the 1.4 change
+====================  ==========  ==========  ==========  ================================
+queue banks (4)       168,559     183,586     164,457     operand E1 and E2 and 8 headroom
+                                                          bits of each bucket out, 80 flops
+                                                          a bank
+EVC bank              28,246      30,082      26,342      operand E1 and E2 out, 64 flops
+ports                 94,709      100,062     100,498     unchanged RTL, resynthesized
+front end             16,439      16,431      15,349      write data copy out, operand E1
+                                                          and E2 in, 64 flops each
+status merge          17,509      17,901      17,755
+AHB-Lite slave        14,586      14,635      14,744
+core-side access      10,039      10,065      10,028
+crossing              5,708       5,738       5,672
+other and shared      4,968       5,733       5,426
+total                 360,764     384,233     360,270
+====================  ==========  ==========  ==========  ================================
+
+Release 1.3 added 371 flops against release 1.2: the 306 E3 flags and
+headroom bits of the nine buckets and the ports' 65 E1 registers, 18.2k um2
+with 5.4k um2 of twins, while the adders, selects and buffers grew 7.7k um2
+and other logic fell 2.4k um2. Release 1.4 takes 384 flops out, 18.8k um2
+with 5.6k um2 of twins, and 5.1k um2 of the banks' and the front end's
+selects, buffers and logic. The floorplan figures of release 1.4 are listed
+below.
+
+======================================  ==================================  ============
+Figure                                  Derivation                          Value
+======================================  ==================================  ============
+standard cells, synthesized             netlist of release 1.4              360,407 um2
+scan flop increase                      every flop as its scan twin         66,465 um2
+spare cells and their ties              section 9.5                         4,872 um2
+macros                                  section 3.2                         1,309,972 um2
+placed area ``A``                       sum                                 1,741,716 um2
+core height                             523 rows, the most within the goal  1,976.94 um
+core width                              height / 1.4, 2,941 sites           1,411.68 um
+die                                     core and margins                    1,427.04 x 1,992.06 um
+die area                                                                    2,842,749 um2
+starting utilization                    ``A`` over the core                 62.4%
+======================================  ==================================  ============
+
+Synthesis settings alone do not recover the area. At the same RTL, more
+effort, an area goal or a looser clock (6.4 ns) change the area by at most
+0.6k um2 (run u1), because the logic's area is set by its structure and
+not by the clock.
+
+15.2 Datapath changes
+---------------------
+
+Three kinds of state were stored more than once, and each is now stored
+once. The cycle at which every port sees every transfer is unchanged.
+
+- Bank operand. Each queue bank and the EVC bank held the operand (the
+  charge amount, or an access's data) in E1 at every edge and in E2 under
+  its E2 gate. All five took the same broadcast value. One pair of
+  registers in the front end now holds it in E1 and E2 at every edge, and
+  each bank takes the E2 value into its own E3 register under its E3 gate.
+  At that edge the bank's E2 valid flag is set, so the bank's E3 operand is
+  the one it held before. The ports keep their own E1 operand, because an
+  overhead read passes through it.
+- Access write data. The front end held a copy of the configuration side's
+  write data, loaded when its slot took the access. The configuration
+  side's access register loads only while no access is pending, so it still
+  holds the access's data in the access's E0 cycle, and the front end now
+  takes the write data from it. Outside a charge or an access the operand
+  bus carries that register's value where it carried the copy, which no
+  unit reads.
+- Queue headroom. A queue bucket's limit is below 2^24 and its rate below
+  2^16, so its refill headroom lies between -65,535 and 16,776,960 and is
+  stored in 25 bits, sign-extended where it is used. The EVC bucket keeps
+  33 bits.
+
+The charge amount used to cross the block from the cost sum to the E1
+operand register of every bank within E0 to E1. Its E1 register now stands
+in the front end next to the sum, and the wire across the EVC SRAM column
+lies in E2 to E3, which has the full period. The E0 to E1 paths through the
+cost sum therefore keep more than the 2.2 ns that the revision 3 change
+needs (section 10.7).
+
+Each change is proved equal to release 1.3. The queue bank and the EVC bank,
+each with the front end's two operand registers ahead of it, are proved to
+give the release 1.3 module's outputs and SRAM inputs in every cycle, with
+their operand inputs equal only in charge and access cycles. The front end
+with the configuration side is proved to give the release 1.3 outputs, with
+the operand bus equal in charge and access cycles and the write data in
+access cycles. The ports are proved not to read their operand outside those
+cycles. The locked testbench passes at both periods (``make proofs``).
+
+15.3 Headroom gating
+--------------------
+
+The refill headroom of release 1.3 loaded at every edge, because its
+gating proof did not close with it under the E3 gate. Release 1.4 loads it
+under the E3 gate, with the E3 rate and burst from which the bucket reads
+its limit and rate. The gating proofs of both bank kinds now run by
+k-induction, which closes with the headroom gated, and carry a proved lemma:
+the headroom equals the bucket's E3 limit less its E3 rate, truncated to the
+register's width, armed at the group's first load after reset, because the
+registers have no reset. The lemma refuses a headroom formed from the wrong
+parameter field, and the group's hold check refuses a headroom under the E4
+gate (``make test-proofs``). The bucket stage proof runs a 25-bit queue
+bucket beside the 33-bit EVC bucket, and fails with 24 bits.
+
+The E3 operand register of a bank now copies the front end's free-running
+E2 register, so while the E3 gate is closed its source moves and the gated
+register differs from an ungated one. No unit reads it then, because the
+operation flags are clear without a valid operation in E3 and the update
+returns the base. The gating proofs therefore hold the operand between the
+bank's operations and prove that idle update, and the equality proofs of
+section 15.2 cover the bank with the free-running operand.
+
+The four operation flags of each bucket stay on the free-running clock.
+They must clear when no operation enters E3, which happens in 37% of a
+queue bank's cycles, and a flag held at 1 by a closed gate would apply a
+stale refill to the held result.
+
+15.4 Power
+----------
+
+Release 1.3 drew 5.7 mW more than release 1.2 by the power check's own
+figure. The split below takes both runs' instance power, with each unnamed
+cell and each clock-tree buffer given to units by the rule of section 15.1
+(``make power-split``).
+
+==================  ==========  ==========  ==========
+Kind                r22 (mW)    r24 (mW)    change (mW)
+==================  ==========  ==========  ==========
+SRAMs               31.22       31.21       -0.01
+flops               21.19       24.53       +3.34
+clock network       8.28        9.47        +1.18
+logic               9.18        10.37       +1.19
+total               69.87       75.57       +5.70
+==================  ==========  ==========  ==========
+
+==================  ==========  ==========  ==========
+Unit                r22 (mW)    r24 (mW)    change (mW)
+==================  ==========  ==========  ==========
+queue banks (4)     46.35       49.44       +3.09
+EVC bank            13.47       14.01       +0.54
+ports               3.32        4.56        +1.25
+status merge        2.02        2.12        +0.10
+shared              3.76        4.51        +0.76
+other units         0.95        0.91        -0.04
+total               69.87       75.57       +5.70
+==================  ==========  ==========  ==========
+
+The nine buckets take 3.63 mW of the rise. Of that, the 306 E3 flops draw
+2.29 mW net of the 27 flops that they replaced, and the banks' clock
+subtrees 0.60 mW, so the E3 flops and their clocks cause about half of the
+rise. The ports' E1 registers and their logic take 1.25 mW, the shared
+tree and logic 0.76 mW. Release 1.4 takes out 384 flops, and the headroom
+returns under the E3 gate. Its figures are listed in section 15.5.
