@@ -475,6 +475,8 @@ signoff:
 	    "figures=$(MAKE) figures" \
 	    "layout_checks=$(MAKE) layout-checks" \
 	    "sram_power=$(MAKE) sram-power" \
+	    "power_split=$(MAKE) power-split" \
+	    "area_table=$(MAKE) area-table" \
 	    "signoff_fast=signoff run signoff/hts_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(FAST_SIGNOFF)" \
 	    "figures_fast=$(MAKE) figures-fast" \
 	    "layout_checks_fast=$(MAKE) layout-checks FIGURES=$(FIGURES_FAST)" \
