@@ -171,10 +171,9 @@ R21    The link budgets leave out the  minor     A row for the derate on the    
 ================================
 
 The sign-off command's mutant check plants faults in the RTL and runs the
-bench on each. Of its 30 mutants drawn from the release 1.3 RTL (run r24),
-three survive every bench run, numbered as drawn. The design is not changed
-for them, and the locked bench cannot be, so one of them is refused by a
-proof instead.
+bench on each. Of its 30 mutants drawn from the release 1.4 RTL (run r25),
+two survive every bench run, numbered as drawn. The design is not changed
+for them, and the locked bench cannot be.
 
 =====  ==================================  =============================================
 No.    Mutant                              Why no bench run sees it
@@ -188,17 +187,13 @@ No.    Mutant                              Why no bench run sees it
                                            bank 3 credit row, and the initialization
                                            pass after every reset rewrites all 256 rows
                                            before ``chg_ready`` rises.
-32     Bit 0 of the EVC bucket's refill    The saturation decision changes only where a
-       headroom register inverted          refill's base lies within one unit of the
-       (``hts_bucket``)                    limit less the rate, which the locked bench
-                                           never reaches. The bucket stage proof refuses
-                                           it in every bucket (``make test-proofs``,
-                                           case bucket_headroom_bit_inverted).
 =====  ==================================  =============================================
 
-Release 1.2's third survivor, a refill at rate 2 taken as unchanged, was
-not drawn from this RTL. The dropped-write proof still refuses it (case
-drop_rate_bit_ignored).
+Release 1.3's third survivor, bit 0 of the EVC bucket's headroom register
+inverted, was not drawn from this RTL. The bucket stage proof still
+refuses it in both bucket forms (``make test-proofs``, case
+bucket_headroom_bit_inverted), and release 1.2's, a refill at rate 2 taken
+as unchanged, the dropped-write proof (case drop_rate_bit_ignored).
 
 The check proved two further mutants equivalent in function, which
 therefore need no test.
