@@ -97,6 +97,11 @@ u1   synthesis          --         --        --        --               --     1
 u2   GDS, 62.4% start   +0.26 [5]  0.00      -0.005    --               0      --           area_recovery.rst
 u3   GDS, shift hold    +0.30 [3]  0.00      +0.049    --               0      --           area_recovery.rst
 u4   GDS, reset tree    +0.22 [3]  0.00      +0.037    --               0      1,818,020    area_recovery.rst
+r25  release, PASS      +0.46 [3]  0.00      +0.037    --               0      1,818,020    signoff_r25.rst
+v5   release, PASS      +0.22 [3]  0.00      +0.037    --               0      1,818,020    signoff_r25.rst
+e12  release, PASS      +0.46 [3]  0.00      +0.050    --               0      1,818,042    signoff_r25.rst
+v6   release, PASS      +0.22 [3]  0.00      +0.050    --               0      1,818,042    signoff_r25.rst
+m9   release, PASS      +0.46 [3]  0.00      +0.050    --               0      1,818,042    signoff_r25.rst
 ===  =================  =========  ========  ========  ===============  =====  ===========  ===============================
 
 [2] Judged only by sign-off's electrical, slack and clocks checks.
@@ -189,4 +194,10 @@ and m8 are the release run of commit 6b5996a, and their layouts equal
 those of the attempt byte for byte. The full DRC run d4 with the kit's
 extra rules passed on the attempt's three layouts (4,046 to 4,056 s each at
 two threads).
+
+Runs r25, v5, e12, v6 and m9 are the release run of commit d33395a
+(release 1.4, ``runs/signoff_r25.rst``), on the layouts of run u4 with the
+metal ECO's access fix. The full DRC run d5 with the kit's extra rules
+passed on the three layouts of the candidate build, which equal the
+release run's byte for byte (4,334 to 4,364 s each at two threads).
 
