@@ -161,23 +161,24 @@ pins. The drops of the chip's grid and of the block's own grid add, so the
 limit is shared between them. The block takes 0.5% (6 mV) from its
 TopMetal1 pins down to the rails, and leaves 2.0% (24 mV) to the chip's
 grid down to those pins. Its measured drop, fed over every TopMetal1 pin
-with the sign-off workload's activity, is 0.13% on the worse rail at
-156.25 MHz and 0.15% at 175 MHz in release 1.3 (runs r24 and v3).
+with the sign-off workload's activity, is 0.17% on the worse rail at
+156.25 MHz and 0.19% at 175 MHz in release 1.4 (runs r25 and v5).
 
 3.3 Workload power
 ------------------
 
-The workload power of the base is about 100.0 mW at the typical corner
-and 156.25 MHz (run r24), and about 112.5 mW at 175 MHz (run v3), and a
-chip power budget should take these figures. Release 1.2 drew about
-94.3 mW and release 1.1 134.9 mW at 156.25 MHz, counted in the same way.
+The workload power of the base is about 93.7 mW at the typical corner
+and 156.25 MHz (run r25), and about 105.3 mW at 175 MHz (run v5), and a
+chip power budget should take these figures. Release 1.3 drew about
+100.0 mW, release 1.2 94.3 mW and release 1.1 134.9 mW at 156.25 MHz,
+counted in the same way.
 The figures come from the bench's sustained workload, which charges in
 every charge slot and configures 40 queues and 24 EVCs, so most refills
 find a zero rate and drop their write. Where every refill changes its
 row's credit, as with all rows configured and below their burst, the
 credit SRAMs draw up to 23.5 mW more at 156.25 MHz.
 
-The sign-off power check gives 75.6 mW and 85.2 mW for the same runs. It
+The sign-off power check gives 69.3 mW and 78.0 mW for the same runs. It
 takes the duties of each SRAM's enable pins as independent, and since
 release 1.2 the read and write enables follow the memory enable, so it
 counts a read in about half the cycles that have one. From the enables'

@@ -1358,18 +1358,18 @@ edge in release 1.3 and is under the E3 gate from release 1.4
 The groups are listed below, with the six stages of each of the four queue
 banks. Flops count the registers of one gate. The closed share is the part
 of the workload's cycles in which the gate is closed, from the activity of
-the power check on the layout of the release run (r24, at 156.25 MHz).
+the power check on the layout of the release run (r25, at 156.25 MHz).
 
 =========================  =========================  ===============================  =====  ======  ======
 Unit                       Group (gate)               Enable                           Gates  Flops   Closed
 =========================  =========================  ===============================  =====  ======  ======
 queue bank                 E1 (``u_clock_gate_e1``)   operation for the bank at E0     1      13      37%
-queue bank                 E2 (``u_clock_gate_e2``)   ``valid_e1``                     1      109     37%
-queue bank                 E3 (``u_clock_gate_e3``)   ``valid_e2``                     1      171     37%
+queue bank                 E2 (``u_clock_gate_e2``)   ``valid_e1``                     1      77      37%
+queue bank                 E3 (``u_clock_gate_e3``)   ``valid_e2``                     1      221     37%
 queue bank                 E4 (``u_clock_gate_e4``)   ``valid_e3``                     1      76      37%
 queue bank                 E5 (``u_clock_gate_e5``)   ``valid_e4``                     1      72      37%
 queue bank                 E6 (``u_clock_gate_e6``)   ``valid_e5``                     1      64      37%
-EVC bank                   E1 to E6                   as a queue bank                  6      12-122  1%
+EVC bank                   E1 to E6                   as a queue bank                  6      12-155  1%
 ports                      credit, per port           ``valid_e1`` and the port's      16     32      94%
                                                       number at E1
 ports                      rate and burst, per port   parameter write or               16     32      99.9%
@@ -1377,7 +1377,7 @@ ports                      rate and burst, per port   parameter write or        
 ports                      E1 operation and credit    ``in_valid``                     1      44      1%
 ports                      E1 rate and burst          refill or parameter read at E0   1      32      50.5%
 ports                      read-back                  table read at E1                 1      32      99.9%
-front end                  access fields              configuration take               1      78      98.9%
+front end                  access fields              configuration take               1      14      98.9%
 front end                  overheads                  overhead write or                1      128     99.0%
                                                       initialization pass
 status merge               E1 to E5 words             charge or refill at E0, then     5      19      2%
@@ -1393,7 +1393,7 @@ AHB-Lite (``hclk``)        ``RDATA``                  end of a read command     
 AHB-Lite (``hclk``)        ``hrdata``                 read transfer accepted           1      32      89.8%
 =========================  =========================  ===============================  =====  ======  ======
 
-The 82 gates clock 4,275 of the 4,963 registers, and 57.4% of their
+The 82 gates clock 4,284 of the 4,579 registers, and 56.4% of their
 register cycles are closed in the workload. The queue banks' stages load in
 62.5% of cycles, a refill in every other cycle and a charge in one charge
 slot of four, while the EVC bank and the status merge take every operation.
@@ -1933,3 +1933,33 @@ subtrees 0.60 mW, so the E3 flops and their clocks cause about half of the
 rise. The ports' E1 registers and their logic take 1.25 mW, the shared
 tree and logic 0.76 mW. Release 1.4 takes out 384 flops, and the headroom
 returns under the E3 gate. Its figures are listed in section 15.5.
+
+15.5 Results
+------------
+
+The release run of release 1.4 signed off every configuration. Its figures
+are listed below, from the sign-off runs r25 (``hts``), v5 (``hts_fast``),
+e12 (``hts_eco``), v6 (``hts_eco_fast``) and m9 (``hts_meco``), and from
+the project's own checks in the same run.
+
+===================================  ==========  ================  ===========  ================  ============
+Figure                               ``hts``     ``hts_fast``      ``hts_eco``  ``hts_eco_fast``  ``hts_meco``
+===================================  ==========  ================  ===========  ================  ============
+clock                                156.25 MHz  175 MHz           156.25 MHz   175 MHz           156.25 MHz
+setup slack, every mode and corner   +0.459 ns   +0.219 ns         +0.459 ns    +0.219 ns         +0.459 ns
+hold slack, every mode and corner    +0.037 ns   +0.037 ns         +0.050 ns    +0.050 ns         +0.050 ns
+workload power, check's figure       69.3 mW     78.0 mW           69.3 mW      78.0 mW           69.3 mW
+workload power that stands           93.7 mW     105.3 mW          --           --                --
+===================================  ==========  ================  ===========  ================  ============
+
+Against release 1.3 the start fell from 63.5% to 62.4%, the synthesized
+cells from 20,046 to 19,103 and the registers from 4,963 to 4,579. The
+workload power that stands fell from 100.0 mW to 93.7 mW at 156.25 MHz
+and from 112.5 mW to 105.3 mW at 175 MHz. Split by kind as in section
+15.4, the flops draw 21.4 mW against 24.5 mW in release 1.3, the clock
+network 8.1 mW against 9.5 mW and the logic 8.6 mW against 10.4 mW, while
+the SRAMs are unchanged (``make power-split``). The E0 to E1
+paths through the cost sum keep 2.221 ns of slack against the 2.2 ns laid
+out for the revision 3 change (section 10.7), where release 1.3 kept
+2.109 ns, and the metal ECO closes with +0.459 ns at 156.25 MHz and
++0.042 ns at 5.714 ns, which nothing judges.
