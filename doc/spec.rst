@@ -944,6 +944,61 @@ beside the AHB read logic that takes their values. Each strap's buffer
 stands between its own tie-high and tie-low cell, so that moving the input
 from one tie to the other is a short change in metal.
 
+9.6 Area by unit and kind
+-------------------------
+
+The standard-cell area of the synthesized netlists of releases 1.2 to 1.4
+is split below by cell kind (``make area-table``). A cell named within a unit
+belongs to it, and an unnamed cell of logic belongs to the units of the
+named cells that its outputs reach first, or to ``shared`` where those are
+several. Adders are the XOR and XNOR cells and the carry cells that feed
+them, multiplexers the mux cells and the a22oi and a221oi cells. Areas are
+the Liberty's, so the totals are about 140 um2 under the floorplan's LEF
+figures. Scan twins are each flop's twin less the flop, as the floorplan
+counts them, and are not part of the total.
+
+==============  ==========  ==========  ==========
+Kind            1.2 (um2)   1.3 (um2)   1.4 (um2)
+==============  ==========  ==========  ==========
+flops           225,011     243,191     224,360
+clock gates     2,498       2,529       2,529
+adders          14,533      17,235      17,863
+multiplexers    42,350      45,439      43,802
+buffers         22,355      24,249      23,848
+other logic     54,017      51,589      47,868
+total           360,764     384,233     360,270
+flops (count)   4,592       4,963       4,579
+scan twins      66,654      72,039      66,465
+==============  ==========  ==========  ==========
+
+By unit the same netlists split as below. The figures of the four queue
+banks are their sum.
+
+====================  ==========  ==========  ==========  ================================
+Unit                  1.2 (um2)   1.3 (um2)   1.4 (um2)   Source of the 1.4 change
+====================  ==========  ==========  ==========  ================================
+queue banks (4)       168,559     183,586     164,457     operand E1 and E2 and 8 headroom
+                                                          bits of each bucket out, 80 flops
+                                                          a bank
+EVC bank              28,246      30,082      26,342      operand E1 and E2 out, 64 flops
+ports                 94,709      100,062     100,498     unchanged RTL, resynthesized
+front end             16,439      16,431      15,349      write data copy out, operand E1
+                                                          and E2 in, 64 flops each
+status merge          17,509      17,901      17,755
+AHB-Lite slave        14,586      14,635      14,744
+core-side access      10,039      10,065      10,028
+crossing              5,708       5,738       5,672
+other and shared      4,968       5,733       5,426
+total                 360,764     384,233     360,270
+====================  ==========  ==========  ==========  ================================
+
+Release 1.3 added 371 flops against release 1.2: the 306 E3 flags and
+headroom bits of the nine buckets and the ports' 65 E1 registers, 18.2k um2
+with 5.4k um2 of twins, while the adders, selects and buffers grew 7.7k um2
+and other logic fell 2.4k um2. Release 1.4 takes 384 flops out, 18.8k um2
+with 5.6k um2 of twins, and 5.1k um2 of the banks' and the front end's
+selects, buffers and logic.
+
 10 Timing budgets
 =================
 
@@ -1748,64 +1803,15 @@ die goal stays 2,850,000 um2. Function and cycle behaviour at every port are
 unchanged, and both grades and all five configurations of section 14.1 are
 kept.
 
-15.1 Area by unit and kind
---------------------------
+15.1 Outline and area
+---------------------
 
 On the release 1.3 core of 1,411.68 x 1,976.94 um (2,790,807 um2) a start of
 62.5% allows ``A`` up to 1,744,254 um2. Release 1.3 has ``A`` =
 1,771,256 um2, so at least 27.0k um2 of cells and scan twins must come out.
-The standard-cell area of the three releases' synthesized netlists is split
-below by cell kind (``make area-table``). A cell named within a unit
-belongs to it, and an unnamed cell of logic belongs to the units of the
-named cells that its outputs reach first, or to ``shared`` where those are
-several. Adders are the XOR and XNOR cells and the carry cells that feed
-them, multiplexers the mux cells and the a22oi and a221oi cells. Areas are
-the Liberty's, so the totals are about 140 um2 under the floorplan's LEF
-figures. Scan twins are each flop's twin less the flop, as the floorplan
-counts them, and are not part of the total.
-
-==============  ==========  ==========  ==========
-Kind            1.2 (um2)   1.3 (um2)   1.4 (um2)
-==============  ==========  ==========  ==========
-flops           225,011     243,191     224,360
-clock gates     2,498       2,529       2,529
-adders          14,533      17,235      17,863
-multiplexers    42,350      45,439      43,802
-buffers         22,355      24,249      23,848
-other logic     54,017      51,589      47,868
-total           360,764     384,233     360,270
-flops (count)   4,592       4,963       4,579
-scan twins      66,654      72,039      66,465
-==============  ==========  ==========  ==========
-
-By unit the same netlists split as below. The figures of the four queue
-banks are their sum.
-
-====================  ==========  ==========  ==========  ================================
-Unit                  1.2 (um2)   1.3 (um2)   1.4 (um2)   Source of the 1.4 change
-====================  ==========  ==========  ==========  ================================
-queue banks (4)       168,559     183,586     164,457     operand E1 and E2 and 8 headroom
-                                                          bits of each bucket out, 80 flops
-                                                          a bank
-EVC bank              28,246      30,082      26,342      operand E1 and E2 out, 64 flops
-ports                 94,709      100,062     100,498     unchanged RTL, resynthesized
-front end             16,439      16,431      15,349      write data copy out, operand E1
-                                                          and E2 in, 64 flops each
-status merge          17,509      17,901      17,755
-AHB-Lite slave        14,586      14,635      14,744
-core-side access      10,039      10,065      10,028
-crossing              5,708       5,738       5,672
-other and shared      4,968       5,733       5,426
-total                 360,764     384,233     360,270
-====================  ==========  ==========  ==========  ================================
-
-Release 1.3 added 371 flops against release 1.2: the 306 E3 flags and
-headroom bits of the nine buckets and the ports' 65 E1 registers, 18.2k um2
-with 5.4k um2 of twins, while the adders, selects and buffers grew 7.7k um2
-and other logic fell 2.4k um2. Release 1.4 takes 384 flops out, 18.8k um2
-with 5.6k um2 of twins, and 5.1k um2 of the banks' and the front end's
-selects, buffers and logic. The floorplan figures of release 1.4 are listed
-below.
+Section 9.6 gives the standard-cell area of releases 1.2, 1.3 and 1.4 by
+unit and cell kind, so that each recovered um2 has a named source. The
+floorplan figures of release 1.4 are listed below.
 
 ======================================  ==================================  ============
 Figure                                  Derivation                          Value
@@ -1902,7 +1908,7 @@ stale refill to the held result.
 
 Release 1.3 drew 5.7 mW more than release 1.2 by the power check's own
 figure. The split below takes both runs' instance power, with each unnamed
-cell and each clock-tree buffer given to units by the rule of section 15.1
+cell and each clock-tree buffer given to units by the rule of section 9.6
 (``make power-split``).
 
 ==================  ==========  ==========  ==========

@@ -41,7 +41,7 @@ functional constraints at 6.4 ns       -0.1k um2     met with 0.06 ns by the est
 
 At most 0.6k um2 of the 27.0k um2 comes from synthesis, and only by
 dropping the reserve of the revision 3 change. The logic's area does not
-depend on the clock. The area table of Design 15.1 shows where release 1.3
+depend on the clock. The area table of Design 9.6 shows where release 1.3
 grew: 371 flops (18.2k um2 and 5.4k um2 of twins) and 7.7k um2 of adders,
 selects and buffers around them. The next attempt therefore changed the
 registers.
