@@ -44,8 +44,9 @@ case, and the E0 to E1 slack through the patch nets.
 
 A first start of the same target in a clone that did not stand beside the
 locked files gave the same base and the same verdicts for ``hts`` and
-``hts_fast``, but its lock check read "there is no ../shared/lock, so
-nothing was compared". It was stopped and the run was made again in place.
+``hts_fast``, but its lock check was not applicable, because it found no
+locked files beside the clone to compare. It was stopped and the run was
+made again in place.
 The release run's views, hand-off tables and GDS equal the committed ones
 and the candidate build of the working copy byte for byte. The GDS SHA-256
 of each revision is listed below.
