@@ -40,17 +40,29 @@ set_keep_registers
 # Design
 # ----------------------------------------------------------------------------
 
-# The stepping's revision, where the build names one
+# The stepping's revision, where the build names one, and the block's own
+# design defines
 set defines {}
 if {[info exists ::env(HTS_REVISION)] && $::env(HTS_REVISION) ne ""} {
     lappend defines -define HTS_REVISION=$::env(HTS_REVISION)
 }
-read_rtl -top hts {*}$defines {*}$sources
+if {[info exists ::env(DESIGN_DEFINES)]} {
+    foreach define $::env(DESIGN_DEFINES) {
+        lappend defines -define $define
+    }
+}
+set top hts
+if {[info exists ::env(DESIGN_TOP)]} {
+    set top $::env(DESIGN_TOP)
+}
+read_rtl -top $top {*}$defines {*}$sources
 read_sdc -read_dir $::env(SIGNOFF_DIR) $::env(SDC_FUNC)
 
 # The layout's reserve on the cost sum for the revision 3 change, so that
-# the cost adder is built for it
-read_sdc constraints/hts_patch_reserve.sdc
+# the cost adder is built for it, where the block has one
+if {[info exists ::env(RESERVE_SDC)] && $::env(RESERVE_SDC) ne ""} {
+    read_sdc $::env(RESERVE_SDC)
+}
 
 # The clock gates are instantiated cells, and an idle one must stay.
 set_dont_touch [get_cells -hierarchical *u_clock_gate*.u_cell]

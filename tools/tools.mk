@@ -14,7 +14,7 @@ EQUIV_TOOL   := eqcheck
 SYNTH_EFFORT ?= 2
 
 # Elaboration check of the RTL alone
-ELAB_CMD      = $(SYNTH_TOOL) elab --top hts --lib $(LIB_SLOW) -o $(1) $(2)
+ELAB_CMD      = $(SYNTH_TOOL) elab --top $(DESIGN_TOP) $(addprefix -D ,$(DESIGN_DEFINES)) --lib $(LIB_SLOW) -o $(1) $(2)
 
 # Synthesis by script: netlist, report folder, sources
 SYNTH_CMD     = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3)
@@ -48,7 +48,7 @@ SIM_CMD       = $(SIM_TOOL) sim --threads $(DFT_THREADS) --top $(1) -f $(2)
 
 # Every register and memory of the design drawn at random before the run,
 # the rest of the run in four states: seed
-SIM_RANDOM_START = --two-state=random:$(1) --two-state-module hts
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(DESIGN_TOP)
 
 # Macro definition on the command line: NAME=VALUE
 SIM_DEFINE    = +define+$(1)
@@ -77,7 +77,7 @@ EQUIV_REFUSAL   := Verdict: NOT-EQUIVALENT (exit 1)
 # the RTL ties low and the stitched chains drive, are left out of both
 # designs. eqcheck refuses inputs in its own folder and paths through a
 # symbolic link, so the folder must be a real path and the inputs go to in/.
-EQUIV_REF_CMD = $(SYNTH_TOOL) ref --top hts $(addprefix --lib ,$(LIB_SLOW) $(MACRO_LIBS_SLOW)) \
+EQUIV_REF_CMD = $(SYNTH_TOOL) ref --top $(DESIGN_TOP) $(addprefix -D ,$(DESIGN_DEFINES)) $(addprefix --lib ,$(LIB_SLOW) $(MACRO_LIBS_SLOW)) \
                 --remove-port $(EQUIV_SCAN_OUT) --threads $(EQUIV_THREADS) \
                 --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL)
 
@@ -85,7 +85,7 @@ EQUIV_REF_CMD = $(SYNTH_TOOL) ref --top hts $(addprefix --lib ,$(LIB_SLOW) $(MAC
 EQUIV_PREPARE = rm -rf $(1)/in && mkdir -p $(1)/in && \
                 $(call EQUIV_REF_CMD,$(1)) && \
                 cp -r $(call SYNTH_STAGES,$(BUILD)/synth.v) $(1)/in/stages && \
-                python3 tools/eqcheck_job.py --work $(1) --netlist $(2) --top hts \
+                python3 tools/eqcheck_job.py --work $(1) --netlist $(2) --top $(DESIGN_TOP) \
                     --liberty $(LIB_SLOW) $(MACRO_LIBS_SLOW) --clocks $(EQUIV_CLOCKS) \
                     --constants $(EQUIV_CONSTANTS) --remove-port $(EQUIV_SCAN_OUT) \
                     --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S)
