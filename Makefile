@@ -5,7 +5,14 @@
 include tools/tools.mk
 
 SHELL   := /bin/bash
-BUILD   := build/hts
+
+# The block that a call builds: hts, the four-bank block, or hts_b2, the
+# two-bank derivative. Each has a settings file of its own in flow/blocks
+# and its own build folder, and the flow's scripts read it as FLOW_BLOCK.
+BLOCK   ?= hts
+include flow/blocks/$(BLOCK).mk
+
+BUILD   := build/$(BLOCK)
 STAMP   := $(BUILD)/stamp
 LOGS    := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
@@ -55,27 +62,22 @@ SYNTH_DONT_USE  := $(LAYOUT_DONT_USE) sg13g2_sdf* sg13g2_dlygate*
 # Design files
 # ----------------------------------------------------------------------------
 
-RTL       := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL            := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
+DESIGN_TOP     := $(shell python3 -c "import json; print(json.load(open('$(DESIGN)'))['top'])")
+DESIGN_DEFINES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)')).get('defines', [])))")
 GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds)
 # The SRAM layouts hold empty placeholder cells of their own.
 GDS_ALLOW_EMPTY := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-SDC_FUNC  := constraints/hts_func.sdc
-SDC_FAST  := constraints/hts_fast.sdc
-SDC_SHIFT := constraints/hts_shift.sdc
-
-# One base layout serves both grades. It is synthesized and repaired against
-# the 175 MHz constraints, which are the tighter of the two on every path,
-# and judged against both.
-SDC_LAYOUT := $(SDC_FAST)
-
-FLOW_COMMON    := flow/setup.tcl $(SDC_LAYOUT) constraints/hts_patch_reserve.sdc tools/tools.mk
+FLOW_COMMON    := flow/setup.tcl flow/blocks/$(BLOCK).tcl $(SDC_LAYOUT) $(RESERVE_SDC) tools/tools.mk
 FLOORPLAN_TCL  := flow/floorplan.tcl flow/macros.tcl flow/spare_plan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_TCL      := flow/place.tcl flow/reset_tree.tcl flow/spares.tcl flow/spares_front.tcl flow/gates_place.tcl flow/capture_place.tcl flow/spare_plan.tcl flow/macros.tcl flow/scan_stitch.tcl
 CTS_TCL        := flow/cts.tcl flow/macros.tcl $(SDC_SHIFT)
 
 export THREADS PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW MACRO_LEFS MACRO_LIBS_SLOW SDC_FUNC SDC_SHIFT SYNTH_EFFORT
 export LIB_FAST MACRO_LIBS_FAST LIB_TYP MACRO_LIBS_TYP CTS_ARGS
+export FLOW_BLOCK := $(BLOCK)
+export DESIGN_TOP DESIGN_DEFINES RESERVE_SDC
 
 # Stages behind the clock tree time both corners, with the tree's latencies.
 TREE_ENV := FLOW_CORNERS="slow fast" FLOW_TREE_BUILT=1
@@ -97,7 +99,7 @@ $(or $(5),$(STAMP))/$(1).sha: FORCE | $(4)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-$(eval $(call stamp_rule,synth,$(RTL) $(SDC_LAYOUT) constraints/hts_patch_reserve.sdc tools/synth.tcl tools/tools.mk,$(LIB_SLOW) $(MACRO_LIBS_SLOW) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(THREADS)))
+$(eval $(call stamp_rule,synth,$(RTL) $(SDC_LAYOUT) $(RESERVE_SDC) tools/synth.tcl tools/tools.mk,$(LIB_SLOW) $(MACRO_LIBS_SLOW) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(THREADS) $(DESIGN_TOP) $(DESIGN_DEFINES)))
 $(eval $(call stamp_rule,floorplan,$(BUILD)/synth.v $(FLOW_COMMON) $(FLOORPLAN_TCL),$(MACRO_LEFS) $(LAYOUT_DONT_USE),$(BUILD)/synth.v))
 $(eval $(call stamp_rule,place,$(BUILD)/floorplan.odb $(FLOW_COMMON) $(PLACE_TCL),$(LAYOUT_DONT_USE),$(BUILD)/floorplan.odb))
 $(eval $(call stamp_rule,cts,$(BUILD)/place.odb $(FLOW_COMMON) $(CTS_TCL) $(LIB_FAST) $(MACRO_LIBS_FAST),$(LAYOUT_DONT_USE) $(CTS_ARGS),$(BUILD)/place.def))
@@ -212,7 +214,7 @@ $(BUILD)/final.def: $(STAMP)/final.sha
 
 $(BUILD)/final.gds: $(BUILD)/final.def
 	$(PYTHON_EXE) flow/stream_gds.py --def $< --lyt $(PLATFORM_DIR)/sg13g2.lyt --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
-	    --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' -o $@ > $(LOGS)/gds.log 2>&1 || { tail -30 $(LOGS)/gds.log; exit 1; }
+	    --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN_TOP) -o $@ > $(LOGS)/gds.log 2>&1 || { tail -30 $(LOGS)/gds.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -3,7 +3,9 @@
 # ============================================================================
 
 source flow/setup.tcl
-read_sdc constraints/hts_patch_reserve.sdc
+if {$::env(RESERVE_SDC) ne ""} {
+    read_sdc $::env(RESERVE_SDC)
+}
 source flow/macros.tcl
 
 set out     $::env(FLOW_OUT)

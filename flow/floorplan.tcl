@@ -19,11 +19,10 @@ set db      [ord::get_db]
 # placement adds. Both sides are rounded down to the row and site grid, so
 # the utilization stays at or above target. Where that outline would exceed
 # the die goal, the core takes the most rows whose die stays within it, and
-# the start may then read up to 62.5%.
+# the start may then read up to the block's limit, 62.5%. The die goal
+# comes from the block's settings.
 set utilization 0.62
-set utilization_limit 0.625
 set aspect      1.4
-set die_limit   2.85e6
 set site_width  0.48
 set margin_x    7.68
 set margin_y    7.56
@@ -245,13 +244,18 @@ source flow/pdn.tcl
 # The revision straps keep their buffer and both tie cells, and the nets
 # that the revision 3 patch taps stay unbuffered, through every repair.
 set strap_cells [get_cells u_ahb.u_revision.u_bit*]
-set patch_nets  [get_nets {u_front.cost_sum[*] u_front.overhead_sign}]
-if {[llength $strap_cells] != 24 || [llength $patch_nets] != 16} {
-    error "floorplan: [llength $strap_cells] strap cells and [llength $patch_nets] patch nets, not 24 and 16"
+if {[llength $strap_cells] != 24} {
+    error "floorplan: [llength $strap_cells] strap cells, not 24"
 }
 set_dont_touch $strap_cells
 set_dont_touch [get_nets -of_objects $strap_cells]
-set_dont_touch $patch_nets
+if {[llength $patch_nets]} {
+    set patch_net_objects [get_nets $patch_nets]
+    if {[llength $patch_net_objects] != 16} {
+        error "floorplan: [llength $patch_net_objects] patch nets, not 16"
+    }
+    set_dont_touch $patch_net_objects
+}
 
 # One tie cell for every tied pin, placed beside it later. Placement's
 # repair then merges the ties of neighbouring pins, which halves the 7,600

@@ -6,43 +6,11 @@ set block      [ord::get_db_block]
 set row_height 3.78
 
 # ----------------------------------------------------------------------------
-# Arrangement
+# Orientation and spacing
 # ----------------------------------------------------------------------------
 
-# Upright columns from west to east. Each line gives the column, the side
-# its pins face, the band of logic that it faces, and its macros from south
-# to north by master and instance name. Each bank's credit macros face one
-# another across the bank channel, with bank 0 and 2 in the north half.
-set column_plan {
-    evc_column     east evc     {RM_IHPSG13_1P_256x48_c2_bm_bist u_evcbank.u_params.*}
-                                {RM_IHPSG13_2P_256x32_c2_bm_bist u_evcbank.u_credit.*}
-    params_column  west evc     {RM_IHPSG13_1P_256x64_c2_bm_bist g_bank?1?.u_qbank.u_params.*}
-                                {RM_IHPSG13_1P_256x64_c2_bm_bist g_bank?0?.u_qbank.u_params.*}
-    committed_01   east bank_01 {RM_IHPSG13_2P_256x32_c2_bm_bist g_bank?1?.u_qbank.u_committed_credit.*}
-                                {RM_IHPSG13_2P_256x32_c2_bm_bist g_bank?0?.u_qbank.u_committed_credit.*}
-    peak_01        west bank_01 {RM_IHPSG13_2P_256x32_c2_bm_bist g_bank?1?.u_qbank.u_peak_credit.*}
-                                {RM_IHPSG13_2P_256x32_c2_bm_bist g_bank?0?.u_qbank.u_peak_credit.*}
-    committed_23   east bank_23 {RM_IHPSG13_2P_256x32_c2_bm_bist g_bank?3?.u_qbank.u_committed_credit.*}
-                                {RM_IHPSG13_2P_256x32_c2_bm_bist g_bank?2?.u_qbank.u_committed_credit.*}
-    peak_23        west bank_23 {RM_IHPSG13_2P_256x32_c2_bm_bist g_bank?3?.u_qbank.u_peak_credit.*}
-                                {RM_IHPSG13_2P_256x32_c2_bm_bist g_bank?2?.u_qbank.u_peak_credit.*}
-}
-
-# Macros that lie flat against the north and south edges in the east,
-# pins facing the ends of the bank channels
-set row_plan {
-    north {RM_IHPSG13_1P_256x64_c2_bm_bist g_bank?2?.u_qbank.u_params.*}
-    south {RM_IHPSG13_1P_256x64_c2_bm_bist g_bank?3?.u_qbank.u_params.*}
-}
-
-# Logic of each band, by instance name, which sizes its width. The west
-# band holds every unit that is not a bank.
-set band_units {
-    west    {u_ports.* u_front.* u_status.* u_ahb.* u_cfg.* u_cfg_cdc.* u_sweep.* u_init.* u_reset_sync.*}
-    evc     {u_evcbank.*}
-    bank_01 {g_bank?0?.* g_bank?1?.*}
-    bank_23 {g_bank?2?.* g_bank?3?.*}
-}
+# The arrangement itself, column_plan, row_plan and band_units, comes from
+# the block's settings file.
 
 # An upright macro turned R90 has its pins on the east side, R270 on the
 # west side. A flat macro stands R0 with pins down at the north edge and MX

@@ -35,9 +35,12 @@ if {[info exists ::env(FLOW_CORNERS)]} {
 # Design
 # ----------------------------------------------------------------------------
 
+# Floorplan settings of the block that this build lays out
+source flow/blocks/$::env(FLOW_BLOCK).tcl
+
 if {[info exists ::env(FLOW_NETLIST)]} {
     read_verilog $::env(FLOW_NETLIST)
-    link_design hts
+    link_design $::env(DESIGN_TOP)
 } elseif {[info exists ::env(FLOW_DEF)]} {
     read_def $::env(FLOW_DEF)
 } else {

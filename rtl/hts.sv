@@ -2,8 +2,15 @@
 // hts.sv  Hierarchical token-bucket shaper top level
 // ============================================================================
 
-module hts #(
-  parameter int         NUM_BANKS = 4,
+// The two-bank derivative is the same module under the cell name hts_b2,
+// which its design description defines, so that both blocks can stand in
+// one chip library and every instance name stays the same in both.
+`ifndef HTS_TOP
+`define HTS_TOP hts
+`endif
+
+module `HTS_TOP #(
+  parameter int         NUM_BANKS = hts_pkg::NUM_BANKS_DEFAULT,
   parameter logic [7:0] REVISION  = hts_pkg::REVISION_DEFAULT
 ) (
   // Core clock and reset

@@ -9,6 +9,12 @@
 `define HTS_REVISION 1
 `endif
 
+// Queue banks, 2 to 4. The two-bank derivative's design description
+// defines 2; without a definition the block has four.
+`ifndef HTS_NUM_BANKS
+`define HTS_NUM_BANKS 4
+`endif
+
 package hts_pkg;
 
   // ==========================================================================
@@ -20,6 +26,9 @@ package hts_pkg;
 
   // First revision whose port overheads are signed
   localparam logic [7:0] REVISION_SIGNED_OVERHEAD = 8'h03;
+
+  // Default of the top level's NUM_BANKS parameter
+  localparam int NUM_BANKS_DEFAULT = `HTS_NUM_BANKS;
 
   // ==========================================================================
   // Tables
