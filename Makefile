@@ -305,25 +305,31 @@ define mode_sdc
 	$(call view_header,$(HANDOFF)/$(1)/$(1)_$(4).sdc,# $(1)_$(4).sdc  Constraints of mode $(4) for $(2) from make handoff)
 endef
 
-$(eval $(call revision_views,hts,$(BUILD),$(SDC_FUNC),$(SDC_SHIFT),$(SDC_FAST)))
+$(eval $(call revision_views,hts,build/hts,constraints/hts_func.sdc,constraints/hts_shift.sdc,constraints/hts_fast.sdc))
 $(eval $(call revision_views,hts_eco,$(ECO_BUILD),$(ECO_SDC_FUNC),$(ECO_SDC_SHIFT),$(ECO_SDC_FAST)))
 $(eval $(call revision_views,hts_meco,$(MECO_BUILD),$(ECO_SDC_FUNC),$(ECO_SDC_SHIFT)))
+$(eval $(call revision_views,hts_b2,build/hts_b2,constraints/hts_b2_func.sdc,constraints/hts_b2_shift.sdc))
 
 # The three revisions are built in turn, the production ECO on a copy of the
-# routed base and the metal ECO on a copy of the routed production ECO.
+# routed base and the metal ECO on a copy of the routed production ECO. The
+# derivative is a block of its own, built from its RTL. Each layout's rules
+# stand in the call of its own block.
 FIGURE_TABLES = python3 scripts/handoff_figures.py tables --base $(HANDOFF)/hts/figures.json --out doc/handoff
 
-handoff: handoff-hts
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory handoff-hts_eco
-	$(MAKE) --no-print-directory meco
-	$(MAKE) --no-print-directory handoff-hts_meco
+handoff:
+	$(MAKE) --no-print-directory BLOCK=hts handoff-hts
+	$(MAKE) --no-print-directory BLOCK=hts eco
+	$(MAKE) --no-print-directory BLOCK=hts handoff-hts_eco
+	$(MAKE) --no-print-directory BLOCK=hts meco
+	$(MAKE) --no-print-directory BLOCK=hts handoff-hts_meco
 	$(FIGURE_TABLES) --eco $(HANDOFF)/hts_eco/figures.json --meco $(HANDOFF)/hts_meco/figures.json
+	$(MAKE) --no-print-directory BLOCK=hts_b2 handoff-hts_b2
+	python3 scripts/handoff_figures.py tables --base $(HANDOFF)/hts_b2/figures.json --name hts_b2 --out doc/handoff/hts_b2
 
 # Each Liberty view is read back into the timer inside a wrapper with a flop
 # at every pin.
 handoff-readback: handoff
-	@for revision in hts $$(test -d $(HANDOFF)/hts_eco && echo hts_eco) $$(test -d $(HANDOFF)/hts_meco && echo hts_meco); do \
+	@for revision in hts $$(test -d $(HANDOFF)/hts_eco && echo hts_eco) $$(test -d $(HANDOFF)/hts_meco && echo hts_meco) $$(test -d $(HANDOFF)/hts_b2 && echo hts_b2); do \
 	    python3 scripts/handoff_figures.py wrapper --lef $(HANDOFF)/$$revision/$$revision.lef -o $(HANDOFF)/$$revision/wrapper.v || exit 1; \
 	    for corner in $(VIEW_CORNERS); do \
 	        log=$(HANDOFF)/$$revision/logs/readback_$$corner.log; \
@@ -338,16 +344,16 @@ handoff-readback: handoff
 # The figures script must refuse a fast view that carries the slow delays.
 MIXED_VIEW := $(HANDOFF)/refused/hts_fast.lib
 
-test-handoff-figures: handoff-hts
+test-handoff-figures: handoff
 	@mkdir -p $(dir $(MIXED_VIEW))
 	python3 tests/cases/view_corner_mix.py $(HANDOFF)/hts/hts_slow.lib $(HANDOFF)/hts/hts_fast.lib $(MIXED_VIEW)
-	$(call refuses,handoff_figures,python3 scripts/handoff_figures.py measure --def $(BUILD)/final.def \
-	    --lef $(HANDOFF)/hts/hts.lef --netlist $(BUILD)/final.v --gds $(HANDOFF)/hts/hts.gds --lib slow=$(HANDOFF)/hts/hts_slow.lib \
+	$(call refuses,handoff_figures,python3 scripts/handoff_figures.py measure --def build/hts/final.def \
+	    --lef $(HANDOFF)/hts/hts.lef --netlist build/hts/final.v --gds $(HANDOFF)/hts/hts.gds --lib slow=$(HANDOFF)/hts/hts_slow.lib \
 	    --lib typ=$(HANDOFF)/hts/hts_typ.lib --lib fast=$(MIXED_VIEW) -o $(dir $(MIXED_VIEW))figures.json,the fast view is not faster)
 
 # The committed LEF and Liberty views are refreshed from the built ones.
 views-update: handoff
-	@for revision in hts $$(test -d $(HANDOFF)/hts_eco && echo hts_eco) $$(test -d $(HANDOFF)/hts_meco && echo hts_meco); do \
+	@for revision in hts $$(test -d $(HANDOFF)/hts_eco && echo hts_eco) $$(test -d $(HANDOFF)/hts_meco && echo hts_meco) $$(test -d $(HANDOFF)/hts_b2 && echo hts_b2); do \
 	    mkdir -p views/$$revision && \
 	    cp $(HANDOFF)/$$revision/$$revision.lef $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/$$revision/$${revision}_$(c).lib) views/$$revision/ || exit 1; \
 	done
@@ -357,25 +363,30 @@ views-update: handoff
 # ----------------------------------------------------------------------------
 
 early: $(BUILD)/place.def
-	signoff run signoff/hts.toml --early $(BUILD)/place.def --out $(BUILD)/early
+	signoff run signoff/$(BLOCK).toml --early $(BUILD)/place.def --out $(BUILD)/early
 
 early-fast: $(BUILD)/place.def
 	signoff run signoff/hts_fast.toml --early $(BUILD)/place.def --out $(BUILD)/early_fast
 
 FLOORPLAN_REPORT := $(REPORTS)/floorplan.rpt
 
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --plan flow/blocks/$(BLOCK).tcl --limits signoff/$(BLOCK).limits.toml \
+                      --lef $(SC_LEF) $(MACRO_LEFS)
+
 check-floorplan: $(BUILD)/place.def
-	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --floorplan $(FLOORPLAN_REPORT) --lef $(SC_LEF) $(MACRO_LEFS)
+	$(FLOORPLAN_CHECK) --def $(BUILD)/place.def --floorplan $(FLOORPLAN_REPORT)
 
 # The check must refuse a copy of the placement with one SRAM turned away
-# from its channel, one with a spare group missing, and the floorplan report
-# of release 1.3, whose start of 63.5% is over the bound.
+# from its channel, one with a spare group missing, the floorplan report of
+# release 1.3, whose start of 63.5% is over the bound, and a report whose
+# start of 61.2% is under it.
 test-check-floorplan: $(BUILD)/place.def
 	python3 tests/cases/floorplan_damage.py $(BUILD)/place.def $(BUILD)/floorplan_damaged.def
-	$(call refuses,check_floorplan,python3 scripts/check_floorplan.py --def $(BUILD)/floorplan_damaged.def --floorplan $(FLOORPLAN_REPORT) --lef $(SC_LEF) $(MACRO_LEFS),facing away from its channel)
+	$(call refuses,check_floorplan,$(FLOORPLAN_CHECK) --def $(BUILD)/floorplan_damaged.def --floorplan $(FLOORPLAN_REPORT),facing away from its channel)
 	python3 tests/cases/spare_group_damage.py $(BUILD)/place.def $(BUILD)/spare_group_damaged.def
-	$(call refuses,check_floorplan,python3 scripts/check_floorplan.py --def $(BUILD)/spare_group_damaged.def --floorplan $(FLOORPLAN_REPORT) --lef $(SC_LEF) $(MACRO_LEFS),spare group bank_01_3 is missing)
-	$(call refuses,check_floorplan,python3 scripts/check_floorplan.py --def $(BUILD)/place.def --floorplan tests/cases/floorplan_start_over.rpt --lef $(SC_LEF) $(MACRO_LEFS),over the 62.5% bound)
+	$(call refuses,check_floorplan,$(FLOORPLAN_CHECK) --def $(BUILD)/spare_group_damaged.def --floorplan $(FLOORPLAN_REPORT),spare group bank_01_3 is missing)
+	$(call refuses,check_floorplan,$(FLOORPLAN_CHECK) --def $(BUILD)/place.def --floorplan tests/cases/floorplan_start_over.rpt,over the 62.5% bound)
+	$(call refuses,check_floorplan,$(FLOORPLAN_CHECK) --def $(BUILD)/place.def --floorplan tests/cases/floorplan_start_under.rpt,under the 61.5% bound)
 
 # Global-route congestion over the macros, after placement and after the
 # clock tree's global route, for the run records
@@ -385,14 +396,14 @@ congestion-maps: $(BUILD)/grt.odb
 	$(PYTHON_EXE) scripts/congestion_map.py --def $(BUILD)/place.def --lef $(MACRO_LEFS) \
 	    --report $(REPORTS)/grt_congestion.rpt --width 300 -o $(REPORTS)/congestion_grt.png
 
-picture: doc/layout_placed.png doc/layout.png
+picture: $(PICTURE_PLACED) $(PICTURE_ROUTED)
 
 # 440 pixels keep the placed picture under 300 kB.
-doc/layout_placed.png: $(BUILD)/place.def flow/picture.tcl
+$(PICTURE_PLACED): $(BUILD)/place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$@ PICTURE_WIDTH=440 \
 	    openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
-doc/layout.png: $(BUILD)/final.def scripts/layout_picture.py
+$(PICTURE_ROUTED): $(BUILD)/final.def scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(BUILD)/final.def --lyt $(PLATFORM_DIR)/sg13g2.lyt \
 	    --lef $(TECH_LEF) $(SC_LEF) --macro-lef $(MACRO_LEFS) -o $@
 
@@ -407,7 +418,7 @@ CELL_LEFS   := $(SC_LEF) $(MACRO_LEFS)
 # Timing figures of the final layout on sign-off's own extraction, one
 # session for each corner and mode.
 figures:
-	python3 scripts/layout_figures.py --def $(BUILD)/final.def --out $(FIGURES) \
+	python3 scripts/layout_figures.py --def $(BUILD)/final.def --out $(FIGURES) --sdc func=$(SDC_FUNC) --sdc shift=$(SDC_SHIFT) \
 	    --spef slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef --spef fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 
 # The same figures under the 175 MHz grade's constraints, on its own run's
@@ -468,10 +479,18 @@ test-layout-checks:
 # if any of them fails.
 # A release run gives SIGNOFF_FLAGS=--record, so that its figures become the
 # record that later runs are compared with.
+# The four-bank block and the derivative are judged side by side, each
+# step list in its own call.
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(MECO_BUILD) $(HANDOFF) $(REV2) $(REV3)
+	@test "$(BLOCK)" = hts || { echo "make signoff judges every block; call it without BLOCK"; exit 1; }
+	rm -rf $(BUILD) $(ECO_BUILD) $(MECO_BUILD) $(HANDOFF) $(REV2) $(REV3) build/hts_b2
 	$(MAKE) final handoff synth-rev2 synth-rev3
+	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-hts signoff-hts_b2
+
+.PHONY: signoff-hts signoff-hts_b2
+
+signoff-hts:
 	bash scripts/ci_steps.sh \
 	    "signoff=signoff run signoff/hts.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)" \
 	    "figures=$(MAKE) figures" \
@@ -516,6 +535,28 @@ signoff:
 	    "gate_enables_meco=$(MAKE) gate-enables GATE_REVISION=$(MECO_BUILD) GATE_SDC=$(ECO_SDC_FUNC)" \
 	    "patch_slack=$(MAKE) patch-slack"
 
+# The derivative's sign-off and own checks, on the layout that make handoff
+# built
+B2 := $(MAKE) --no-print-directory BLOCK=hts_b2
+
+signoff-hts_b2:
+	bash scripts/ci_steps.sh \
+	    "signoff_b2=signoff run signoff/hts_b2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/hts_b2/signoff" \
+	    "figures_b2=$(B2) figures" \
+	    "layout_checks_b2=$(B2) layout-checks" \
+	    "worst_slew_b2=$(B2) worst-slew" \
+	    "sram_power_b2=$(B2) sram-power" \
+	    "power_split_b2=$(B2) power-split" \
+	    "area_table_b2=$(B2) area-table" \
+	    "scan_b2=$(B2) scan-sim SCAN_DEF=build/hts_b2/final.def" \
+	    "xcheck_b2=$(B2) xcheck" \
+	    "equiv_b2=$(B2) equiv" \
+	    "equiv_bad_b2=$(B2) test-equiv" \
+	    "floorplan_b2=$(B2) check-floorplan" \
+	    "floorplan_bad_b2=$(B2) test-check-floorplan" \
+	    "gate_enables_b2=$(B2) gate-enables" \
+	    "gate_enables_bad_b2=$(B2) test-gate-enables"
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -524,7 +565,14 @@ signoff:
 # reference model.
 CI_SIGNOFF := $(BUILD)/ci_signoff
 
+# The two blocks' checks run side by side, each list in its own call.
 ci:
+	@test "$(BLOCK)" = hts || { echo "make ci checks every block; call it without BLOCK"; exit 1; }
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-hts ci-hts_b2
+
+.PHONY: ci-hts ci-hts_b2
+
+ci-hts:
 	bash scripts/ci_steps.sh \
 	    "model=python3 -m pytest -q tests/test_model.py" \
 	    "signoff=signoff run signoff/hts.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_SIGNOFF)" \
@@ -549,6 +597,20 @@ ci:
 	    "meco_checks=$(MAKE) meco-checks" \
 	    "meco_checks_bad=$(MAKE) test-meco-checks"
 
+ci-hts_b2:
+	bash scripts/ci_steps.sh \
+	    "signoff_b2=signoff run signoff/hts_b2.toml --only lock,design,bench,coverage,mutants -j 4 --out build/hts_b2/ci_signoff" \
+	    "model_check_b2=bash scripts/model_check.sh build/hts_b2/ci_signoff/bench/obj/bench build/hts_b2/model_check" \
+	    "flow_b2=$(B2) final" \
+	    "early_b2=$(B2) early" \
+	    "floorplan_b2=$(B2) check-floorplan" \
+	    "floorplan_bad_b2=$(B2) test-check-floorplan" \
+	    "layout_b2=signoff run signoff/hts_b2.toml --only placement,macros,grid,routing,antenna,slack,electrical -j 8 --out build/hts_b2/ci_layout" \
+	    "scan_b2=$(B2) scan-sim SCAN_DEF=build/hts_b2/final.def" \
+	    "xcheck_b2=$(B2) xcheck" \
+	    "equiv_b2=$(B2) equiv" \
+	    "equiv_bad_b2=$(B2) test-equiv"
+
 versions:
 	@$(TOOL_VERSIONS)
 
@@ -559,7 +621,7 @@ clean:
 # Scan shift and reset simulations
 # ----------------------------------------------------------------------------
 
-DFT         := build/dft
+DFT         := build/dft$(if $(filter-out hts,$(BLOCK)),_$(BLOCK))
 DFT_THREADS := 4
 
 SC_MODELS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -577,6 +639,9 @@ XCHECK_NETLIST ?= $(BUILD)/synth.v
 SCAN_CASE    ?=
 XCHECK_PATCH ?=
 
+# The block's design defines, which name its cell and bank count
+SIM_DESIGN_DEFINES := $(foreach define,$(DESIGN_DEFINES),$(call SIM_DEFINE,$(define)))
+
 SCAN_WORK   := $(DFT)/scan$(if $(SCAN_CASE),_$(SCAN_CASE))
 SCAN_EDIT   := $(if $(SCAN_CASE),--edit "python3 tests/cases/scan_damage.py $(SCAN_CASE)")
 XCHECK_WORK := $(DFT)/xcheck$(if $(XCHECK_PATCH),_patched)
@@ -587,13 +652,13 @@ XCHECK_EDIT := $(if $(XCHECK_PATCH),--patch $(XCHECK_PATCH))
 scan-sim: $(SCAN_DEF)
 	python3 scripts/scan_sim.py --def $(SCAN_DEF) --out $(SCAN_WORK) \
 	    --netlist-cmd "$(call NETLIST_CMD,scripts/layout_netlist.tcl)" \
-	    --sim-cmd "$(call SIM_CMD,scan_shift_tb,$(SCAN_WORK)/files.f) $(SIM_KIT_OPTS)" \
+	    --sim-cmd "$(call SIM_CMD,scan_shift_tb,$(SCAN_WORK)/files.f) $(SIM_KIT_OPTS) $(SIM_DESIGN_DEFINES)" \
 	    --cells $(SC_MODELS) --macro-models $(MACRO_MODELS) $(SCAN_EDIT)
 
 xcheck: $(XCHECK_NETLIST)
 	python3 scripts/xcheck.py --out $(XCHECK_WORK) --rtl $(RTL) --netlist $(XCHECK_NETLIST) \
-	    --rtl-sim-cmd "$(call SIM_CMD,reset_x_tb,$(XCHECK_WORK)/rtl.f) $(SIM_KIT_OPTS)" \
-	    --netlist-sim-cmd "$(call SIM_CMD,reset_x_tb,$(XCHECK_WORK)/netlist.f) $(SIM_KIT_OPTS)" \
+	    --rtl-sim-cmd "$(call SIM_CMD,reset_x_tb,$(XCHECK_WORK)/rtl.f) $(SIM_KIT_OPTS) $(SIM_DESIGN_DEFINES)" \
+	    --netlist-sim-cmd "$(call SIM_CMD,reset_x_tb,$(XCHECK_WORK)/netlist.f) $(SIM_KIT_OPTS) $(SIM_DESIGN_DEFINES)" \
 	    --cells $(SC_MODELS) --macro-models $(MACRO_MODELS) $(XCHECK_EDIT)
 
 # ----------------------------------------------------------------------------
@@ -644,7 +709,7 @@ test-bench-sim:
 
 # The equivalence checker refuses a path through a symbolic link, and build
 # may be one.
-EQUIV_WORK := $(shell realpath -m build)/eq
+EQUIV_WORK := $(shell realpath -m build)/eq$(if $(filter-out hts,$(BLOCK)),_$(BLOCK))
 
 .PHONY: equiv test-equiv
 

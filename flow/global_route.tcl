@@ -47,11 +47,10 @@ set setup_margin 0.30
 set hold_margin  0.10
 
 # Sign-off's slow corner takes the extracted capacitance 12% up. It read a
-# 1.4 mm scan enable branch at 1.524 ns against the 1.5 ns limit where this
-# stage's estimate gave 1.083 ns (1.41 times), and a 310 um SRAM read-data
-# wire at 69.1 fF against its 64 fF limit where the repair had kept it under
-# 57.6 fF, so slew repair keeps 30% in hand and capacitance 20%.
-set slew_margin 30
+# 310 um SRAM read-data wire at 69.1 fF against its 64 fF limit where the
+# repair had kept it under 57.6 fF, so capacitance repair keeps 20% in hand.
+# The slew margin is the block's own setting.
+set slew_margin $repair_slew_margin
 set cap_margin  20
 
 global_route -start_incremental

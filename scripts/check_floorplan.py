@@ -12,6 +12,7 @@ from collections import defaultdict
 ASPECT = 1.4
 UTILIZATION = 0.62
 START_LIMIT = 62.5
+START_FLOOR = 61.5
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 CHAINS = {"clk": range(0, 7), "hclk": range(7, 8)}
 LINK_DEPTH = 120.0
@@ -145,6 +146,10 @@ def check_start(problems, path):
     print(f"start {start:.1f}% at the floorplan")
     if start > START_LIMIT:
         fail(problems, f"the start of {start:.1f}% is over the {START_LIMIT}% bound")
+    # Where the die goal does not bind, the core is sized to the target and
+    # the start must lie near it.
+    if start < START_FLOOR:
+        fail(problems, f"the start of {start:.1f}% is under the {START_FLOOR}% bound")
 
 
 def macro_box(components, sizes, name):
@@ -580,7 +585,10 @@ def read_plan(path):
     for name, side, band, master_south, pattern_south, master_north, pattern_north in re.findall(
             r"(\w+)\s+(east|west)\s+(\w+)\s+\{(RM_\S+) (\S+)\}\s+\{(RM_\S+) (\S+)\}", body):
         columns.append((name, side, band, [(master_south, pattern_south), (master_north, pattern_north)]))
-    body = re.search(r"set row_plan \{(.*?)\n\}", text, re.S).group(1)
+    match = re.search(r"set row_plan \{(.*?)\n\}|set row_plan \{()\}", text, re.S)
+    if not match:
+        raise SystemExit("check_floorplan: no row plan in " + path)
+    body = match.group(1) or ""
     flat_rows = [(edge, (master, pattern)) for edge, master, pattern in
                  re.findall(r"(north|south)\s+\{(RM_\S+) (\S+)\}", body)]
     if not columns:
@@ -606,13 +614,14 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--floorplan", required=True, help="the floorplan stage's report")
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--plan", default="flow/blocks/hts.tcl", help="the block's floorplan settings")
     parser.add_argument("--limits", default="signoff/hts.limits.toml")
     args = parser.parse_args()
 
     sizes, blocks, inputs = read_lef_sizes(args.lef)
     die, rows, components, statuses, pins, blockages, nets, special_layers = read_def(args.def_file)
     limits = tomllib.load(open(args.limits, "rb"))
-    plan = read_plan(f"{args.flow}/macros.tcl")
+    plan = read_plan(args.plan)
     spare_plan = read_spare_plan(f"{args.flow}/spare_plan.tcl")
     settings = {stage: f"{args.flow}/{stage}.tcl" for stage in ("floorplan", "place", "pdn")}
 

@@ -385,7 +385,7 @@ def timing_rst(figures):
     return text + table(["Ports", "Clock", "Figure", f"ns ({names})"], rows)
 
 
-def revisions_rst(base, later):
+def revisions_rst(base, later, name):
     text = stamp(base["layout"], *[f["layout"] for f in later])
     names = [base["layout"]] + [f["layout"] for f in later]
     text += paragraph("The figures below compare " + ", ".join(f"``{n}``" for n in names[:-1])
@@ -410,7 +410,7 @@ def revisions_rst(base, later):
         rows.append([f"{name} input hold, fast (ns)", *[ns(key(f)) for f in [base, *later]]])
         key = lambda f: f["corners"]["fast"]["ports"][name]["outputs"]["output_early_ns"]
         rows.append([f"{name} early clock to output, fast (ns)", *[ns(key(f)) for f in [base, *later]]])
-    names = ["hts", *[r for r in ("hts_eco", "hts_meco")][:len(later)]]
+    names = [name, *[r for r in ("hts_eco", "hts_meco")][:len(later)]]
     text += table(["Figure", *names], rows)
     text += paragraph("The SHA-256 of each revision's GDS is listed below, so that a rebuild of a release can be "
                       "compared with the files that were handed over.")
@@ -428,14 +428,16 @@ def tables(args):
     (out / "pins.rst").write_text(pins_rst(base))
     (out / "supply.rst").write_text(supply_rst(base))
     (out / "timing.rst").write_text(timing_rst(base))
-    for name, figures in zip(("timing_eco.rst", "timing_meco.rst"), later + [None, None]):
+    # A block without later revisions gets no pages for them.
+    pages = zip(("timing_eco.rst", "timing_meco.rst"), later + [None, None]) if args.name == "hts" else []
+    for name, figures in pages:
         if figures:
             (out / name).write_text(timing_rst(figures))
         else:
             (out / name).write_text(stamp(base["layout"]) + paragraph(
                 f"The clock and port figures of this revision are written here by ``make handoff`` once its "
                 "layout is built.").rstrip() + "\n")
-    (out / "revisions.rst").write_text(revisions_rst(base, later))
+    (out / "revisions.rst").write_text(revisions_rst(base, later, args.name))
 
 
 # ----------------------------------------------------------------------------
@@ -471,7 +473,8 @@ def wrapper(args):
             connections.append(f".{bus}({wire(bus)})")
         else:
             connections.append(f".{bus}({{" + ", ".join(wire(f"{bus}[{i}]") for i in sorted(bits, reverse=True)) + "})")
-    lines.append("  hts u_hts (" + ",\n    ".join(connections) + ");")
+    macro = re.search(r"^MACRO (\S+)", lef, re.M).group(1)
+    lines.append(f"  {macro} u_block (" + ",\n    ".join(connections) + ");")
     lines.append("endmodule")
     Path(args.output).write_text("\n".join(lines) + "\n")
 
@@ -491,6 +494,7 @@ measuring.add_argument("--lib", action="append", required=True, help="CORNER=FIL
 measuring.add_argument("-o", "--output", required=True)
 tabling = commands.add_parser("tables")
 tabling.add_argument("--base", required=True)
+tabling.add_argument("--name", default="hts", help="the base layout's block")
 tabling.add_argument("--eco")
 tabling.add_argument("--meco")
 tabling.add_argument("--out", required=True)

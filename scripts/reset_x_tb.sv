@@ -4,6 +4,12 @@
 
 `timescale 1ns/1ps
 
+// Cell name of the block under test, which the build defines for the
+// two-bank derivative
+`ifndef HTS_TOP
+`define HTS_TOP hts
+`endif
+
 module reset_x_tb;
 
   localparam real CLK_PERIOD   = 6.4;
@@ -68,7 +74,7 @@ module reset_x_tb;
 
   // Every transfer here is answered OKAY without wait states, so hready is
   // driven high rather than looped back from hreadyout.
-  hts dut (
+  `HTS_TOP dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .chg_valid  (chg_valid),

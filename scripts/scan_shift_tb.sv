@@ -4,6 +4,12 @@
 
 `timescale 1ns/1ps
 
+// Cell name of the block under test, which the build defines for the
+// two-bank derivative
+`ifndef HTS_TOP
+`define HTS_TOP hts
+`endif
+
 module scan_shift_tb;
 
   localparam int  CHAINS = 8;
@@ -86,7 +92,7 @@ module scan_shift_tb;
   logic [7:0] scan_in = '0;
   wire  [7:0] scan_out;
 
-  hts dut (
+  `HTS_TOP dut (
     .clk        (clk),
     .rst_n      (1'b1),
     .chg_valid  (1'b0),

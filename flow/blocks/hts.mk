@@ -15,3 +15,7 @@ SDC_LAYOUT := $(SDC_FAST)
 
 # Layout reserve on the cost sum for the revision 3 change
 RESERVE_SDC := constraints/hts_patch_reserve.sdc
+
+# Pictures of the placed and routed layout
+PICTURE_PLACED := doc/layout_placed.png
+PICTURE_ROUTED := doc/layout.png

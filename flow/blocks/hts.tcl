@@ -16,6 +16,15 @@ set utilization_limit 0.625
 set patch_nets {u_front.cost_sum[*] u_front.overhead_sign}
 
 # ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Sign-off read a 1.4 mm scan enable branch at 1.524 ns against the 1.5 ns
+# limit where the global-route estimate gave 1.083 ns (1.41 times), so slew
+# repair at global route keeps 30% in hand.
+set repair_slew_margin 30
+
+# ----------------------------------------------------------------------------
 # Arrangement
 # ----------------------------------------------------------------------------
 

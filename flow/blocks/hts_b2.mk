@@ -13,3 +13,7 @@ SDC_LAYOUT := $(SDC_FUNC)
 
 # The signed overhead is in the RTL, so the cost sum needs no reserve.
 RESERVE_SDC :=
+
+# Pictures of the placed and routed layout
+PICTURE_PLACED := doc/layout_b2_placed.png
+PICTURE_ROUTED := doc/layout_b2.png

@@ -15,6 +15,16 @@ set utilization_limit 0.625
 set patch_nets {}
 
 # ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# With 30% in hand at global route, sign-off read a 430 um parameter wire
+# from a repair buffer at 1.038 ns against the 1.0 ns limit, 1.48 times the
+# 0.7 ns that the repair had allowed. Slew repair keeps 40% in hand, so that
+# such a net reads about 0.89 ns.
+set repair_slew_margin 40
+
+# ----------------------------------------------------------------------------
 # Arrangement
 # ----------------------------------------------------------------------------
 
