@@ -781,6 +781,21 @@ worst-slew:
 	    || { tail -30 $(SLEW_REVISION)/logs/worst_slew.log; exit 1; }
 	@cat $(SLEW_REVISION)/reports/worst_slew.rpt
 
+# Worst setup path of each functional class at the slow corner, on a sign-off
+# run's extraction, so that the records show the datapath's own margin beside
+# the test paths
+CLASS_SDC  ?= $(SDC_FUNC)
+CLASS_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+
+.PHONY: path-classes
+
+path-classes:
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(BUILD)/final.odb FLOW_CORNERS=slow FLOW_TREE_BUILT=1 \
+	    SDC_FUNC=$(CLASS_SDC) CLASS_SPEF=$(CLASS_SPEF) CLASS_REPORT=$(REPORTS)/path_classes.rpt \
+	    $(call LAYOUT_CMD,flow/path_classes.tcl,$(LOGS)/path_classes.log) > /dev/null \
+	    || { tail -20 $(LOGS)/path_classes.log; exit 1; }
+	@cat $(REPORTS)/path_classes.rpt
+
 # ----------------------------------------------------------------------------
 # Clock gate enables
 # ----------------------------------------------------------------------------
