@@ -14,10 +14,10 @@ as fixed. Findings R12 and R13 come from a second review of the same plan,
 R14 to R21 from the review of the outline change at RTL freeze (section 2),
 R22 to R26 from the review of the plan of release 1.1 (section 4), R27 to
 R30 from that of release 1.2 (section 5), R31 to R35 from that of
-release 1.3 (section 6), and R37 to R41 from that of release 1.4
-(section 7). R36 in section 6 comes from the timing of the release 1.2
-layout at the faster clock, and R42 in section 7 from the floorplan report
-of release 1.3, not from a review.
+release 1.3 (section 6), R37 to R41 from that of release 1.4 (section 7),
+and R43 to R46 from that of release 1.5 (section 8). R36 in section 6 comes
+from the timing of the release 1.2 layout at the faster clock, and R42 in
+section 7 from the floorplan report of release 1.3, not from a review.
 
 1 Findings
 ==========
@@ -510,3 +510,70 @@ The reviewer also worked cases that held: the outline arithmetic of the
 first plan, the SRAM arrangement in a taller core, the SRAM read at
 5.714 ns (0.344 ns left for the wire), the link budgets at 175 MHz, the
 spare reach, and that no other part of the plan relaxed a requirement.
+
+8 Release 1.5
+=============
+
+Release 1.5 adds the two-bank derivative ``hts_b2`` as a block of its own,
+with its own die, pins and LEF, beside the four-bank block and its three
+revisions, which stay as released (Design 16). The first plan built it as a
+wrapper around ``hts``, reused the four-bank constraints and ran every bench
+test at both sizes. One reviewer read that plan with the requirements, both
+limits files, the sign-off command's rules and the released RTL,
+constraints and flow. The findings are R43 to R46 below.
+
+=====  ==============================  ========  ==============================  ==========================
+ID     Failing case                    Severity  Fix                             Covered by
+=====  ==============================  ========  ==============================  ==========================
+R43    The four-bank constraints set   serious   The derivative has constraints  ``sdc``, ``slack`` and
+       40 ps of hold uncertainty and             of its own in both modes, at    ``electrical`` checks of
+       a 1.5 ns transition limit,                6.4 ns with 60 ps and 1.0 ns,   ``hts_b2``; its worst
+       and the layout is built                   and synthesis, placement, the   transition and clock-tree
+       against the 175 MHz                       clock tree and every repair     slew at the slow corner
+       constraints, while the                    run against them from the       (``make worst-slew``,
+       derivative's limits ask for               first run (Design 16.5).        ``make layout-checks``)
+       60 ps and 1.0 ns at 6.4 ns.
+       The ``sdc`` check fails in
+       both modes and the layout is
+       repaired to the looser
+       figures.
+R44    A wrapper adds a level, so      serious   No wrapper. ``hts`` is built    flow of ``hts_b2`` to GDS
+       every name query written for              with its bank count, revision   with the spare, reset-tree
+       ``hts`` as the top misses                 and cell name from the          and clock scripts; its
+       (``u_hts.u_front`` in place of            design defines, so every        ``crossings`` check; the
+       ``u_front``): the constraints,            instance name is the same in    area and power splits by
+       the floorplan, spare, clock,              both blocks (Design 16.1).      unit; equivalence of its
+       reset-tree and band scripts,                                              routed netlist with its
+       the floorplan check, the unit                                             RTL (``make equiv``)
+       table of the area and power
+       splits, the crossing names
+       and the synthesis top.
+R45    The four-bank design            serious   The bench takes the top's       ``design``, ``bench``,
+       description already has the               name and bank count from the    ``coverage`` and
+       twelve runs that the sign-off             design defines, and the         ``mutants`` of ``hts_b2``;
+       command allows, so every test             fewer-banks checks stand in     the model check at both
+       at both sizes and new tests               existing tests, active below    sizes
+       need at least 13. The bench               four banks. The model takes
+       instantiates ``hts`` with four            the bank count from the trace.
+       banks, and the model's bank
+       count is fixed at 4.
+R46    The plan gave the die goal of   minor     Corrected: the goal admits      floorplan report of
+       1,790,000 um2 as admitting                about 1.084 mm2 at 62% and      ``hts_b2`` and ``make
+       ``A`` up to about 1.084 mm2 at            1.093 mm2 at 62.5%. The         check-floorplan`` with
+       the 62.5% bound. That is the              derivative's ``A`` of           its 61.5% lower bound and
+       figure at 62%. At 62.5% the               1,068,504 um2 lies under both   its bad case
+       largest core within the goal              (Design 16.3).
+       is 414 rows (1,117.44 x
+       1,564.92 um), admitting about
+       1.093 mm2.
+=====  ==============================  ========  ==============================  ==========================
+
+The reviewer also noted that the testbench lock of releases 1.2 to 1.4
+would fail the lock check on any change to the bench, and the lock was
+lifted for this release. It also worked cases that held: the macro area
+(738,547 um2) and the outline estimate, the column heights against the core
+(1,409, 1,384 and 1,490 um), the width left for the west band and the
+channels, the pin edges, the cell ceiling, and the RTL at two banks (the
+queue banks select on the queue's top bits, the status merge pads the
+missing banks with zeros, a read that no unit answers returns zero, and
+``ID`` reports the bank count).

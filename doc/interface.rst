@@ -111,8 +111,9 @@ eligible. A queue is eligible when both its committed and its peak credit are
 above zero, so the peak bucket limits the short-term rate and the committed
 bucket the long-term rate.
 
-The block is built with four queue banks. A build with fewer banks
-(``NUM_BANKS`` of 2 or 3) keeps the 10-bit queue number. A charge to a queue
+The block ``hts`` is built with four queue banks, and the derivative
+``hts_b2`` with two (512 queues, banks 0 and 1). A build with fewer banks
+keeps the 10-bit queue number. A charge to a queue
 whose bank field is ``NUM_BANKS`` or more then charges its EVC and port as
 usual and reports the queue ineligible, the sweep word reports the missing
 banks ineligible, and a table access to such a queue reads zero and ignores
@@ -260,7 +261,7 @@ except ``ID``.
 Offset    Name      Type  Fields
 ========  ========  ====  =================================================
 0x00      ID        RO    31:16 0x4854, 15:8 revision (section 4.5), 7:0
-                          number of queue banks (4)
+                          number of queue banks (4, or 2 in ``hts_b2``)
 0x04      STATUS    RO    0 BUSY, an indirect access is in progress; 1 READY,
                           the core is out of reset and initialized
 0x08      CMD       RW    0 WRITE (1 write, 0 read), 6:4 TABLE, 25:16 ROW;
@@ -344,6 +345,19 @@ Metal ECO   0x03      two's complement, -128 to +127 bytes, charge
 ==========  ========  ===================================================
 
 A ``TABLE`` 7 read returns the byte as written in every stepping.
+
+The two-bank derivative ``hts_b2`` is a block of its own, built at the
+function of the latest stepping. Software tells the blocks apart by
+``ID`` bits 7:0 and the stepping by bits 15:8, as listed below.
+
+==========  ==========  ========  ========================  ==========
+Block       Stepping    Revision  Port overhead             ``ID``
+==========  ==========  ========  ========================  ==========
+``hts``     samples     0x01      unsigned                  0x48540104
+``hts``     production  0x02      unsigned                  0x48540204
+``hts``     metal ECO   0x03      two's complement          0x48540304
+``hts_b2``  first       0x03      two's complement          0x48540302
+==========  ==========  ========  ========================  ==========
 
 5 Resets
 ========

@@ -15,7 +15,8 @@ is subtracted from a queue's committed and peak buckets, an EVC's bucket and
 an egress port's bucket, and the eligibility of all three returns to the
 scheduler seven cycles later. A refill sweep adds rate to the buckets in the
 other cycles. Configuration reaches all tables through an AHB-Lite slave on
-its own clock.
+its own clock. The same RTL also builds a two-bank derivative, ``hts_b2``,
+as a block of its own (section 16).
 
 What is seen at the ports and registers is specified in the HTS Shaper
 Interface Specification. This document describes how the block meets it, and
@@ -1969,3 +1970,153 @@ paths through the cost sum keep 2.221 ns of slack against the 2.2 ns laid
 out for the revision 3 change (section 10.7), where release 1.3 kept
 2.109 ns, and the metal ECO closes with +0.459 ns at 156.25 MHz and
 +0.042 ns at 5.714 ns, which nothing judges.
+
+16 Two-bank derivative
+======================
+
+The derivative ``hts_b2`` serves devices with two traffic classes. It is the
+same shaper with ``NUM_BANKS`` = 2 (512 queues), the lower end of the range
+of section 1.2, on an outline of its own. It is a second block and not a
+stepping, so it has its own die, pins and LEF, and both blocks can stand in
+one chip library. The four-bank block and its three revisions are unchanged
+and rebuild byte for byte.
+
+16.1 Build and names
+--------------------
+
+The derivative is ``hts`` built with three design defines: ``HTS_NUM_BANKS``
+= 2 gives the default of ``NUM_BANKS``, ``HTS_REVISION`` = 3 the default of
+``REVISION``, and ``HTS_TOP`` = ``hts_b2`` the module's name. Its design
+description sets them for the RTL and the testbench alike, and the flow
+reads them from there, so synthesis, the layout, the GDS top cell, the LEF
+macro and the Liberty cell are all ``hts_b2``. No parameter is overridden
+from outside the RTL.
+
+A wrapper module around ``hts`` was not used. It would add a level, so every
+instance name would gain a prefix (``u_hts.u_front`` in place of
+``u_front``), and every name query of the constraints, the flow's
+floorplan, spare, clock and reset-tree scripts, the floorplan check, the
+unit table of the area and power splits and the crossing names of the
+sign-off configuration would need the prefix as a variable. Built from the
+defines, the derivative has the same instance names as the four-bank block,
+and each of those queries serves both. The routed netlist is proved equal
+to the derivative's RTL (``make BLOCK=hts_b2 equiv``).
+
+The flow builds either block. ``make`` takes ``BLOCK`` = ``hts`` (the
+default) or ``hts_b2``, and each block has a make settings file (design
+description, constraints, reserve) and a floorplan settings file (die goal,
+slew repair margin, SRAM arrangement) under ``flow/blocks``. Every other
+script is shared.
+
+16.2 Function
+-------------
+
+The derivative follows the fewer-banks rules of section 4.7. A charge whose
+queue names bank 2 or 3 is accepted in its slot, charges its EVC and port,
+changes no queue bucket and reports ``QELIG`` low. A table access to queue
+rows 512 to 1,023 writes nothing and reads zero, and the sweep word reports
+banks 2 and 3 ineligible. The slots, the 7-cycle status latency, the
+78.125 M/s charge rate, the initialization pass and the registers are those
+of the four-bank block. The derivative is built at the function of
+revision 3, the latest stepping, with the signed port overhead of section
+4.8 in its RTL, so that software keyed on the revision field reads the
+overhead correctly. ``ID`` reads 0x4854 with revision 0x03 and 2 banks
+(0x48540302). The revision straps and the spare groups are kept, so a
+later fix can still be made in metal, but no net is held for a patch.
+
+16.3 Outline and area
+---------------------
+
+The outline follows the rule of section 9.1 with the derivative's own die
+goal of 1,790,000 um2. At 62% that goal admits ``A`` up to about
+1.084 mm2, and at the 62.5% bound up to about 1.093 mm2 (a 414-row core of
+1,117.44 x 1,564.92 um). The first synthesis gave ``A`` = 1,068,504 um2,
+under both, so the goal does not bind and the core is sized to 62% and
+rounded down to the grid. The start may then lie anywhere from 62% to the
+rounding's upper end, and the floorplan check holds it within 61.5% to
+62.5%. The figures are listed below (run b2).
+
+======================================  ==================================  ============
+Figure                                  Derivation                          Value
+======================================  ==================================  ============
+standard cells, synthesized             netlist of ``hts_b2``               275,440 um2
+scan flop increase                      every flop as its scan twin         50,615 um2
+spare cells and their ties              section 9.5, 16 groups              3,905 um2
+macros                                  five 2P 256x32, two 1P 256x64,      738,544 um2
+                                        one 1P 256x48
+placed area ``A``                       sum                                 1,068,504 um2
+core height                             ``sqrt(1.4 A / 0.62)``, 410 rows    1,549.80 um
+core width                              height / 1.4, 2,306 sites           1,106.88 um
+die                                     core and margins                    1,122.24 x 1,564.92 um
+die area                                                                    1,756,216 um2
+starting utilization                    ``A`` over the core                 62.3%
+======================================  ==================================  ============
+
+The requirements estimate that two banks take about a third off the logic.
+Against the four-bank block the synthesized cells fell by 85.0k um2
+(23.6%) and the registers from 4,579 to 3,487. Two queue banks are 82.0k
+um2 of that, and the rest is the status merge and read multiplexer of the
+missing banks. The standard-cell area by unit and kind is listed in
+section 16.6.
+
+16.4 SRAM arrangement
+---------------------
+
+The eight macros stand upright in four columns of two, as in section 9.2,
+with no macro flat at an edge. Two upright 256x64 macros are 1,572 um tall
+and do not stack in the 1,549.80 um core, so each shares a column with an
+EVC macro. The two EVC macros stand in the south halves of the two western
+columns and face each other across the EVC channel, next to the west band
+and the front end. The queue parameter macros face each other in the north
+halves of the same columns, and their data reach the bank channel across
+the committed column on Metal5 in the extra stage that section 4.3 allows.
+Each bank's committed and peak credit macros face each other across the
+bank channel, with bank 0 in the north half. The columns are listed below
+from west to east.
+
+================  ===========  ======  =========================================  ==================
+Column            Pins face    Turn    Macros, south then north                   Channel
+================  ===========  ======  =========================================  ==================
+EVC               east         R90     EVC parameters, queue 1 parameters         EVC
+parameters        west         R270    EVC credit, queue 0 parameters             EVC
+committed 0, 1    east         R90     queue 1 committed, queue 0 committed       banks 0 and 1
+peak 0, 1         west         R270    queue 1 peak, queue 0 peak                 banks 0 and 1
+================  ===========  ======  =========================================  ==================
+
+The columns are 1,384.3, 1,490.3, 1,408.7 and 1,408.7 um tall, centred on
+the core's height. Their widths (118.78, 136.97, 136.97 and 136.97 um) and
+the 3 um gap between the back-to-back columns leave 574.2 um for the west
+band and the two channels, shared as in section 9.3.
+
+==========  ===========================  ===========  ===========  ==========
+Band        Units                        Cells (um2)  Height (um)  Width (um)
+==========  ===========================  ===========  ===========  ==========
+west        every unit but the banks     131,330      1,549.8      292.80
+EVC         ``hts_evcbank``              22,733       1,490.3      110.00
+banks 0, 1  two ``hts_qbank``            69,738       1,408.7      171.39
+==========  ===========================  ===========  ===========  ==========
+
+The pins, the power grid with its own grid over every rotated macro, the
+SRAM clock tap, the scan chains, the spare groups and the planned reset tree
+are those of the four-bank block. The link pins take the middle third of a
+1,564.92 um west edge and the AHB-Lite pins the west half of a 1,122.24 um
+north edge.
+
+16.5 Constraints and repair
+---------------------------
+
+The derivative is built after the production ECO, so its constraints carry
+the production stepping's figures from the first run in both modes: 60 ps
+of hold uncertainty and a transition limit of 1.0 ns on data and clock
+paths. The clock is 6.4 ns, and there is no 175 MHz grade. Synthesis,
+placement, the clock tree and every repair run against these constraints,
+and the layout needs no ECO. The cost sum has no reserve, since the signed
+overhead is in the RTL.
+
+The first layout (run b1) was repaired at global route with 30% of the
+slew limit in hand, as the four-bank block is. Sign-off then read a 430 um
+parameter net from a repair buffer at 1.038 ns against the 1.0 ns limit, 1.48
+times the 0.7 ns that the repair had allowed, because the detailed route
+lengthened it. The derivative's slew repair keeps 40% in hand, so that such
+a net reads about 0.89 ns (run b2).
+
