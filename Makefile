@@ -753,16 +753,16 @@ patch-slack: $(ECO_START)/parasitics/$(SPEF_SLOW)
 # ----------------------------------------------------------------------------
 
 # The sign-off decks with the kit's extra rules on the final layout of each
-# revision, each in a folder of its own. A run takes about half an hour, and
-# make -j3 drc-full runs the three side by side.
+# revision and of the derivative, each in a folder of its own. A run takes
+# about half an hour, and make -j4 drc-full runs the four side by side.
 DRC_FULL         := build/drc_full
 DRC_FULL_THREADS := 4
 
-.PHONY: drc-full drc-full-hts drc-full-hts_eco drc-full-hts_meco
+.PHONY: drc-full drc-full-hts drc-full-hts_eco drc-full-hts_meco drc-full-hts_b2
 
-drc-full: drc-full-hts drc-full-hts_eco drc-full-hts_meco
+drc-full: drc-full-hts drc-full-hts_eco drc-full-hts_meco drc-full-hts_b2
 
-drc-full-hts drc-full-hts_eco drc-full-hts_meco: drc-full-%:
+drc-full-hts drc-full-hts_eco drc-full-hts_meco drc-full-hts_b2: drc-full-%:
 	@mkdir -p $(DRC_FULL)
 	signoff run signoff/$*.toml -D decks=full --only drc -j $(DRC_FULL_THREADS) --out $(DRC_FULL)/$* > $(DRC_FULL)/$*.log 2>&1; \
 	    status=$$?; tail -4 $(DRC_FULL)/$*.log; exit $$status

@@ -385,7 +385,7 @@ def timing_rst(figures):
     return text + table(["Ports", "Clock", "Figure", f"ns ({names})"], rows)
 
 
-def revisions_rst(base, later, name):
+def revisions_rst(base, later, block):
     text = stamp(base["layout"], *[f["layout"] for f in later])
     names = [base["layout"]] + [f["layout"] for f in later]
     text += paragraph("The figures below compare " + ", ".join(f"``{n}``" for n in names[:-1])
@@ -410,7 +410,7 @@ def revisions_rst(base, later, name):
         rows.append([f"{name} input hold, fast (ns)", *[ns(key(f)) for f in [base, *later]]])
         key = lambda f: f["corners"]["fast"]["ports"][name]["outputs"]["output_early_ns"]
         rows.append([f"{name} early clock to output, fast (ns)", *[ns(key(f)) for f in [base, *later]]])
-    names = [name, *[r for r in ("hts_eco", "hts_meco")][:len(later)]]
+    names = [block, *[r for r in ("hts_eco", "hts_meco")][:len(later)]]
     text += table(["Figure", *names], rows)
     text += paragraph("The SHA-256 of each revision's GDS is listed below, so that a rebuild of a release can be "
                       "compared with the files that were handed over.")
