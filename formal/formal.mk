@@ -17,6 +17,10 @@ PROOF_FILE = $(if $(filter drop_%,$(1)),drop.sby $(patsubst drop_%,%,$(1)),$(1).
 EQUAL_PROOFS := qbank_equal evcbank_equal front_equal ports_operand
 PROOFS       += $(EQUAL_PROOFS)
 
+# Units of the two-bank derivative hts_b2 at its own parameters
+B2_PROOFS := status_b2
+PROOFS    += $(B2_PROOFS)
+
 .PHONY: proofs test-proofs $(addprefix proof-,$(PROOFS))
 
 # Every proof must end in PASS. A failure, a time-out or an induction that
@@ -75,3 +79,6 @@ test-proofs:
 	$(call refuses,front_equal,$(call proof_case,cfg_start_while_pending,front_equal),failed assertion front_equal\.\(wdata\|operand\)_equal )
 	$(call refuses,front_equal,$(call proof_case,front_operand_early,front_equal),failed assertion front_equal\.operand_e2_delay )
 	$(call refuses,ports_operand,$(call proof_case,ports_clear_takes_operand,ports_operand),failed assertion ports_operand\..*params_equal )
+	$(call refuses,status_b2,$(call proof_case,status_missing_bank_copied,status_b2),failed assertion gating_status_b2\.\(sweep_missing_banks\|charge_missing_bank\) )
+	$(call refuses,status_b2,$(call proof_case,status_unanswered_read_kept,status_b2),failed assertion gating_status_b2\.unanswered_read_zero )
+	$(call refuses,status_b2,$(call proof_case,gate_status_word_no_clear,status_b2),failed assertion gating_status_b2\.hold_word )
