@@ -18,7 +18,7 @@ EQUAL_PROOFS := qbank_equal evcbank_equal front_equal ports_operand
 PROOFS       += $(EQUAL_PROOFS)
 
 # Units of the two-bank derivative hts_b2 at its own parameters
-B2_PROOFS := status_b2
+B2_PROOFS := status_b2 ahb_b2
 PROOFS    += $(B2_PROOFS)
 
 .PHONY: proofs test-proofs $(addprefix proof-,$(PROOFS))
@@ -82,3 +82,5 @@ test-proofs:
 	$(call refuses,status_b2,$(call proof_case,status_missing_bank_copied,status_b2),failed assertion gating_status_b2\.\(sweep_missing_banks\|charge_missing_bank\) )
 	$(call refuses,status_b2,$(call proof_case,status_unanswered_read_kept,status_b2),failed assertion gating_status_b2\.unanswered_read_zero )
 	$(call refuses,status_b2,$(call proof_case,gate_status_word_no_clear,status_b2),failed assertion gating_status_b2\.hold_word )
+	$(call refuses,ahb_b2,$(call proof_case,ahb_bank_count_fixed,ahb_b2),failed assertion gating_ahb_b2\.id_register )
+	$(call refuses,ahb_b2,$(call proof_case,gate_wdata_wrong_index,ahb_b2),failed assertion gating_ahb_b2\.hold_wdata_lo )
