@@ -18,7 +18,7 @@ EQUAL_PROOFS := qbank_equal evcbank_equal front_equal ports_operand
 PROOFS       += $(EQUAL_PROOFS)
 
 # Units of the two-bank derivative hts_b2 at its own parameters
-B2_PROOFS := status_b2 ahb_b2
+B2_PROOFS := status_b2 ahb_b2 front_b2
 PROOFS    += $(B2_PROOFS)
 
 .PHONY: proofs test-proofs $(addprefix proof-,$(PROOFS))
@@ -84,3 +84,6 @@ test-proofs:
 	$(call refuses,status_b2,$(call proof_case,gate_status_word_no_clear,status_b2),failed assertion gating_status_b2\.hold_word )
 	$(call refuses,ahb_b2,$(call proof_case,ahb_bank_count_fixed,ahb_b2),failed assertion gating_ahb_b2\.id_register )
 	$(call refuses,ahb_b2,$(call proof_case,gate_wdata_wrong_index,ahb_b2),failed assertion gating_ahb_b2\.hold_wdata_lo )
+	$(call refuses,front_b2,$(call proof_case,signed_clamp_on_length,front_b2),failed assertion gating_front_b2\.charge_amount )
+	$(call refuses,front_b2,$(call proof_case,signed_clamp_dropped,front_b2),failed assertion gating_front_b2\.charge_amount )
+	$(call refuses,front_b2,$(call proof_case,gate_overhead_acceptance,front_b2),failed assertion gating_front_b2\.hold_overhead )
