@@ -4,7 +4,9 @@
 
 module front_equal
   import hts_pkg::*;
-(
+#(
+  parameter bit SIGNED_OVERHEAD = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n_sync,
   input  logic        scan_en,
@@ -57,7 +59,9 @@ module front_equal
     .*
   );
 
-  hts_front dut (
+  hts_front #(
+    .SIGNED_OVERHEAD (SIGNED_OVERHEAD)
+  ) dut (
     .*
   );
 
@@ -109,7 +113,9 @@ module front_equal
     .core_ready (core_ready)
   );
 
-  hts_front_reference reference (
+  hts_front_reference #(
+    .SIGNED_OVERHEAD (SIGNED_OVERHEAD)
+  ) reference (
     .clk          (clk),
     .rst_n_sync   (rst_n_sync),
     .scan_en      (scan_en),
