@@ -18,7 +18,7 @@ EQUAL_PROOFS := qbank_equal evcbank_equal front_equal ports_operand
 PROOFS       += $(EQUAL_PROOFS)
 
 # Units of the two-bank derivative hts_b2 at its own parameters
-B2_PROOFS := status_b2 ahb_b2 front_b2 front_equal_b2
+B2_PROOFS := status_b2 ahb_b2 front_b2 front_equal_b2 qbank_bank1
 PROOFS    += $(B2_PROOFS)
 
 .PHONY: proofs test-proofs $(addprefix proof-,$(PROOFS))
@@ -89,3 +89,6 @@ test-proofs:
 	$(call refuses,front_b2,$(call proof_case,gate_overhead_acceptance,front_b2),failed assertion gating_front_b2\.hold_overhead )
 	$(call refuses,front_equal_b2,$(call proof_case,signed_clamp_on_length,front_equal_b2),failed assertion front_equal\.operand_equal )
 	$(call refuses,front_equal_b2,$(call proof_case,front_operand_early,front_equal_b2),failed assertion front_equal\.operand_e2_delay )
+	$(call refuses,qbank_bank1,$(call proof_case,qbank_bank_bit_ignored,qbank_bank1),failed assertion gating_qbank\.foreign_[a-z_]* )
+	$(call refuses,qbank,$(call proof_case,qbank_bank_bit_ignored,qbank),failed assertion gating_qbank\.foreign_[a-z_]* )
+	$(call refuses,qbank_bank1,$(call proof_case,gate_e2_late,qbank_bank1),failed assertion gating_qbank\.[a-z_]*_e2 )

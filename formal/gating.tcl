@@ -2,9 +2,10 @@
 # gating.tcl  Ungated model of one unit with its group checks
 # ============================================================================
 
-# Arguments: harness top, then the sources. The clock gate model is read
-# first and kept as a cell until the checks are in place, because its
-# gated_clk names the group of every flop.
+# Arguments: harness top, then the sources, which may begin with a
+# parameter override of the harness for read_slang (-G BANK=1). The clock
+# gate model is read first and kept as a cell until the checks are in
+# place, because its gated_clk names the group of every flop.
 set top [lindex $argv 0]
 set sources [lrange $argv 1 end]
 

@@ -4,7 +4,9 @@
 
 module gating_qbank
   import hts_pkg::*;
-(
+#(
+  parameter int BANK = 0
+) (
   input  logic        clk,
   input  logic        rst_n_sync,
   input  logic        scan_en,
@@ -48,7 +50,7 @@ module gating_qbank
   end
 
   hts_qbank #(
-    .BANK (0)
+    .BANK (BANK)
   ) dut (
     .*
   );
@@ -127,6 +129,42 @@ module gating_qbank
     if (headroom_armed) begin
       committed_headroom: assert (dut.u_committed.headroom == 25'(refill_headroom(dut.u_committed.rate, dut.u_committed.limit)));
       peak_headroom: assert (dut.u_peak.headroom == 25'(refill_headroom(dut.u_peak.rate, dut.u_peak.limit)));
+    end
+  end
+
+  // Operations of other banks
+  // A charge or access whose queue names another bank must leave this
+  // bank's SRAMs and read data alone. In the two-bank block a queue of
+  // bank 2 or 3 is named by no bank at all.
+  logic       own_bank;
+  logic       taken;
+  logic       taken_access;
+  logic [4:1] taken_stage;
+  logic [4:1] access_stage;
+
+  assign own_bank = (op_queue[9:8] == 2'(BANK));
+  assign taken_access = own_bank & op_cfg & (op_table <= TABLE_QUEUE_PARAMS);
+  assign taken = op_refill | op_init | (own_bank & op_charge) | taken_access;
+
+  always_ff @(posedge clk or negedge arm_reset_n) begin
+    if (!arm_reset_n) begin
+      taken_stage <= '0;
+      access_stage <= '0;
+    end else begin
+      taken_stage <= {taken_stage[3:1], taken};
+      access_stage <= {access_stage[3:1], taken_access};
+    end
+  end
+
+  always_comb begin
+    if (dut.params_write) begin
+      foreign_params_write: assert (op_init || (taken_access && op_write && op_table == TABLE_QUEUE_PARAMS));
+    end
+    if (dut.committed_write || dut.peak_write) begin
+      foreign_credit_write: assert (taken_stage[4]);
+    end
+    if (read_valid) begin
+      foreign_read: assert (access_stage[3] || access_stage[4]);
     end
   end
 
