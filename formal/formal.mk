@@ -17,7 +17,8 @@ PROOF_FILE = $(if $(filter drop_%,$(1)),drop.sby $(patsubst drop_%,%,$(1)),$(1).
 EQUAL_PROOFS := qbank_equal evcbank_equal front_equal ports_operand
 PROOFS       += $(EQUAL_PROOFS)
 
-# Units of the two-bank derivative hts_b2 at its own parameters
+# Units at the parameters of the two-bank derivative hts_b2, and the
+# second queue bank, which it keeps
 B2_PROOFS := status_b2 ahb_b2 front_b2 front_equal_b2 qbank_bank1
 PROOFS    += $(B2_PROOFS)
 
