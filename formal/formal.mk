@@ -17,6 +17,11 @@ PROOF_FILE = $(if $(filter drop_%,$(1)),drop.sby $(patsubst drop_%,%,$(1)),$(1).
 EQUAL_PROOFS := qbank_equal evcbank_equal front_equal ports_operand
 PROOFS       += $(EQUAL_PROOFS)
 
+# Units at the parameters of the two-bank derivative hts_b2, and the
+# second queue bank, which it keeps
+B2_PROOFS := status_b2 ahb_b2 front_b2 front_equal_b2 qbank_bank1
+PROOFS    += $(B2_PROOFS)
+
 .PHONY: proofs test-proofs $(addprefix proof-,$(PROOFS))
 
 # Every proof must end in PASS. A failure, a time-out or an induction that
@@ -75,3 +80,16 @@ test-proofs:
 	$(call refuses,front_equal,$(call proof_case,cfg_start_while_pending,front_equal),failed assertion front_equal\.\(wdata\|operand\)_equal )
 	$(call refuses,front_equal,$(call proof_case,front_operand_early,front_equal),failed assertion front_equal\.operand_e2_delay )
 	$(call refuses,ports_operand,$(call proof_case,ports_clear_takes_operand,ports_operand),failed assertion ports_operand\..*params_equal )
+	$(call refuses,status_b2,$(call proof_case,status_missing_bank_copied,status_b2),failed assertion gating_status_b2\.\(sweep_missing_banks\|charge_missing_bank\) )
+	$(call refuses,status_b2,$(call proof_case,status_unanswered_read_kept,status_b2),failed assertion gating_status_b2\.unanswered_read_zero )
+	$(call refuses,status_b2,$(call proof_case,gate_status_word_no_clear,status_b2),failed assertion gating_status_b2\.hold_word )
+	$(call refuses,ahb_b2,$(call proof_case,ahb_bank_count_fixed,ahb_b2),failed assertion gating_ahb_b2\.id_register )
+	$(call refuses,ahb_b2,$(call proof_case,gate_wdata_wrong_index,ahb_b2),failed assertion gating_ahb_b2\.hold_wdata_lo )
+	$(call refuses,front_b2,$(call proof_case,signed_clamp_on_length,front_b2),failed assertion gating_front_b2\.charge_amount )
+	$(call refuses,front_b2,$(call proof_case,signed_clamp_dropped,front_b2),failed assertion gating_front_b2\.charge_amount )
+	$(call refuses,front_b2,$(call proof_case,gate_overhead_acceptance,front_b2),failed assertion gating_front_b2\.hold_overhead )
+	$(call refuses,front_equal_b2,$(call proof_case,signed_clamp_on_length,front_equal_b2),failed assertion front_equal\.operand_equal )
+	$(call refuses,front_equal_b2,$(call proof_case,front_operand_early,front_equal_b2),failed assertion front_equal\.operand_e2_delay )
+	$(call refuses,qbank_bank1,$(call proof_case,qbank_bank_bit_ignored,qbank_bank1),failed assertion gating_qbank\.foreign_[a-z_]* )
+	$(call refuses,qbank,$(call proof_case,qbank_bank_bit_ignored,qbank),failed assertion gating_qbank\.foreign_[a-z_]* )
+	$(call refuses,qbank_bank1,$(call proof_case,gate_e2_late,qbank_bank1),failed assertion gating_qbank\.[a-z_]*_e2 )
