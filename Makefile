@@ -494,12 +494,14 @@ signoff-hts:
 	bash scripts/ci_steps.sh \
 	    "signoff=signoff run signoff/hts.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)" \
 	    "figures=$(MAKE) figures" \
+	    "path_classes=$(MAKE) path-classes" \
 	    "layout_checks=$(MAKE) layout-checks" \
 	    "sram_power=$(MAKE) sram-power" \
 	    "power_split=$(MAKE) power-split" \
 	    "area_table=$(MAKE) area-table" \
 	    "signoff_fast=signoff run signoff/hts_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(FAST_SIGNOFF)" \
 	    "figures_fast=$(MAKE) figures-fast" \
+	    "path_classes_fast=$(MAKE) path-classes CLASS_SDC=$(SDC_FAST) CLASS_SPEF=$(FAST_SIGNOFF)/parasitics/slow_1p08V_125C.spef CLASS_NAME=path_classes_fast" \
 	    "layout_checks_fast=$(MAKE) layout-checks FIGURES=$(FIGURES_FAST)" \
 	    "sram_power_fast=$(MAKE) sram-power POWER_RUN=$(FAST_SIGNOFF) POWER_MHZ=175" \
 	    "layout_checks_bad=$(MAKE) test-layout-checks" \
@@ -543,6 +545,7 @@ signoff-hts_b2:
 	bash scripts/ci_steps.sh \
 	    "signoff_b2=signoff run signoff/hts_b2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/hts_b2/signoff" \
 	    "figures_b2=$(B2) figures" \
+	    "path_classes_b2=$(B2) path-classes" \
 	    "layout_checks_b2=$(B2) layout-checks" \
 	    "worst_slew_b2=$(B2) worst-slew" \
 	    "sram_power_b2=$(B2) sram-power" \
@@ -786,15 +789,16 @@ worst-slew:
 # the test paths
 CLASS_SDC  ?= $(SDC_FUNC)
 CLASS_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+CLASS_NAME ?= path_classes
 
 .PHONY: path-classes
 
 path-classes:
 	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_DB=$(BUILD)/final.odb FLOW_CORNERS=slow FLOW_TREE_BUILT=1 \
-	    SDC_FUNC=$(CLASS_SDC) CLASS_SPEF=$(CLASS_SPEF) CLASS_REPORT=$(REPORTS)/path_classes.rpt \
-	    $(call LAYOUT_CMD,flow/path_classes.tcl,$(LOGS)/path_classes.log) > /dev/null \
-	    || { tail -20 $(LOGS)/path_classes.log; exit 1; }
-	@cat $(REPORTS)/path_classes.rpt
+	    SDC_FUNC=$(CLASS_SDC) CLASS_SPEF=$(CLASS_SPEF) CLASS_REPORT=$(REPORTS)/$(CLASS_NAME).rpt \
+	    $(call LAYOUT_CMD,flow/path_classes.tcl,$(LOGS)/$(CLASS_NAME).log) > /dev/null \
+	    || { tail -20 $(LOGS)/$(CLASS_NAME).log; exit 1; }
+	@cat $(REPORTS)/$(CLASS_NAME).rpt
 
 # ----------------------------------------------------------------------------
 # Clock gate enables
