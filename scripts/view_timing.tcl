@@ -23,7 +23,7 @@ set_false_path -from [get_ports d*]
 set_false_path -to [get_ports q*]
 
 # The block's outputs are loaded as the port budgets assume.
-set_load $::env(VIEW_LOAD) [get_nets -of_objects [get_pins -of_objects [get_cells u_hts] -filter "direction == output"]]
+set_load $::env(VIEW_LOAD) [get_nets -of_objects [get_pins -of_objects [get_cells u_block] -filter "direction == output"]]
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -33,6 +33,6 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_checks -path_delay min -group_path_count 5 -format end -digits 3
 foreach pin {chg_valid chg_ready hsel hrdata[0] hresetn} {
-    report_checks -path_delay min_max -through [get_pins u_hts/$pin] -format end -digits 3
+    report_checks -path_delay min_max -through [get_pins u_block/$pin] -format end -digits 3
 }
 report_check_types -max_slew -max_capacitance -violators
