@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// Module under test, hts_b2 for the two-bank derivative
+`ifndef HTS_TOP
+`define HTS_TOP hts
+`endif
+
 module hts_tb;
 
   import hts_tb_pkg::*;
@@ -79,7 +84,7 @@ module hts_tb;
 
   assign hready = ready_from_other ? other_ready : hreadyout;
 
-  hts dut (
+  `HTS_TOP dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .chg_valid (chg_valid),
@@ -330,7 +335,7 @@ module hts_tb;
         c = random_charge();
         if (core_state == CORE_RUN && sweep_base >= 0) begin
           row     = (sweep_row_at(slot_edge - 1) + $urandom_range(1, 0)) % 256;
-          c.queue = 256 * (row % NUM_BANKS) + row;
+          c.queue = 256 * (row % QUEUE_BANKS) + row;
           c.evc   = row;
           c.port  = row % NUM_PORTS;
         end
@@ -552,6 +557,7 @@ module hts_tb;
 
   function automatic logic [23:0] tentative_word(int row);
     logic [3:0] queue_bits;
+    queue_bits = '0;
     for (int b = 0; b < NUM_BANKS; b++)
       queue_bits[b] = queue_eligible(256 * b + row);
     return {1'b1, 5'b00000, 8'(row), queue_bits, evc_eligible(row), 4'(row % NUM_PORTS), port_eligible(row % NUM_PORTS)};
@@ -1417,9 +1423,10 @@ module hts_tb;
     config_write(TABLE_PCREDIT, p, credit(credit_value));
   endtask
 
-  // A pool row brings the queue of that row in every bank
+  // A pool row brings the queue of that row in every bank that the queue
+  // field names, built or not
   function automatic bit row_reserved(int row);
-    for (int b = 0; b < NUM_BANKS; b++)
+    for (int b = 0; b < QUEUE_BANKS; b++)
       if (reserved_queue[256 * b + row])
         return 1;
     return 0;
@@ -1435,7 +1442,7 @@ module hts_tb;
         row = $urandom_range(255, 0);
       while (contains(evc_pool, row) || row_reserved(row));
       evc_pool.push_back(row);
-      for (int b = 0; b < NUM_BANKS; b++)
+      for (int b = 0; b < QUEUE_BANKS; b++)
         queue_pool.push_back(256 * b + row);
     end
     for (int i = 0; i < extra_evcs; i++) begin
@@ -1511,8 +1518,10 @@ module hts_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
     trace_on = $test$plusargs("trace");
-    if (trace_on)
+    if (trace_on) begin
       $display("TRACE 0 REVISION %0d", REVISION);
+      $display("TRACE 0 BANKS %0d", NUM_BANKS);
+    end
     void'($urandom(seed));
     hclk_offset = real'($urandom_range(999, 0)) / 100.0;
     for (int i = 0; i < 16; i++) begin

@@ -9,6 +9,11 @@
 `define HTS_REVISION 1
 `endif
 
+// Queue banks built, from the same define as the design's default
+`ifndef HTS_NUM_BANKS
+`define HTS_NUM_BANKS 4
+`endif
+
 package hts_tb_pkg;
 
   // --------------------------------------------------------------------------
@@ -24,8 +29,11 @@ package hts_tb_pkg;
   // Sizes and register map
   // --------------------------------------------------------------------------
 
-  localparam int NUM_BANKS  = 4;
-  localparam int NUM_QUEUES = 256 * NUM_BANKS;
+  // The queue field names four banks whatever the number built, so queue
+  // numbers run over all four and the rows of missing banks stay zero.
+  localparam int NUM_BANKS   = `HTS_NUM_BANKS;
+  localparam int QUEUE_BANKS = 4;
+  localparam int NUM_QUEUES  = 256 * QUEUE_BANKS;
   localparam int NUM_EVCS   = 256;
   localparam int NUM_PORTS  = 16;
 
@@ -113,8 +121,12 @@ package hts_tb_pkg;
     return int'(result);
   endfunction
 
+  function automatic bit queue_present(int q);
+    return (q >> 8) < NUM_BANKS;
+  endfunction
+
   function automatic bit queue_eligible(int q);
-    return queue_commit[q] > 0 && queue_peak[q] > 0;
+    return queue_present(q) && queue_commit[q] > 0 && queue_peak[q] > 0;
   endfunction
 
   function automatic bit evc_eligible(int e);
@@ -147,8 +159,10 @@ package hts_tb_pkg;
   function automatic logic [23:0] charge(int q, int e, int p, int len);
     longint amount;
     amount          = charge_amount(len, port_overhead[p]);
-    queue_commit[q] = debit(queue_commit[q], amount);
-    queue_peak[q]   = debit(queue_peak[q], amount);
+    if (queue_present(q)) begin
+      queue_commit[q] = debit(queue_commit[q], amount);
+      queue_peak[q]   = debit(queue_peak[q], amount);
+    end
     evc_credit[e]   = debit(evc_credit[e], amount);
     port_credit[p]  = debit(port_credit[p], amount);
     return {1'b0, 2'b00, 10'(q), 8'(e), queue_eligible(q), evc_eligible(e), port_eligible(p)};
@@ -158,6 +172,7 @@ package hts_tb_pkg;
     logic [3:0] queue_bits;
     int         q;
     int         p;
+    queue_bits = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       q               = 256 * b + row;
       queue_commit[q] = refill(queue_commit[q], commit_rate[q], 256 * longint'(commit_burst[q]));
@@ -200,6 +215,8 @@ package hts_tb_pkg;
   function automatic void table_write(int table_id, int row, logic [63:0] data);
     int r;
     r = table_row(table_id, row);
+    if (table_id <= TABLE_QPARAM && !queue_present(r))
+      return;
     case (table_id)
       TABLE_QCOMMIT:  queue_commit[r] = data[31:0];
       TABLE_QPEAK:    queue_peak[r] = data[31:0];

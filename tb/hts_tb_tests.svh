@@ -147,6 +147,19 @@
       reserved_queue[q] = 1'b1;
   endtask
 
+  // The same row in a built bank, so that a check of real credit holds at
+  // every size
+  function automatic int present_queue(int q);
+    return 256 * ((q >> 8) % NUM_BANKS) + (q & 8'hFF);
+  endfunction
+
+  // Sweep words never report a missing bank eligible
+  task automatic check_missing_banks();
+    for (int b = NUM_BANKS; b < QUEUE_BANKS; b++)
+      if (seen_sweep_ones[6 + b] != 0 || seen_sweep_zeros[6 + b] == 0)
+        fail($sformatf("sweep word bit %0d of missing bank %0d seen high %0d times, low %0d times", 6 + b, b, seen_sweep_ones[6 + b], seen_sweep_zeros[6 + b]));
+  endtask
+
   task automatic check_first_charge();
     if (first_accept != init_edge + 1)
       fail($sformatf("first charge after the core reset accepted at edge %0d, chg_ready rose at %0d", first_accept, init_edge));
@@ -185,7 +198,8 @@
     end
     check_coverage("charge word", seen_charge_ones, seen_charge_zeros, 0, 2);
     check_coverage("sweep word", seen_sweep_ones, seen_sweep_zeros, 0, 0);
-    check_coverage("sweep word", seen_sweep_ones, seen_sweep_zeros, 5, 9);
+    check_coverage("sweep word", seen_sweep_ones, seen_sweep_zeros, 5, 5 + NUM_BANKS);
+    check_missing_banks();
   endtask
 
   // ==========================================================================
@@ -226,6 +240,7 @@
     logic [63:0] open_params;
     hts_access   access;
     longint      slot;
+    int          missing [$];
 
     gen_mode    = GEN_DIRECTED;
     gen_enable  = 1'b1;
@@ -233,51 +248,53 @@
     open_params = queue_params(0, 16'hFFFF, 0, 16'hFFFF);
 
     // Eligibility needs both queue credits above zero
-    set_queue(12'h210, -500, 2000, open_params);
+    queue = present_queue(12'h210);
+    set_queue(queue, -500, 2000, open_params);
     set_evc(8'h10, 2000, evc_params(0, 24'hFFFFFF));
     set_port(5, 1, port_params(0, 16'hFFFF), 0);
-    directed_charge(12'h210, 8'h10, 5, 0);
+    directed_charge(queue, 8'h10, 5, 0);
     wait_directed();
     check_last_word(3'b011, "committed -500, peak 2000");
-    config_write(TABLE_QCOMMIT, 12'h210, credit(2000));
-    config_write(TABLE_QPEAK, 12'h210, credit(-500));
-    directed_charge(12'h210, 8'h10, 5, 0);
+    config_write(TABLE_QCOMMIT, queue, credit(2000));
+    config_write(TABLE_QPEAK, queue, credit(-500));
+    directed_charge(queue, 8'h10, 5, 0);
     wait_directed();
     check_last_word(3'b011, "committed 2000, peak -500");
-    config_write(TABLE_QPEAK, 12'h210, credit(2000));
-    directed_charge(12'h210, 8'h10, 5, 0);
+    config_write(TABLE_QPEAK, queue, credit(2000));
+    directed_charge(queue, 8'h10, 5, 0);
     wait_directed();
     check_last_word(3'b111, "committed and peak 2000");
 
     // Zero credit is not eligible
-    config_write(TABLE_QCOMMIT, 12'h210, credit(1600));
-    config_write(TABLE_QPEAK, 12'h210, credit(1601));
+    config_write(TABLE_QCOMMIT, queue, credit(1600));
+    config_write(TABLE_QPEAK, queue, credit(1601));
     config_write(TABLE_ECREDIT, 8'h10, credit(1600));
     config_write(TABLE_PCREDIT, 5, credit(1600));
-    directed_charge(12'h210, 8'h10, 5, 100);
+    directed_charge(queue, 8'h10, 5, 100);
     wait_directed();
     check_last_word(3'b000, "credits charged to zero");
-    config_write(TABLE_QCOMMIT, 12'h210, credit(1601));
-    config_write(TABLE_QPEAK, 12'h210, credit(1601));
+    config_write(TABLE_QCOMMIT, queue, credit(1601));
+    config_write(TABLE_QPEAK, queue, credit(1601));
     config_write(TABLE_ECREDIT, 8'h10, credit(1601));
     config_write(TABLE_PCREDIT, 5, credit(1601));
-    directed_charge(12'h210, 8'h10, 5, 100);
+    directed_charge(queue, 8'h10, 5, 100);
     wait_directed();
     check_last_word(3'b111, "credits charged to one");
 
     // Refill limited by the burst
-    set_queue(12'h311, 2000, 100, queue_params(1000, 10, 16'hFFFF, 1));
+    queue = present_queue(12'h311);
+    set_queue(queue, 2000, 100, queue_params(1000, 10, 16'hFFFF, 1));
     set_evc(8'h11, 1590, evc_params(50, 100));
     set_port(6, 765, port_params(7, 3), 0);
     wait_clk(540);
-    check_value(TABLE_QCOMMIT, 12'h311, credit(2560), "committed burst");
-    check_value(TABLE_QPEAK, 12'h311, credit(256), "peak burst");
+    check_value(TABLE_QCOMMIT, queue, credit(2560), "committed burst");
+    check_value(TABLE_QPEAK, queue, credit(256), "peak burst");
     check_value(TABLE_ECREDIT, 8'h11, credit(1600), "EVC burst");
     check_value(TABLE_PCREDIT, 6, credit(768), "port burst");
-    config_write(TABLE_QCOMMIT, 12'h311, credit(100000));
+    config_write(TABLE_QCOMMIT, queue, credit(100000));
     config_write(TABLE_PCREDIT, 6, credit(100000));
     wait_clk(540);
-    check_value(TABLE_QCOMMIT, 12'h311, credit(2560), "credit above the burst");
+    check_value(TABLE_QCOMMIT, queue, credit(2560), "credit above the burst");
     check_value(TABLE_PCREDIT, 6, credit(768), "port credit above the burst");
 
     // Refill of a full credit does not wrap
@@ -329,23 +346,51 @@
       set_queue(256 * b + 8'h55, 1000, 1000, queue_params(100, 100, 100, 100));
     set_evc(8'h55, 1000, evc_params(100, 100));
     set_port(5, 1000, port_params(100, 100), 0);
-    for (int i = 5; i <= 9; i++)
+    for (int i = 5; i <= 5 + NUM_BANKS; i++)
       watches.push_back('{bit_index: i, row: 8'h55, deadline: cycle + 540});
     watches.push_back('{bit_index: 0, row: 5, deadline: cycle + 60});
 
     // A bucket charged below zero is reported eligible again within a sweep
-    set_queue(12'h340, 1000, 1000, queue_params(30000, 100, 30000, 100));
+    queue = present_queue(12'h340);
+    set_queue(queue, 1000, 1000, queue_params(30000, 100, 30000, 100));
     set_evc(8'h41, 1000, evc_params(30000, 1000));
     set_port(9, 1000, port_params(30000, 100), 0);
-    directed_charge(12'h340, 8'h41, 9, 1700);
+    directed_charge(queue, 8'h41, 9, 1700);
     wait_directed();
     check_last_word(3'b000, "buckets charged below zero");
-    watches.push_back('{bit_index: 9, row: 8'h40, deadline: last_accept_edge + 7 + 512 + 2});
+    watches.push_back('{bit_index: 6 + queue / 256, row: 8'h40, deadline: last_accept_edge + 7 + 512 + 2});
     watches.push_back('{bit_index: 5, row: 8'h41, deadline: last_accept_edge + 7 + 512 + 2});
     watches.push_back('{bit_index: 0, row: 9, deadline: last_accept_edge + 7 + 32 + 2});
     wait_clk(560);
     if (watches.size() != 0)
       fail("eligibility not reported again by the sweep");
+
+    // Missing banks: a charge in each position of three consecutive charge
+    // slots, beside charges of a built bank's queue with the same EVC and port
+    if (NUM_BANKS < 4) begin
+      set_queue(8'h70, 40000, 40000, open_params);
+      set_evc(8'h70, 60000, evc_params(300, 24'hFFFFFF));
+      set_port(12, 60000, port_params(300, 16'hFFFF), 0);
+      for (int pattern = 0; pattern < 8; pattern++) begin
+        for (int position = 0; position < 3; position++) begin
+          queue = pattern[position] ? 256 * (QUEUE_BANKS - 1 - (pattern + position) % (QUEUE_BANKS - NUM_BANKS)) + 8'h70 : 8'h70;
+          if (pattern[position] && !contains(missing, queue))
+            missing.push_back(queue);
+          directed_charge(queue, 8'h70, 12, $urandom_range(1500, 64));
+        end
+        wait_directed();
+        if (pattern[2] && last_charge_word_seen[2] !== 1'b0)
+          fail($sformatf("charge to a missing bank reported QELIG high: %06h", last_charge_word_seen));
+        config_check(TABLE_QCOMMIT, 8'h70);
+        config_check(TABLE_ECREDIT, 8'h70);
+        config_check(TABLE_PCREDIT, 12);
+      end
+      foreach (missing[i]) begin
+        check_value(TABLE_QCOMMIT, missing[i], 64'd0, "committed credit of a missing bank");
+        check_value(TABLE_QPEAK, missing[i], 64'd0, "peak credit of a missing bank");
+      end
+      config_check(TABLE_QPEAK, 8'h70);
+    end
 
     // Random charges give every queue and EVC bit both values
     for (int i = 0; i < 64; i++)
@@ -373,7 +418,7 @@
     for (int p = 0; p < NUM_PORTS; p++)
       set_port(p, 0, port_params(2000, 16), 0);
     for (int row = 8'h20; row < 8'h40; row++) begin
-      config_write(TABLE_QPARAM, 256 * (row % NUM_BANKS) + row, queue_params(2000, 16, 3000, 24));
+      config_write(TABLE_QPARAM, 256 * (row % QUEUE_BANKS) + row, queue_params(2000, 16, 3000, 24));
       config_write(TABLE_EPARAM, row, evc_params(2000, 256));
     end
     len_mode = LEN_SHORT;
@@ -383,15 +428,17 @@
     len_mode = LEN_MIXED;
     wait_clk(16);
     for (int row = 8'h20; row < 8'h40; row += 3) begin
-      config_check(TABLE_QCOMMIT, 256 * (row % NUM_BANKS) + row);
-      config_check(TABLE_QPEAK, 256 * (row % NUM_BANKS) + row);
+      config_check(TABLE_QCOMMIT, 256 * (row % QUEUE_BANKS) + row);
+      config_check(TABLE_QPEAK, 256 * (row % QUEUE_BANKS) + row);
       config_check(TABLE_ECREDIT, row);
     end
     for (int p = 0; p < NUM_PORTS; p++)
       config_check(TABLE_PCREDIT, p);
 
     check_coverage("charge word", seen_charge_ones, seen_charge_zeros, 0, 20);
-    check_coverage("sweep word", seen_sweep_ones, seen_sweep_zeros, 0, 17);
+    check_coverage("sweep word", seen_sweep_ones, seen_sweep_zeros, 0, 5 + NUM_BANKS);
+    check_coverage("sweep word", seen_sweep_ones, seen_sweep_zeros, 10, 17);
+    check_missing_banks();
   endtask
 
   // ==========================================================================
@@ -474,6 +521,25 @@
       config_check(TABLE_PCREDIT, row);
       config_check(TABLE_PPARAM, row);
       config_check(TABLE_OVERHEAD, row);
+    end
+
+    // Missing banks: their queue rows read zero, and a write there leaves
+    // the rows of built banks with the same low bits as they were
+    if (NUM_BANKS < 4) begin
+      rows = '{512, 600, 767, 768, 1023, 256 * NUM_BANKS + $urandom_range(255, 0)};
+      rows = rows.find(row) with (!queue_present(row));
+      for (int table_id = TABLE_QCOMMIT; table_id <= TABLE_QPARAM; table_id++) begin
+        foreach (rows[i])
+          for (int bank = 0; bank < NUM_BANKS; bank++)
+            config_write(table_id, 256 * bank + rows[i] % 256, random_table_data(table_id));
+        foreach (rows[i])
+          config_write(table_id, rows[i], random_table_data(table_id));
+        foreach (rows[i]) begin
+          check_value(table_id, rows[i], 64'd0, "row of a missing bank");
+          for (int bank = 0; bank < NUM_BANKS; bank++)
+            config_check(table_id, 256 * bank + rows[i] % 256);
+        end
+      end
     end
 
     // Row bits above the table's size
@@ -686,7 +752,7 @@
     error_transfer(1'b1, REG_CMD, 3'd2);
     wait_not_busy(polls);
     wait_core_ready();
-    check_value(TABLE_QCOMMIT, 12'h3FA, credit(-4242), "access written during the core reset");
+    check_value(TABLE_QCOMMIT, 12'h3FA, queue_present(12'h3FA) ? credit(-4242) : 64'd0, "access written during the core reset");
     ahb_read(REG_CMD, value);
   endtask
 
