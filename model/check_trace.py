@@ -78,6 +78,8 @@ def parse_record(line_number, text):
             values = ()
         elif kind == "REVISION" and len(arguments) == 1 and DECIMAL.fullmatch(arguments[0]) and int(arguments[0]) in model.REVISIONS:
             values = (int(arguments[0]),)
+        elif kind == "BANKS" and len(arguments) == 1 and DECIMAL.fullmatch(arguments[0]) and int(arguments[0]) in model.BANK_COUNTS:
+            values = (int(arguments[0]),)
         else:
             return None
     except ValueError:
@@ -109,6 +111,7 @@ class Checker:
         self.last_cycle = 0
         self.reads = []
         self.revision = 1
+        self.banks = model.BANKS
 
     def fail(self, message):
         print(message)
@@ -149,6 +152,14 @@ class Checker:
             return False
         if revisions:
             self.revision = revisions.pop()
+
+        # A trace without a bank count is of the four-bank block.
+        bank_counts = {record.values[0] for record in self.records if record.kind == "BANKS"}
+        if len(bank_counts) > 1:
+            self.fail(f"the trace names bank counts {sorted(bank_counts)}")
+            return False
+        if bank_counts:
+            self.banks = bank_counts.pop()
 
         init_cycles = [record.cycle for record in self.records if record.kind == "INIT"]
         self.inits = sorted(set(init_cycles))
@@ -256,7 +267,7 @@ class Checker:
         self.fail(f"cycle {due}: no status word for the charge at {edge}")
 
     def replay(self, index, slots):
-        shaper = model.Shaper(self.revision)
+        shaper = model.Shaper(self.revision, self.banks)
         previous_refill = None
 
         for edge in sorted(slots):

@@ -8,7 +8,10 @@ from dataclasses import dataclass
 # Sizes
 # -----------------------------------------------------------------------------
 
+# The queue field names four banks. A block may build fewer, and the
+# queues of the missing banks then hold no credit.
 BANKS          = 4
+BANK_COUNTS    = (2, 3, 4)
 ROWS           = 256
 QUEUES         = BANKS * ROWS
 EVCS           = 256
@@ -175,10 +178,13 @@ class Bucket:
 # -----------------------------------------------------------------------------
 
 class Shaper:
-    def __init__(self, revision=1):
+    def __init__(self, revision=1, banks=BANKS):
         if revision not in REVISIONS:
             raise ValueError(f"no revision {revision}")
+        if banks not in BANK_COUNTS:
+            raise ValueError(f"no build with {banks} banks")
         self.revision = revision
+        self.banks = banks
         self.reset()
 
     def reset(self):
@@ -190,8 +196,11 @@ class Shaper:
         self.sweep_row = 0
         self.last_edge = None
 
+    def queue_present(self, queue):
+        return queue // ROWS < self.banks
+
     def queue_eligible(self, queue):
-        return self.committed[queue].eligible and self.peak[queue].eligible
+        return self.queue_present(queue) and self.committed[queue].eligible and self.peak[queue].eligible
 
     # Charges and refills
 
@@ -209,7 +218,10 @@ class Shaper:
             raise ValueError(f"charge out of range: queue {queue} evc {evc} port {port} length {length}")
 
         amount = self.charge_cost(port, length)
-        for bucket in (self.committed[queue], self.peak[queue], self.evcs[evc], self.ports[port]):
+        buckets = [self.evcs[evc], self.ports[port]]
+        if self.queue_present(queue):
+            buckets += [self.committed[queue], self.peak[queue]]
+        for bucket in buckets:
             bucket.charge(amount)
 
         return charge_word(queue, evc, self.queue_eligible(queue), self.evcs[evc].eligible, self.ports[port].eligible)
@@ -218,7 +230,7 @@ class Shaper:
         if not 0 <= row < ROWS:
             raise ValueError(f"refill row out of range: {row}")
 
-        queues = [bank * ROWS + row for bank in range(BANKS)]
+        queues = [bank * ROWS + row for bank in range(self.banks)]
         port = row % PORTS
         for queue in queues:
             self.committed[queue].refill()
@@ -239,6 +251,8 @@ class Shaper:
         low = data & WORD_MASK
         high = (data >> 32) & WORD_MASK
 
+        if table in (QUEUE_COMMITTED, QUEUE_PEAK, QUEUE_PARAMETERS) and not self.queue_present(row):
+            return
         if table == QUEUE_COMMITTED:
             self.committed[row].credit = signed32(low)
         elif table == QUEUE_PEAK:
@@ -265,6 +279,8 @@ class Shaper:
         row %= TABLE_ROWS[table]
         high = 0
 
+        if table in (QUEUE_COMMITTED, QUEUE_PEAK, QUEUE_PARAMETERS) and not self.queue_present(row):
+            return 0
         if table == QUEUE_COMMITTED:
             low = self.committed[row].credit & WORD_MASK
         elif table == QUEUE_PEAK:

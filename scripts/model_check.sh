@@ -6,8 +6,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # The bench binary is the one that the sign-off bench check built. Its
-# traces name the revision that it was built for, and the model replays them
-# at that revision.
+# traces name the revision and bank count that it was built for, and the
+# model replays them at those.
 bench=${1:?usage: model_check.sh BENCH_BINARY [OUT_DIR]}
 out=${2:-build/model_check}
 mkdir -p "$out"
@@ -29,7 +29,8 @@ for run in "workload +seed=1" "config +seed=2" "buckets +seed=3" "signed +seed=1
         continue
     fi
     revision=$(sed -n 's/^TRACE 0 REVISION //p' "$log")
-    echo "model_check: run $name at revision ${revision:-1}"
+    banks=$(sed -n 's/^TRACE 0 BANKS //p' "$log")
+    echo "model_check: run $name at revision ${revision:-1}, ${banks:-4} banks"
     if ! python3 model/check_trace.py "$log" | tail -n 5; then
         status=1
     fi

@@ -538,3 +538,92 @@ def test_unknown_revision_record_is_rejected(tmp_path):
     code, lines = run_checker(edited_case(tmp_path, "good.log", add=["TRACE 0 REVISION 4"]))
     assert code == 1
     assert lines[0] == "line 158: cannot parse 'TRACE 0 REVISION 4'"
+
+
+# -----------------------------------------------------------------------------
+# Two queue banks
+# -----------------------------------------------------------------------------
+
+def two_banks(*writes):
+    shaper = Shaper(3, banks=2)
+    for table, row, data in writes:
+        shaper.write(table, row, data)
+    return shaper
+
+
+@pytest.mark.parametrize("queue", [512, 600, 767, 768, 1023])
+def test_charge_to_missing_bank_charges_evc_and_port_only(queue):
+    shaper = two_banks((3, 9, 5000), (5, 4, 5000))
+    word = shaper.charge(queue, 9, 4, 64)
+
+    assert shaper.read(3, 9) == 5000 - 1024
+    assert shaper.read(5, 4) == 5000 - 1024
+    assert shaper.read(0, queue) == 0
+    assert shaper.read(1, queue) == 0
+    assert word == model.charge_word(queue, 9, False, True, True)
+
+
+def test_charge_to_built_bank_beside_missing_bank():
+    shaper = two_banks((0, 0x170, 3000), (1, 0x170, 3000), (3, 0x70, 5000), (5, 12, 5000))
+    shaper.charge(0x370, 0x70, 12, 100)
+    word = shaper.charge(0x170, 0x70, 12, 100)
+
+    assert shaper.read(0, 0x170) == 1400
+    assert shaper.read(3, 0x70) == 1800
+    assert shaper.read(5, 12) == 1800
+    assert word == model.charge_word(0x170, 0x70, True, True, True)
+
+
+@pytest.mark.parametrize("table", [0, 1, 2])
+@pytest.mark.parametrize("row", [512, 600, 1023])
+def test_missing_bank_rows_ignore_writes_and_read_zero(table, row):
+    shaper = two_banks((table, row % 256, 0x1111_2222_3333_4444), (table, 256 + row % 256, 0x5555_6666_7777_0008))
+    shaper.write(table, row, 0xFFFF_FFFF_FFFF_FFFF)
+
+    assert shaper.read(table, row) == 0
+    assert shaper.read(table, row % 256) == configured((table, 0, 0x1111_2222_3333_4444)).read(table, 0)
+    assert shaper.read(table, 256 + row % 256) == configured((table, 0, 0x5555_6666_7777_0008)).read(table, 0)
+
+
+def test_sweep_word_reports_missing_banks_ineligible():
+    writes = [(2, queue, 0x0001_0010_0001_0010) for queue in (0x012, 0x112, 0x212, 0x312)]
+    shaper = two_banks(*writes)
+
+    assert model.word_fields(shaper.refill(0x12))["QELIG"] == 0b0011
+    assert shaper.read(0, 0x212) == 0
+    assert shaper.read(0, 0x112) == 16
+
+
+def test_bank_count_out_of_range_is_refused():
+    with pytest.raises(ValueError):
+        Shaper(3, banks=1)
+    with pytest.raises(ValueError):
+        Shaper(3, banks=5)
+
+
+def test_bank_count_record_sets_the_model(tmp_path):
+    import check_trace
+
+    checker = check_trace.Checker()
+    assert checker.run(edited_case(tmp_path, "good.log", add=["TRACE 0 BANKS 4"])) == 0
+    assert checker.banks == 4
+
+
+def test_two_bank_counts_in_one_trace_are_rejected(tmp_path):
+    code, lines = run_checker(edited_case(tmp_path, "good.log", add=["TRACE 0 BANKS 2", "TRACE 0 BANKS 4"]))
+    assert code == 1
+    assert lines[0] == "the trace names bank counts [2, 4]"
+
+
+def test_two_bank_trace_replays_at_two_banks(tmp_path):
+    import check_trace
+
+    checker = check_trace.Checker()
+    assert checker.run(edited_case(tmp_path, "good.log", add=["TRACE 0 BANKS 2"])) == 0
+    assert checker.banks == 2
+
+
+def test_missing_bank_reported_eligible_is_rejected(tmp_path):
+    code, lines = run_checker(edited_case(tmp_path, "good.log", drop=["TRACE 402 STS 11e1e9"], add=["TRACE 0 BANKS 2", "TRACE 402 STS 11e1ed"]))
+    assert code == 1
+    assert lines == ["cycle 402: status expected 11e1e9 seen 11e1ed (QELIG)", "120 passed, 1 failed"]
