@@ -601,42 +601,48 @@ xcheck: $(XCHECK_NETLIST)
 # ----------------------------------------------------------------------------
 
 # Every bench run of one revision's design description, with its defines, a
-# run with a random start drawn from its own seed. BENCH_PATCH names a patch
-# of the RTL among the test cases, with which a run must fail.
+# run with a random start drawn from its own seed. BLOCK=hts_b2 takes the
+# two-bank derivative, which is built at revision 3 only. BENCH_PATCH names a
+# patch of the RTL among the test cases, with which a run must fail.
 HTS_REVISION ?= 1
 BENCH_PATCH  ?=
 
-BENCH_DESIGN_1 := design.json
-BENCH_DESIGN_2 := design_eco.json
-BENCH_DESIGN_3 := design_meco.json
-BENCH_DESIGN   := $(BENCH_DESIGN_$(HTS_REVISION))
+BENCH_DESIGN_hts_1    := design.json
+BENCH_DESIGN_hts_2    := design_eco.json
+BENCH_DESIGN_hts_3    := design_meco.json
+BENCH_DESIGN_hts_b2_3 := design_b2.json
+BENCH_DESIGN          := $(BENCH_DESIGN_$(BLOCK)_$(HTS_REVISION))
 
-BENCH_WORK := $(DFT)/bench_rev$(HTS_REVISION)$(if $(BENCH_PATCH),_patched)
+BENCH_WORK := $(DFT)/bench_$(BLOCK)_rev$(HTS_REVISION)$(if $(BENCH_PATCH),_patched)
 
 .PHONY: bench-sim bench-sim-all test-bench-sim
 
 bench-sim: DFT_THREADS := 1
 bench-sim:
-	$(if $(BENCH_DESIGN),,$(error no design description of revision $(HTS_REVISION)))
+	$(if $(BENCH_DESIGN),,$(error no design description of $(BLOCK) at revision $(HTS_REVISION)))
 	python3 scripts/bench_sim.py --design $(BENCH_DESIGN) --revision $(HTS_REVISION) --out $(BENCH_WORK) \
 	    --sim-cmd "$(call SIM_CMD,hts_tb,$(BENCH_WORK)/files.f) $(SIM_KIT_OPTS)" \
 	    --random-start "$(call SIM_RANDOM_START,{seed})" --define "$(call SIM_DEFINE,{define})" \
 	    --cells $(SC_MODELS) --macro-models $(MACRO_MODELS) $(if $(BENCH_PATCH),--patch $(BENCH_PATCH))
 
-# Every revision runs even when an earlier one fails.
+# Every revision and the derivative run even when an earlier one fails.
 bench-sim-all:
 	@status=0; for revision in 1 2 3; do \
-	    $(MAKE) --no-print-directory bench-sim HTS_REVISION=$$revision || status=1; \
-	done; exit $$status
+	    $(MAKE) --no-print-directory bench-sim BLOCK=hts HTS_REVISION=$$revision || status=1; \
+	done; \
+	$(MAKE) --no-print-directory bench-sim BLOCK=hts_b2 HTS_REVISION=3 || status=1; \
+	exit $$status
 
 # The handshake run must fail on the crossing with its pending term inverted,
-# and the signed run of revision 3 on a charge sum formed in 15 bits and on
-# a charge without the clamp at zero.
+# the signed run of revision 3 on a charge sum formed in 15 bits and on a
+# charge without the clamp at zero, and the derivative's bucket run on
+# missing banks reported eligible.
 test-bench-sim:
 	@mkdir -p $(BUILD)
-	$(call refuses,bench_sim,$(MAKE) bench-sim BENCH_PATCH=tests/cases/pending_term_inverted.patch,+test=handshake +seed=10: FAIL)
-	$(call refuses,bench_sim,$(MAKE) bench-sim HTS_REVISION=3 BENCH_PATCH=tests/cases/signed_sum_15bit.patch,+test=signed +seed=12: FAIL)
-	$(call refuses,bench_sim,$(MAKE) bench-sim HTS_REVISION=3 BENCH_PATCH=tests/cases/signed_clamp_dropped.patch,+test=signed +seed=12: FAIL)
+	$(call refuses,bench_sim,$(MAKE) bench-sim BLOCK=hts BENCH_PATCH=tests/cases/pending_term_inverted.patch,+test=handshake +seed=10: FAIL)
+	$(call refuses,bench_sim,$(MAKE) bench-sim BLOCK=hts HTS_REVISION=3 BENCH_PATCH=tests/cases/signed_sum_15bit.patch,+test=signed +seed=12: FAIL)
+	$(call refuses,bench_sim,$(MAKE) bench-sim BLOCK=hts HTS_REVISION=3 BENCH_PATCH=tests/cases/signed_clamp_dropped.patch,+test=signed +seed=12: FAIL)
+	$(call refuses,bench_sim,$(MAKE) bench-sim BLOCK=hts_b2 HTS_REVISION=3 BENCH_PATCH=tests/cases/missing_bank_eligible.patch,+test=buckets +seed=3: FAIL)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the routed netlist
