@@ -1986,11 +1986,15 @@ and rebuild byte for byte.
 
 The derivative is ``hts`` built with three design defines: ``HTS_NUM_BANKS``
 = 2 gives the default of ``NUM_BANKS``, ``HTS_REVISION`` = 3 the default of
-``REVISION``, and ``HTS_TOP`` = ``hts_b2`` the module's name. Its design
-description sets them for the RTL and the testbench alike, and the flow
-reads them from there, so synthesis, the layout, the GDS top cell, the LEF
-macro and the Liberty cell are all ``hts_b2``. No parameter is overridden
-from outside the RTL.
+``REVISION``, and ``HTS_B2`` names the module ``hts_b2`` in place of
+``hts``. Its design description sets them for the RTL and the testbench
+alike, and the flow reads them from there, so synthesis, the layout, the
+GDS top cell, the LEF macro and the Liberty cell are all ``hts_b2``. No
+parameter is overridden from outside the RTL. Each arm of the define
+writes the module's name in full, because the sign-off command's mutant
+check finds the top's file by that name. A first form took the name from a
+macro, and the check then kept the unmutated top beside each mutant, so no
+mutant took effect.
 
 A wrapper module around ``hts`` was not used. It would add a level, so every
 instance name would gain a prefix (``u_hts.u_front`` in place of

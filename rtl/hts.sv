@@ -3,13 +3,15 @@
 // ============================================================================
 
 // The two-bank derivative is the same module under the cell name hts_b2,
-// which its design description defines, so that both blocks can stand in
-// one chip library and every instance name stays the same in both.
-`ifndef HTS_TOP
-`define HTS_TOP hts
+// which its design description selects with HTS_B2, so that both blocks can
+// stand in one chip library and every instance name stays the same in both.
+// Each arm names the module in full, because the sign-off tools find the
+// top's file by its name.
+`ifdef HTS_B2
+module hts_b2 #(
+`else
+module hts #(
 `endif
-
-module `HTS_TOP #(
   parameter int         NUM_BANKS = hts_pkg::NUM_BANKS_DEFAULT,
   parameter logic [7:0] REVISION  = hts_pkg::REVISION_DEFAULT
 ) (

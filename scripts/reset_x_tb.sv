@@ -6,7 +6,9 @@
 
 // Cell name of the block under test, which the build defines for the
 // two-bank derivative
-`ifndef HTS_TOP
+`ifdef HTS_B2
+`define HTS_TOP hts_b2
+`else
 `define HTS_TOP hts
 `endif
 

@@ -5,7 +5,9 @@
 `timescale 1ns/1ps
 
 // Module under test, hts_b2 for the two-bank derivative
-`ifndef HTS_TOP
+`ifdef HTS_B2
+`define HTS_TOP hts_b2
+`else
 `define HTS_TOP hts
 `endif
 
