@@ -34,6 +34,10 @@ package hts_tb_pkg;
   localparam int NUM_BANKS   = `HTS_NUM_BANKS;
   localparam int QUEUE_BANKS = 4;
   localparam int NUM_QUEUES  = 256 * QUEUE_BANKS;
+
+  // Queue rows that the reset and access tests keep out of traffic, at the
+  // top of the last built bank (0x3F0 with four banks)
+  localparam int RESERVED_QUEUE = 256 * NUM_BANKS - 16;
   localparam int NUM_EVCS   = 256;
   localparam int NUM_PORTS  = 16;
 

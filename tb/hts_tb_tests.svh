@@ -489,7 +489,7 @@
     gen_mode    = GEN_RANDOM;
     gen_density = 60;
     gen_enable  = 1'b1;
-    reserve_queues(12'h3F0, 16);
+    reserve_queues(RESERVED_QUEUE, 16);
 
     // Register file
     check_registers();
@@ -579,24 +579,24 @@
     check_registers();
 
     // CMD while BUSY
-    cmd_post(1'b0, TABLE_QCOMMIT, 12'h3F1, '0);
-    r = make_req(1'b1, REG_CMD, command(1'b1, TABLE_QCOMMIT, 12'h3F2));
+    cmd_post(1'b0, TABLE_QCOMMIT, RESERVED_QUEUE + 1, '0);
+    r = make_req(1'b1, REG_CMD, command(1'b1, TABLE_QCOMMIT, RESERVED_QUEUE + 2));
     ahb_queue.push_back(r);
     ahb_wait(r);
     if (!r.error)
       fail("CMD written while STATUS.BUSY was high answered OKAY");
     wait_not_busy(polls);
     ahb_read(REG_CMD, value);
-    read_rdata(TABLE_QCOMMIT, 12'h3F1, data);
-    config_check(TABLE_QCOMMIT, 12'h3F2);
+    read_rdata(TABLE_QCOMMIT, RESERVED_QUEUE + 1, data);
+    config_check(TABLE_QCOMMIT, RESERVED_QUEUE + 2);
 
     core_reset(40);
-    cmd_post(1'b0, TABLE_QCOMMIT, 12'h3F3, '0);
+    cmd_post(1'b0, TABLE_QCOMMIT, RESERVED_QUEUE + 3, '0);
     ahb_drain();
     error_transfer(1'b1, REG_CMD, 3'd2);
     ahb_read(REG_STATUS, value);
     wait_not_busy(polls);
-    read_rdata(TABLE_QCOMMIT, 12'h3F3, data);
+    read_rdata(TABLE_QCOMMIT, RESERVED_QUEUE + 3, data);
     wait_core_ready();
     check_first_charge();
 
@@ -630,9 +630,9 @@
       r.sel         = 1'b0;
       r.other_waits = waits;
       ahb_queue.push_back(r);
-      cmd_post(1'b0, TABLE_QCOMMIT, 12'h3F5, '0);
+      cmd_post(1'b0, TABLE_QCOMMIT, RESERVED_QUEUE + 5, '0);
       wait_not_busy(polls);
-      read_rdata(TABLE_QCOMMIT, 12'h3F5, data);
+      read_rdata(TABLE_QCOMMIT, RESERVED_QUEUE + 5, data);
     end
 
     // Burst of reads, and an error followed at once by another transfer
@@ -665,7 +665,7 @@
     int          table_id;
     int          delays [$];
 
-    reserve_queues(12'h3F0, 16);
+    reserve_queues(RESERVED_QUEUE, 16);
     build_pools(8, 8);
     gen_mode    = GEN_POOL;
     gen_density = 100;
@@ -714,7 +714,7 @@
     // Reset during an indirect access, writes of neutral values
     delays = '{0, 1, 2, 3, 4, 5, 6, 8, 10, 14, 20};
     foreach (delays[i]) begin
-      row      = 12'h3F0 + i;
+      row      = RESERVED_QUEUE + i;
       table_id = i % 2 ? TABLE_QCOMMIT : TABLE_QPARAM;
       config_write(table_id, row, table_id == TABLE_QCOMMIT ? credit(-7 - i) : queue_params(0, 10 + i, 0, 20 + i));
       cmd_post(1'b1, table_id, row, table_id == TABLE_QCOMMIT ? credit(-1000 - i) : queue_params(0, 300 + i, 0, 400 + i));
@@ -733,7 +733,7 @@
     foreach (delays[i]) begin
       if (i % 3 != 0)
         continue;
-      row = 12'h3F8 + i / 3;
+      row = RESERVED_QUEUE + 8 + i / 3;
       config_write(TABLE_QCOMMIT, row, credit(-55 - i));
       cmd_post(1'b0, TABLE_QCOMMIT, row, '0);
       ahb_drain();
@@ -747,12 +747,12 @@
 
     // CMD written during the reset waits for the initialization pass
     core_reset(30);
-    cmd_post(1'b1, TABLE_QCOMMIT, 12'h3FA, credit(-4242));
+    cmd_post(1'b1, TABLE_QCOMMIT, RESERVED_QUEUE + 10, credit(-4242));
     ahb_drain();
     error_transfer(1'b1, REG_CMD, 3'd2);
     wait_not_busy(polls);
     wait_core_ready();
-    check_value(TABLE_QCOMMIT, 12'h3FA, queue_present(12'h3FA) ? credit(-4242) : 64'd0, "access written during the core reset");
+    check_value(TABLE_QCOMMIT, RESERVED_QUEUE + 10, credit(-4242), "access written during the core reset");
     ahb_read(REG_CMD, value);
   endtask
 
@@ -900,7 +900,7 @@
     command_t first;
     command_t second;
 
-    reserve_queues(12'h3F0, 16);
+    reserve_queues(RESERVED_QUEUE, 16);
     build_pools(8, 8);
     gen_mode    = GEN_POOL;
     gen_density = 100;
@@ -945,7 +945,7 @@
     int          polls;
 
     reserve_queues(0, 16);
-    reserve_queues(12'h3F0, 16);
+    reserve_queues(RESERVED_QUEUE, 16);
     build_pools(8, 8);
     gen_mode    = GEN_POOL;
     gen_density = 100;
@@ -978,7 +978,7 @@
     end
 
     // Together during an indirect write
-    cmd_post(1'b1, TABLE_QCOMMIT, 12'h3F4, credit(-99));
+    cmd_post(1'b1, TABLE_QCOMMIT, RESERVED_QUEUE + 4, credit(-99));
     ahb_drain();
     wait_clk(2);
     both_resets();
@@ -987,7 +987,7 @@
     check_registers();
     settle_accesses();
     resolve_rows();
-    config_check(TABLE_QCOMMIT, 12'h3F4);
+    config_check(TABLE_QCOMMIT, RESERVED_QUEUE + 4);
 
     // Fabric reset between two writes that wait for the initialization pass
     core_reset(4);
@@ -1221,7 +1221,7 @@
     int          pick;
     int          queue;
 
-    reserve_queues(12'h3F0, 16);
+    reserve_queues(RESERVED_QUEUE, 16);
     build_pools(8, 8);
     gen_mode    = GEN_POOL;
     gen_density = 100;
