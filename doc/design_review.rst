@@ -172,21 +172,45 @@ R21    The link budgets leave out the  minor     A row for the derate on the    
 
 The sign-off command's mutant check plants faults in the RTL and runs the
 bench on each. Of its 30 mutants drawn from the release 1.4 RTL (run r25),
-two survive every bench run, numbered as drawn. The design is not changed
-for them, and the locked bench cannot be.
+two survive every bench run, numbered as drawn. The same two survive in
+release 1.5, whose bench is no longer locked. No test can see either at the
+ports, for the reasons below, so the design is not changed for them and
+they stay listed.
 
 =====  ==================================  =============================================
 No.    Mutant                              Why no bench run sees it
 =====  ==================================  =============================================
 16     ``tie_low`` of revision strap bit   A tie-low output is a constant zero, so the
        4 stuck at 0 at the input of its    mutant changes no value. Bit 4 is zero at
-       buffer ``u_cell`` (``hts_strap``)   revisions 0x01, 0x02 and 0x03.
+       buffer ``u_cell`` (``hts_strap``)   revisions 0x01, 0x02 and 0x03, and every
+                                           bench run compares all revision bits of
+                                           ``ID``. The check's proof cuts the kit's tie
+                                           cell out and takes its output as free, so
+                                           it cannot show the two equal.
 19     ``valid_e4`` of bank 3 is never     From the first ``clk`` edge of any reset it
        reset (``hts_qbank``)               loads ``valid_e3``, which the reset holds at
                                            zero. Before that edge it can only write one
                                            bank 3 credit row, and the initialization
                                            pass after every reset rewrites all 256 rows
                                            before ``chg_ready`` rises.
+=====  ==================================  =============================================
+
+The draw from the derivative's RTL (``hts_b2``, release 1.5) catches 29
+of 30 mutants and 19 of 20 in control logic. Mutant 16 survives there too,
+for the same reason, and one control mutant survives that the four-bank
+draw does not contain.
+
+=====  ==================================  =============================================
+No.    Mutant                              Why no bench run sees it
+=====  ==================================  =============================================
+111    ``base == limit`` stuck at 0 in     The term marks a refill as unchanged where
+       the refill's unchanged flag of the  the credit already sits at the burst limit,
+       EVC bucket (``hts_pkg``)            so that its write is dropped. Stuck at 0, the
+                                           refill writes the limit, which is the value
+                                           already stored, so only an SRAM write enable
+                                           differs, which no port shows. The
+                                           dropped-write proofs cover the other
+                                           direction, a write dropped wrongly.
 =====  ==================================  =============================================
 
 Release 1.3's third survivor, bit 0 of the EVC bucket's headroom register

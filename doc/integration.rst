@@ -20,7 +20,9 @@ uncertainty and tightens the transition limit for the industrial-temperature
 stepping. The metal ECO ``hts_meco`` changes only metal on the production
 layout and makes the port overhead signed. All three have the same outline,
 pins and power grid (section 7). The base and the production ECO are also
-signed off at 175 MHz, and the metal ECO is not (section 8).
+signed off at 175 MHz, and the metal ECO is not (section 8). The two-bank
+derivative ``hts_b2`` is a block of its own, with its own outline and pins
+(section 9).
 
 Every figure in these notes that depends on the layout is written by
 ``make handoff`` from the build into ``doc/handoff/``, and each of those
@@ -553,3 +555,59 @@ ports           ``B x 64 / f``
 A queue at 1 Gbit/s, for example, takes 6,554 at 156.25 MHz and 5,851 at
 175 MHz. Bursts count bytes and do not depend on the clock. At revision
 0x03 the clock is always 156.25 MHz.
+
+9 Two-bank derivative
+=====================
+
+9.1 Block
+---------
+
+``hts_b2`` is the same shaper built with two queue banks (512 queues, traffic
+classes 0 and 1), as a block of its own with its own die, pins, LEF and
+GDS. Its GDS top cell, LEF macro and Liberty cell are all ``hts_b2``, so it
+can stand in one chip library beside ``hts``. It has the ports, clocks,
+modes, resets and pin order of ``hts``, runs at 156.25 MHz only, and is
+built at the function of revision 0x03, with the signed port overhead.
+
+Software tells the two blocks apart by ``ID`` bits 7:0, which give the
+number of queue banks (4 in ``hts``, 2 in ``hts_b2``), and reads the
+stepping in bits 15:8 as before. ``hts_b2`` reads 0x48540302. A charge to
+a queue of bank 2 or 3 (``chg_queue`` bits 9:8 of 2 or 3) is accepted,
+charges its EVC and port, and reports the queue ineligible, and table
+accesses to queues 512 to 1,023 read zero and write nothing (section 2.1
+of the interface specification). A scheduler that serves both blocks
+should not charge those queues.
+
+9.2 Hand-off views
+------------------
+
+``make handoff`` also builds the derivative from its RTL and writes its
+views to ``build/handoff/hts_b2/`` with the names of section 1.1 and
+``REVISION`` = ``hts_b2``. There is no ``hts_b2_fast.sdc``, because the
+derivative has no 175 MHz grade. The LEF and Liberty views are committed in
+``views/hts_b2/``. Its constraints carry the production stepping's figures
+in both modes: 60 ps of hold uncertainty and a 1.0 ns transition limit. The
+port budgets are those of section 4.3 at 156.25 MHz.
+
+9.3 Outline, pins and supply
+----------------------------
+
+.. include:: handoff/hts_b2/pins.rst
+
+.. include:: handoff/hts_b2/supply.rst
+
+9.4 Timing figures
+------------------
+
+.. include:: handoff/hts_b2/timing.rst
+
+.. include:: handoff/hts_b2/revisions.rst
+
+9.5 Spare cells
+---------------
+
+The derivative carries 16 spare groups with the mix of section 7.3: five
+band groups on the centre lines of the west band, the EVC channel and the
+channel of banks 0 and 1, and the front group by the cost adder. They hold
+278 gates and 6 flops, with 89 tie cells, named as in section 7.3.
+
