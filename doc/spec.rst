@@ -2059,8 +2059,8 @@ starting utilization                    ``A`` over the core                 62.3
 The requirements estimate that two banks take about a third off the logic.
 Against the four-bank block the synthesized cells fell by 85.0k um2
 (23.6%) and the registers from 4,579 to 3,487. Two queue banks are 82.0k
-um2 of that, and the rest is the status merge and read multiplexer of the
-missing banks. The standard-cell area by unit and kind is listed in
+um2 of that, and most of the rest is the status merge of the missing
+banks. The standard-cell area by unit and kind is listed in
 section 16.6.
 
 16.4 SRAM arrangement
@@ -2123,4 +2123,35 @@ parameter net from a repair buffer at 1.038 ns against the 1.0 ns limit, 1.48
 times the 0.7 ns that the repair had allowed, because the detailed route
 lengthened it. The derivative's slew repair keeps 40% in hand, so that such
 a net reads about 0.89 ns (run b2).
+
+16.6 Area by unit and kind
+--------------------------
+
+The standard-cell area of the derivative as synthesized is listed below by
+unit and cell kind, counted by the rule of section 9.6 (``make BLOCK=hts_b2
+area-table``). Each queue bank is within 0.2k um2 of its four-bank size.
+The other units differ from release 1.4 by 0.5k um2 or less, since the
+derivative is synthesized at 6.4 ns where the four-bank block is
+synthesized at 5.714 ns, except the status merge, which merges two banks
+and is 2.6k um2 smaller.
+
+=============  =====  =========  =========  ==========  =========  ===========  =========  =========  =========
+Unit           Flops  Flops um2  Gates um2  Adders um2  Muxes um2  Buffers um2  Other um2  Total um2  Twins um2
+=============  =====  =========  =========  ==========  =========  ===========  =========  =========  =========
+g_bank[0]        546     26,761        185       3,340      3,383        1,216      6,194     41,079      7,925
+g_bank[1]        546     26,757        185       3,522      3,329        1,266      5,846     40,905      7,925
+u_evcbank        355     17,395        185       2,549      1,783          760      3,620     26,292      5,153
+u_ports        1,170     57,319      1,080       1,107     14,940       10,340     16,213    100,999     16,983
+u_front          246     12,053         62           0      1,454        1,261        566     15,396      3,571
+u_status         200      9,798        216           0      2,154          880      2,110     15,157      2,903
+u_ahb            180      8,818        154           0      2,653        1,608      1,466     14,699      2,613
+u_cfg            146      7,152         62           0      1,367        1,150        464     10,196      2,119
+u_cfg_cdc         86      4,213         31           0      1,269          220         18      5,751      1,248
+u_sweep            9        441          0          87          0            0         73        601        131
+u_init             1         49          0           0          0            0         36         85         15
+u_reset_sync       2         98          0           0          0            0          0         98         29
+block outputs      0          0          0           0          0           64          0         64          0
+shared             0          0          0         374        995          601      2,048      4,017          0
+total          3,487    170,853      2,159      10,979     33,327       19,365     38,656    275,339     50,615
+=============  =====  =========  =========  ==========  =========  ===========  =========  =========  =========
 

@@ -102,6 +102,9 @@ v5   release, PASS      +0.22 [3]  0.00      +0.037    --               0      1
 e12  release, PASS      +0.46 [3]  0.00      +0.050    --               0      1,818,042    signoff_r25.rst
 v6   release, PASS      +0.22 [3]  0.00      +0.050    --               0      1,818,042    signoff_r25.rst
 m9   release, PASS      +0.46 [3]  0.00      +0.050    --               0      1,818,042    signoff_r25.rst
+b0   synthesis          +0.07 [1]  --        --        --               --     1,013,883    derivative.rst
+b1   GDS, sign-off [6]  +0.30 [3]  0.00      +0.075    0 (838)          0      1,114,284    derivative.rst
+b2   GDS, sign-off [6]  +0.69 [3]  0.00      +0.072    0 (838)          0      1,115,389    derivative.rst
 ===  =================  =========  ========  ========  ===============  =====  ===========  ===============================
 
 [2] Judged only by sign-off's electrical, slack and clocks checks.
@@ -139,6 +142,15 @@ others, under the ECO's configuration ``signoff/hts_eco.toml``.
 
 [5] Sign-off's slack check failed on hold in scan shift, at three link
 endpoints by -0.005 ns at the fast corner.
+
+[6] Judged by sign-off's layout, logic, timing and deck groups, with the
+derivative's 60 ps of hold uncertainty. The function group, power and IR
+drop waited for the bench at two banks.
+
+Runs b0 to b2 are the two-bank derivative ``hts_b2`` of release 1.5
+(``runs/derivative.rst``). Run b0 is its first synthesis, b1 its first
+layout and b2 the same layout with slew repair keeping 40% in hand at
+global route.
 
 Runs u1 to u4 are the area recovery of release 1.4 (``runs/area_recovery.rst``).
 Run u1 gives the synthesis area with the SRAMs at the release 1.3 RTL, and
