@@ -568,10 +568,16 @@ signoff-hts_b2:
 # reference model.
 CI_SIGNOFF := $(BUILD)/ci_signoff
 
-# The two blocks' checks run side by side, each list in its own call.
+# The two blocks' checks run side by side, each list in its own call, and
+# the last line counts the steps of both.
+CI_TALLY := $(CURDIR)/build/ci/tally
+
 ci:
 	@test "$(BLOCK)" = hts || { echo "make ci checks every block; call it without BLOCK"; exit 1; }
-	$(MAKE) --no-print-directory -j2 --output-sync=target ci-hts ci-hts_b2
+	@mkdir -p build/ci && rm -f $(CI_TALLY)
+	@status=0; CI_TALLY=$(CI_TALLY) $(MAKE) --no-print-directory -j2 --output-sync=target ci-hts ci-hts_b2 || status=1; \
+	    awk '{ passed += $$1; failed += $$2 } END { printf "ci: %d passed, %d failed\n", passed, failed }' $(CI_TALLY); \
+	    exit $$status
 
 .PHONY: ci-hts ci-hts_b2
 

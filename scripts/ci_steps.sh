@@ -33,4 +33,9 @@ done
 
 echo "failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
+
+# Counts for a caller that runs several step lists
+if [ -n "${CI_TALLY:-}" ]; then
+    echo "$passed $failed" >> "$CI_TALLY"
+fi
 [ "$failed" -eq 0 ]
