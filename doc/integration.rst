@@ -596,6 +596,13 @@ port budgets are those of section 4.3 at 156.25 MHz.
 
 .. include:: handoff/hts_b2/supply.rst
 
+The derivative's static drop, fed over every TopMetal1 pin with the
+sign-off workload's activity, is 0.10% on the worse rail (``VDD``, run b3),
+within the same 0.5% share of section 3.2. Its workload power is about
+58.3 mW at the typical corner and 156.25 MHz, counted from the SRAM
+enables' own duties as in section 3.3. The power check's own figure is
+44.7 mW.
+
 9.4 Timing figures
 ------------------
 

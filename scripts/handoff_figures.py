@@ -411,7 +411,7 @@ def revisions_rst(base, later, block):
         key = lambda f: f["corners"]["fast"]["ports"][name]["outputs"]["output_early_ns"]
         rows.append([f"{name} early clock to output, fast (ns)", *[ns(key(f)) for f in [base, *later]]])
     names = [block, *[r for r in ("hts_eco", "hts_meco")][:len(later)]]
-    text += table(["Figure", *names], rows)
+    text += table(["Figure", *names], rows) + "\n"
     text += paragraph("The SHA-256 of each revision's GDS is listed below, so that a rebuild of a release can be "
                       "compared with the files that were handed over.")
     return text + table(["Revision", "GDS SHA-256"], [[f"``{n}.gds``", f"``{f['gds_sha256']}``"]

@@ -23,6 +23,7 @@ scheduler link early clock to output, fast (ns)  0.925                   0.925  
 AHB-Lite input hold, fast (ns)                   0.113                   0.113    0.113
 AHB-Lite early clock to output, fast (ns)        0.519                   0.519    0.519
 ===============================================  ======================  =======  ========
+
 The SHA-256 of each revision's GDS is listed below, so that a rebuild of a
 release can be compared with the files that were handed over.
 

@@ -22,6 +22,7 @@ scheduler link early clock to output, fast (ns)  0.814
 AHB-Lite input hold, fast (ns)                   0.098
 AHB-Lite early clock to output, fast (ns)        0.536
 ===============================================  ======================
+
 The SHA-256 of each revision's GDS is listed below, so that a rebuild of a
 release can be compared with the files that were handed over.
 
