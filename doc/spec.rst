@@ -2155,3 +2155,37 @@ shared             0          0          0         374        995          601  
 total          3,487    170,853      2,159      10,979     33,327       19,365     38,656    275,339     50,615
 =============  =====  =========  =========  ==========  =========  ===========  =========  =========  =========
 
+16.7 Results
+------------
+
+The derivative's sign-off run b3, in the release run of release 1.5,
+ended in SIGNOFF PASS against its locked limits. Its figures are listed
+below beside those of the four-bank base at 156.25 MHz (run r26).
+
+===================================  ===========  ===========
+Figure                               ``hts``      ``hts_b2``
+===================================  ===========  ===========
+queue banks, SRAMs                   4, 14        2, 8
+synthesized cells                    19,103       14,597
+registers                            4,579        3,487
+die area                             2.843 mm2    1.756 mm2
+start at the floorplan               62.4%        62.3%
+hold uncertainty, transition limit   40 ps,       60 ps,
+                                     1.5 ns       1.0 ns
+setup slack, every mode and corner   +0.459 ns    +0.695 ns
+hold slack, every mode and corner    +0.037 ns    +0.072 ns
+worst transition, slow               0.997 ns     0.902 ns
+workload power, check's figure       69.3 mW      44.7 mW
+workload power that stands           93.7 mW      58.3 mW
+IR drop, worse rail                  0.17%        0.10%
+===================================  ===========  ===========
+
+The derivative's worst setup path is the same-row loop of bank 1's peak
+bucket (+0.694 ns by sign-off and by ``make BLOCK=hts_b2 path-classes``).
+The class report reads the functional-mode scan output of chain 5 at
++0.706 ns and the link output ``chg_ready`` at +0.813 ns, and it reads
+port paths up to 0.08 ns below sign-off (``runs/signoff_r26.rst``). Its worst hold is at an SRAM data input at the fast corner
+(+0.072 ns with 60 ps), under the clock tap of section 8.3, which the
+derivative keeps (0.789 ns at the slow corner and 0.318 ns at the fast
+one).
+

@@ -105,6 +105,12 @@ m9   release, PASS      +0.46 [3]  0.00      +0.050    --               0      1
 b0   synthesis          +0.07 [1]  --        --        --               --     1,013,883    derivative.rst
 b1   GDS, sign-off [6]  +0.30 [3]  0.00      +0.075    0 (838)          0      1,114,284    derivative.rst
 b2   GDS, sign-off [6]  +0.69 [3]  0.00      +0.072    0 (838)          0      1,115,389    derivative.rst
+r26  release, PASS      +0.46 [3]  0.00      +0.037    --               0      1,818,020    signoff_r26.rst
+v7   release, PASS      +0.22 [3]  0.00      +0.037    --               0      1,818,020    signoff_r26.rst
+e13  release, PASS      +0.46 [3]  0.00      +0.050    --               0      1,818,042    signoff_r26.rst
+v8   release, PASS      +0.22 [3]  0.00      +0.050    --               0      1,818,042    signoff_r26.rst
+m10  release, PASS      +0.46 [3]  0.00      +0.050    --               0      1,818,042    signoff_r26.rst
+b3   release, PASS      +0.69 [3]  0.00      +0.072    --               0      1,115,389    signoff_r26.rst
 ===  =================  =========  ========  ========  ===============  =====  ===========  ===============================
 
 [2] Judged only by sign-off's electrical, slack and clocks checks.
@@ -150,7 +156,9 @@ drop waited for the bench at two banks.
 Runs b0 to b2 are the two-bank derivative ``hts_b2`` of release 1.5
 (``runs/derivative.rst``). Run b0 is its first synthesis, b1 its first
 layout and b2 the same layout with slew repair keeping 40% in hand at
-global route.
+global route. Runs r26, v7, e13, v8, m10 and b3 are the release run of
+release 1.5, in which the four-bank block's layouts and figures equal those
+of release 1.4.
 
 Runs u1 to u4 are the area recovery of release 1.4 (``runs/area_recovery.rst``).
 Run u1 gives the synthesis area with the SRAMs at the release 1.3 RTL, and

@@ -16,6 +16,23 @@ hts,setup_slack_ns,0.458824
 hts,synth_cells,19103
 hts,timed_endpoints,20224
 hts,wire_length_um,2.38705e+06
+hts_b2,bench_charge_mps,78.125
+hts_b2,bench_cycles,27023
+hts_b2,bench_ready_low_cycles,258
+hts_b2,bench_status_latency_cycles,7
+hts_b2,cell_area_um2,376845
+hts_b2,core_area_um2,1.71544e+06
+hts_b2,die_area_um2,1.75622e+06
+hts_b2,excepted_endpoints,586
+hts_b2,exceptions,14
+hts_b2,hold_slack_ns,0.072397
+hts_b2,max_delays_ns,6.4
+hts_b2,period_ns,6.4
+hts_b2,power_mw,44.7008
+hts_b2,setup_slack_ns,0.694579
+hts_b2,synth_cells,14597
+hts_b2,timed_endpoints,15414
+hts_b2,wire_length_um,1.54385e+06
 hts_eco,bench_charge_mps,78.125
 hts_eco,bench_cycles,27023
 hts_eco,bench_ready_low_cycles,258
