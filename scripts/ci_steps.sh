@@ -6,6 +6,12 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 log_dir=build/ci
+
+# A caller's tally file counts this list alone, not the lists that its
+# steps run in turn.
+tally=${CI_TALLY:-}
+unset CI_TALLY
+
 mkdir -p "$log_dir"
 passed=0
 failed=0
@@ -35,7 +41,7 @@ echo "failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
 
 # Counts for a caller that runs several step lists
-if [ -n "${CI_TALLY:-}" ]; then
-    echo "$passed $failed" >> "$CI_TALLY"
+if [ -n "$tally" ]; then
+    echo "$passed $failed" >> "$tally"
 fi
 [ "$failed" -eq 0 ]
