@@ -143,8 +143,10 @@ ports            32          204.8 ns    182.9 ns    2.441 Mbit/s    2.734 Mbit/
 
 The same rate value therefore gives 12% more bandwidth at 175 MHz. A queue
 rate of 6,554, for example, allows 1.000 Gbit/s at 156.25 MHz and
-1.120 Gbit/s at 175 MHz. Software must scale the rates to the clock that the
-chip supplies, because the block does not report its clock (section 4.2).
+1.120 Gbit/s at 175 MHz. The largest queue rate, 65,535, allows
+10.0 Gbit/s at 156.25 MHz and 11.2 Gbit/s at 175 MHz. Software must scale
+the rates to the clock that the chip supplies, because the block does not
+report its clock (section 4.2).
 
 2.3 Charge link
 ---------------
@@ -152,7 +154,8 @@ chip supplies, because the block does not report its clock (section 4.2).
 A charge is accepted at a rising edge of ``clk`` at which ``chg_valid`` and
 ``chg_ready`` are both high. That edge is the acceptance edge. The scheduler
 keeps the charge fields stable while ``chg_valid`` is high and ``chg_ready``
-is low.
+is low. ``chg_valid`` may fall before the charge is accepted, which withdraws
+it.
 
 Every rising edge after the initialization pass is either a charge edge or a
 sweep edge, and the two alternate. ``chg_ready`` is high only in cycles that
@@ -245,7 +248,8 @@ The slave gives the two-cycle ERROR response, and changes no register, for
 - a transfer of another size, or to an address that is not word-aligned,
 - an address that is not in the register map,
 - a write to a read-only register,
-- a write to ``CMD`` while ``STATUS.BUSY`` is high.
+- a write to ``CMD`` while ``STATUS.BUSY`` is high, as BUSY reads in the
+  address phase of that write.
 
 ``hreadyout`` is high and ``hresp`` low at all other times, also during
 ``hresetn``.
@@ -275,10 +279,12 @@ Offset    Name      Type  Fields
 ``ID`` reads the same at both clocks of ``clk``, so it does not give the
 speed grade.
 
-``STATUS.READY`` follows the core with a delay of up to three ``hclk``
-cycles. After ``hresetn`` ends it reads zero in the first two ``hclk``
-cycles, whatever the core's state, because the readiness crosses into
-``hclk`` through two stages that ``hresetn`` clears.
+``STATUS.READY`` rises up to three ``hclk`` cycles after the last edge of the
+initialization pass, one ``clk`` cycle before ``chg_ready`` is first high,
+and falls up to three ``hclk`` cycles after ``rst_n`` asserts. After
+``hresetn`` ends it reads zero in the first two ``hclk`` cycles, whatever the
+core's state, because the readiness crosses into ``hclk`` through two stages
+that ``hresetn`` clears.
 
 4.3 Tables
 ----------
@@ -312,9 +318,11 @@ row with unused bits zero.
 
 Software writes ``WDATA_LO`` and ``WDATA_HI`` for a write, then ``CMD``, and
 polls ``STATUS.BUSY`` until it is low. BUSY then stays low until the next
-write to ``CMD``, and ``RDATA_LO`` and ``RDATA_HI`` hold the row for a read. The access fields are copied when the access
-starts, so the write data registers may be rewritten while BUSY is high
-without effect on the access in progress.
+write to ``CMD``. ``RDATA_LO`` and ``RDATA_HI`` keep the previous read's row
+until the ``hclk`` edge at which BUSY falls, and after a read they hold its
+row from that edge. The access fields are copied when the access starts,
+so the write data registers may be rewritten while BUSY is high without
+effect on the access in progress.
 
 An access to tables 0 to 6 takes one charge slot of the core and acts at that
 slot edge, in the order of section 2.4. A charge slot with ``chg_ready`` low
@@ -324,7 +332,9 @@ operations with an earlier slot edge. A write to table 7 takes a charge slot
 too, and the new overhead applies from the next accepted charge. The
 handshake between the clocks spaces accesses so that at most one charge slot
 in eight is taken, which leaves at least 68 M charges per second for the
-link at 156.25 MHz and 76 M at 175 MHz.
+link at 156.25 MHz and 76 M at 175 MHz. A fabric reset can bring two
+accesses closer, because an access that it cuts may still be performed and
+the first access written after the reset can follow it by 10 cycles.
 
 4.5 Revisions
 -------------
@@ -380,9 +390,11 @@ Every bucket is ineligible until it is configured.
 
 A core reset alone leaves the AHB-Lite slave working. A ``CMD`` written while
 the core is in reset or initializing is accepted and waits with BUSY high
-until the pass ends, and is then performed. An access that is in progress
-when ``rst_n`` asserts is either completed before the reset, so the pass
-clears its row, or repeated after the pass. Either way BUSY falls, and a read
+until the pass ends, and is then performed. It takes the second charge slot
+after the pass at the earliest, so ``chg_ready`` still first rises as given
+above. An access that is in progress when ``rst_n`` asserts is either
+completed before the reset, so the pass clears its row, or repeated after
+the pass. Either way BUSY falls, and a read
 returns either the row from before the reset or zero.
 
 5.2 Fabric reset
@@ -395,8 +407,10 @@ normally. It must stay low for at least 4 ``hclk`` cycles.
 
 A fabric reset alone leaves the core running and charges flowing. An
 indirect access in progress when ``hresetn`` asserts is either performed
-whole, with the row and data that it started with, or not at all. No other
-row changes, and BUSY is low after the reset.
+whole, with the row and data that it started with, or not at all, and in
+either case before any access written after the reset. No other row
+changes, and BUSY is low after the reset. ``RDATA_LO`` and ``RDATA_HI`` stay
+zero until a read written after the reset completes.
 
 5.3 Both resets
 ---------------

@@ -396,13 +396,14 @@ next request rises                                1 hclk  10.0         10.0
 total                                                     116.8        108.6
 ================================================  ======  ===========  ===========
 
-Accesses are therefore at least 18 cycles apart at 156.25 MHz and 19 cycles
-apart at 175 MHz, and at most one charge slot in nine is taken at either
-clock. The link then still accepts at least 78.125 x 8 / 9 = 69.4 M and
-87.5 x 8 / 9 = 77.8 M charges/s, above the 59.52 M/s and 74.40 M/s that
-each grade needs. The interface specification promises one slot in eight,
-which leaves margin for a synchronizer that resolves a cycle late, and the
-throughput table of section 5.2 is taken at that bound.
+Outside a fabric reset, accesses are therefore at least 18 cycles apart at
+156.25 MHz and 19 cycles apart at 175 MHz, and at most one charge slot in
+nine is taken at either clock. The link then still accepts at least
+78.125 x 8 / 9 = 69.4 M and 87.5 x 8 / 9 = 77.8 M charges/s, above the
+59.52 M/s and 74.40 M/s that each grade needs. The interface specification
+promises one slot in eight, which leaves margin for a synchronizer that
+resolves a cycle late, and the throughput table of section 5.2 is taken at
+that bound.
 
 6 Initialization
 ================
@@ -432,7 +433,10 @@ It rises while the last clears are still in the pipeline. Forwarding orders
 them ahead of later operations on their rows, and no wait is needed. The
 sweep then starts at row 0, which the first sweep word reports. A
 configuration access that arrives during the pass is held by ``hts_cfg``
-until the pass ends.
+until the pass ends. ``hts_cfg`` registers its request at the earliest at
+the edge at which the front end registers ``chg_ready`` for the first charge
+slot, so the access takes the second charge slot after the pass at the
+earliest and ``chg_ready`` still first rises at the edge counted above.
 
 Rows that were being written when the reset asserted may hold any value,
 because the assertion can fall inside a macro's hold window. The pass
@@ -1089,8 +1093,11 @@ The input buffer of each link pin covers the link. The AHB-Lite inputs need
 a real delay of about 0.27 ns, from the decode logic or from delay cells. The
 ECO's hold fixes land on these same paths, so the placement keeps room for
 them. On the link inputs they must also leave the 1.25 ns of section 10.2
-that the fast grade allows for wire and buffers. A strip 60 um deep beside the link registers on the west edge and under
-the AHB-Lite pins on the north edge is held to 50% cell density.
+that the fast grade allows for wire and buffers. The placement keeps the
+room by padding: each register that a link input reaches through buffers
+and up to four gates, or an AHB-Lite input through buffers and at most one
+gate, keeps 9 free sites on each side, room for one
+``sg13g2_dlygate4sd3_1``.
 
 10.4 AHB-Lite
 -------------
